@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - With two configuration sets, a commit takes effect at the next window's first pop, before the previous window's merge and floor update, so that window is decided with the new coverage and averages the wrong floors.
+     - serious
+     - A decision set is loaded with the snapshot and drives compare, merge and floor update. A shadow write or commit while one is pending gets ERROR.
+     - ``commit``
+   * - R2
+     - If every window is averaged in, a +10 dB occupant with a 6 dB margin and weight 1/64 becomes idle after about 35 windows and its beams are granted.
+     - serious
+     - Only pairs judged idle in a well-formed window update their floor. Software reloads a floor that stays busy.
+     - ``floor``
+   * - R3
+     - The floor macro has no bit mask, so a write-back built from an earlier read loses an AHB write that landed in between.
+     - serious
+     - Each update is an atomic read-modify-write with AHB held off that table between the read and the write.
+     - ``rmw``
+   * - R4
+     - A floor kept at the 0.1 dB threshold resolution stalls under a truncated average. After a 7 dB step the floor stops 6.4 dB low.
+     - moderate
+     - The floor keeps 13 fraction bits beyond the threshold resolution and the step is rounded to nearest. The averaging shift is 0 to 13.
+     - ``floor``
+   * - R5
+     - 32-bit AHB writes corrupt 64-bit weight words, since the macro writes all 64 bits.
+     - moderate
+     - The low half is staged and the whole word is written with the high half.
+     - ``weights``
+   * - R6
+     - A clock gate whose enable is reset to 0 stops its registers' clock, so they miss the synchronous reset and the grant mask keeps a stale value.
+     - serious
+     - Every clock gate's enable is ORed with the domain's synchronized reset inside ``lbt_clock_gate``.
+     - ``reset_core``, four-state reset simulation
+   * - R7
+     - A reset of one side clears its toggle, so a held request runs again or the next read completes at once with stale data.
+     - serious
+     - The core side loads its acknowledge toggle from the synchronized request toggle during its reset. Both toggles clear only under both resets. An access outstanding at a core reset ends with ERROR.
+     - ``reset_core``, ``reset_ahb``, ``reset_all``
+   * - R8
+     - The controller's mux and gate and an RTL gate level on top of a stock tree bring insertion to 380 to 440 ps against 350 ps.
+     - serious
+     - The core controller stands at the centre of its sinks and its output gate drives the tree root. RTL gates count as a tree level. The tree is SLVT on M5 and M6. Budget 25 + 80 + 245 ps.
+     - trial tree and insertion script
+   * - R9
+     - A multiply-accumulate cycle of about 950 ps in LVT before derates misses 941 ps, and the latency table hid the slot wait.
+     - serious
+     - Products are registered in carry-save form and summed in the next stage. Latency recounted at 18.2 cycles.
+     - placement timing, ``workload`` latency figure
+   * - R10
+     - History banks across the north band leave the datapath band at 66% density, and five beams do not fit it.
+     - serious
+     - History banks in the north-west corner with the slow units beside them. Five beams need their own floorplan.
+     - region density report after global placement
+   * - R11
+     - About 6,500 hold buffers (macro inputs and scan shift) do not fit the 15% buffer allowance.
+     - moderate
+     - Hold buffers are carried as their own line in the cell and area estimates.
+     - buffer count by purpose
+   * - R12
+     - Resets timed as ``tclk`` ports conflict with their crossing bound, and ``scan_out`` of a core chain timed against ``tclk`` in capture fails by 3.2 ns.
+     - moderate
+     - Resets are asynchronous inputs with a maximum delay to their synchronizers. In capture the scan outputs are timed against their chain's capture clock.
+     - ``signoff run --early`` in every mode
+   * - R13
+     - With back-to-back windows and a pending commit, the next window's start loads the active set two or three cycles after the previous window's last pop, and the snapshot nine cycles later copies the new set into the decision set.
+     - serious
+     - A holding set is loaded from the active set when a well-formed window closes at the FIFO output, and the decision set is loaded from it.
+     - ``commit``
+   * - R14
+     - An ``hclk``-only reset that loads the request toggle from the synchronized acknowledge, while the core is executing the access, makes the core see a new request and execute it again, possibly with a cleared payload.
+     - serious
+     - ``hresetn`` alone leaves the request toggle and payload as they are, the late response is discarded, and no new access starts until acknowledge equals request.
+     - ``reset_ahb``
+   * - R15
+     - A transmitter that rises slowly enough is judged idle in every window, so its level is learned into the floor and the subband stays granted.
+     - serious
+     - A software-set ceiling bounds every learned floor.
+     - ``floor`` (slow ramp)
+   * - R16
+     - A controller whose registers all run on the PLL clock can open the ``tclk`` path while ``tclk`` is high again and pass a 70 ps pulse.
+     - serious
+     - The ``tclk`` path's enable is registered on the falling edge of ``tclk`` and interlocked with the PLL path, and ``test_mode`` low forces it off.
+     - controller capture simulation with phase sweep
+   * - R17
+     - A short malformed window that ends during the previous window's floor update replaces the snapshot and decision set in use.
+     - serious
+     - A malformed window takes no snapshot and leaves the decision set alone. The window length is at least 64 vectors, which covers the update and the prefetch.
+     - ``framing``

@@ -1,0 +1,265 @@
+LBT engine specification
+========================
+
+The engine decides, once per sensing window, which of 64 transmit beams may use which of 8 subbands. Sample vectors arrive on the west edge at 491.52 M vectors/s on ``clk_smp``, cross into the 1.0625 GHz ``clk_core`` domain through a dual-clock FIFO and are beamformed into ``N_BEAMS`` sensing beams. The energy of every sensing beam in every subband is summed over a window of 2,048 vectors (4.17 us). At the end of the window the 32 energies are compared with thresholds derived from stored noise floors, and the result is merged through a coverage map into a 512-bit grant mask for the transmit beam scheduler on the east edge. The floors of idle pairs are then updated as a slow average and the log energies are written to history. Software sets the engine up and reads history over a 32-bit AHB-Lite port on ``hclk``.
+
+The block is one flat level, ``lbt_engine``, in ASAP7 at the slow corner (SS, 0.63 V, 100 C), with hold also closed at FF. ``N_BEAMS`` is 4. The ports, registers and memory map are in the interface document.
+
+Sample vectors and beamforming
+------------------------------
+
+A vector is taken when ``smp_valid`` is high at a ``clk_smp`` edge. It holds four streams of signed 8-bit I and Q (stream *s*: I in ``smp_iq[16s+7:16s]``, Q in ``smp_iq[16s+15:16s+8]``), a subband tag ``smp_subband`` and the window flags ``smp_win_start`` and ``smp_win_end``. There is no backpressure. Vectors with ``smp_valid`` low are ignored.
+
+Each sensing beam *k* owns a weight bank of 128 words of 64 bits. Word ``{sel[k], s}`` holds the complex weights of codebook beam ``16k + sel[k]`` for subband *s*, where ``sel[k]`` (4 bits) is the beam selection of sensing beam *k*. The weight word has the same layout as the sample (stream *s*: weight I in bits 16s+7..16s, weight Q in 16s+15..16s+8, signed). The beam output for a vector is
+
+.. code-block:: text
+
+   sum_i = sum over s of (wI[s] * xI[s] - wQ[s] * xQ[s])       (19-bit signed)
+   sum_q = sum over s of (wI[s] * xQ[s] + wQ[s] * xI[s])
+   y_i   = saturate16((sum_i + 4) >>> 3)
+   y_q   = saturate16((sum_q + 4) >>> 3)
+
+where ``>>>`` is an arithmetic shift and ``saturate16`` clips to -32768..32767. The energy of the vector in that beam is ``y_i * y_i + y_q * y_q``, at most 2^31, so 32 bits unsigned.
+
+The energy unit keeps one accumulator per sensing beam and subband. The first vector of a window loads the accumulators (its own subband with its energy, the others with zero), and every later vector of the window adds its energy to its own subband. A window holds at most 4,097 vectors before it is cut (see window framing), and 4,097 x 2^31 is below 2^44, so 44-bit accumulators never overflow and need no saturation.
+
+Window framing
+--------------
+
+A window is framed by the flags of the vectors as they leave the FIFO. The window length register (2,048 after reset, 64 to 4,096 allowed) gives the expected length.
+
+- A vector with ``smp_win_start`` opens a window and is its first vector. If a window is already open, that window is closed as malformed first.
+- A vector with ``smp_win_end`` in an open window closes it. The window is well formed if it holds exactly the expected number of vectors and no vector was dropped inside it. Otherwise it is malformed.
+- A window that reaches one vector more than the expected length without an end flag is closed as malformed at that vector, and the engine then ignores vectors until the next start flag.
+- Vectors outside a window, including a stray end flag, are ignored. A window that lacks its start flag is therefore never seen.
+- A FIFO flush (a reset of either side, below) closes an open window as malformed.
+- A vector dropped at the FIFO input marks the next written vector with a gap flag. A gap flag inside an open window makes it malformed, and it closes at its end flag as usual.
+
+A vector that carries both flags opens and closes a window of one vector, which is malformed because the length register is at least 64.
+
+Every closed window is decided in order. A well-formed window is decided by its energies. A malformed window is decided busy in every subband: the grant mask is loaded with zeros, the strobe pulses, and the malformed count increments. A malformed window takes no snapshot, updates no floor, writes no history, and leaves the decision set alone, so a malformed window that closes while the previous window's floor update is running does not disturb it.
+
+Configuration sets
+------------------
+
+Beam selection ``sel[k]`` and coverage ``cov[k]`` (64 bits, bit *t* set when sensing beam *k* covers transmit beam *t*) are kept in four sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - loaded
+     - used by
+   * - shadow
+     - by software
+     - nothing but the commit
+   * - active
+     - from shadow, when a start flag leaves the FIFO while a commit is pending
+     - weight addresses, threshold prefetch
+   * - holding
+     - from active, when a well-formed window closes at the FIFO output
+     - the decision set's load
+   * - decision
+     - from holding, with the snapshot of a well-formed window
+     - compare, merge, floor update, history
+
+The holding set exists because the next window can start, and load a new active set, before the snapshot of the previous window is taken about nine cycles later. Only a well-formed close loads it, and two well-formed closes are at least 128 core cycles apart, so a short malformed window that follows cannot overwrite it before the snapshot. Every window is therefore decided with the selection and coverage of the beams sensed in it. Software writes the shadow set and requests a commit. The commit stays pending until the next start flag leaves the FIFO. While it is pending, a shadow write or a further commit request gets an ERROR response and changes nothing.
+
+Decision
+--------
+
+Each noise-floor entry belongs to one codebook beam *c* (0..63) and subband *s*. It is a 32-bit word: ``margin`` in bits 31:24 and ``floor`` in bits 23:0. Both are in log2 units of energy. The margin has 5 fraction bits, so its step is 1/32 of a log2 unit (0.094 dB), and it can reach 7.97 (24 dB). The floor has 6 integer bits and 18 fraction bits: 5 for the 0.094 dB threshold resolution and 13 more for the slow average.
+
+The log of an energy *E* uses Mitchell's approximation, giving a 16-bit value with 6 integer and 10 fraction bits. For *E* = 0 the log is 0. Otherwise, with *n* the position of the leading one (0..43), the integer part is *n* and the fraction is the next 10 bits below the leading one (padded with zeros on the right when *n* < 10).
+
+Thresholds are prefetched during a window, one for each pair of the active set, from the entry of beam ``16k + sel[k]`` and subband *s*:
+
+.. code-block:: text
+
+   floor_res = min((floor + 4096) >> 13, 2047)      floor rounded to 1/32
+   t         = floor_res + margin                     12 bits, 5 fraction
+   threshold = (t >> 5) >= 44 ? 2^44 - 1
+                              : ((32 + (t & 31)) << (t >> 5)) >> 5
+
+At the end of a well-formed window the pair (*k*, *s*) is busy when its energy is greater than its threshold. The grant bit of transmit beam *t* in subband *s* (``grant_mask[8t+s]``) is set when at least one sensing beam covers *t* and no sensing beam that covers *t* is busy in *s*. The grant mask changes only with ``grant_strobe``, a single ``clk_core`` pulse, and holds until the next strobe.
+
+Floor update
+~~~~~~~~~~~~
+
+After the compare, the floor of every pair judged idle in the well-formed window is updated from its energy, so a window is never judged against a baseline that contains it, and a lasting occupant is never learned into the floor (Peralva, *Energy Reconstruction for Finely Segmented Calorimeters*, section 2.3: the pedestal is measured apart and stored, not estimated from the event under test). With the window's log energy *x* shifted to the floor's format (``x << 8``), the averaging shift *k* from the floor control register (0 to 13, 10 after reset) and the ceiling *C* (11 bits, 5 fraction):
+
+.. code-block:: text
+
+   d         = x - floor                                  signed
+   step      = k == 0 ? d : (d + 2^(k-1)) >>> k           rounded to nearest
+   new_floor = min(floor + step, C << 13)
+
+The margin is written back unchanged. Rounding to nearest with 13 spare fraction bits keeps the average from stalling: for any *k* up to 13 a difference of half a threshold step or more always moves the floor. The weight 2^-k gives an averaging time of 2^k windows, 4.3 ms at *k* = 10. The ceiling bounds the floor that the engine can learn, so a transmitter that rises too slowly to be judged busy can still raise the threshold no higher than software allows. A floor that stays busy is reloaded by software.
+
+Each update is an atomic read-modify-write: the entry is read, and the new word is written in the next cycle, with AHB access to that table held off in between. An AHB write to an entry therefore lands wholly before or wholly after an update. The tables are chosen by the subband's lowest bit, so each window reads 16 entries from each table and both run in parallel.
+
+History
+~~~~~~~
+
+After the compare, the log energies of every sensing beam are written to its history bank as one 128-bit row, subband *s* in bits 16s+15..16s. The *n*-th well-formed window since the core reset (counting from 0) writes row *n* mod 256.
+
+Work after a window
+~~~~~~~~~~~~~~~~~~~
+
+The decision unit's work after a well-formed window takes about 70 core cycles: snapshot and compare, 32 read-modify-writes in two parallel tables, history writes, then the threshold prefetch of the next window. A window of the minimum 64 vectors lasts at least 128 core cycles, because the core takes at most one vector every two cycles. The prefetch of a window is requested when its start flag leaves the FIFO and begins once the previous window's floor update has been written back. The decision unit has priority over AHB at the floor tables and history banks.
+
+Latency and rate
+----------------
+
+The core takes a vector from the FIFO at most once every two cycles (a slot). Its capacity of 531.25 M vectors/s exceeds the sample rate by 8%, so the FIFO stays nearly empty. Even sensing beams read their weight bank in the first cycle of a slot and odd beams in the second, so two banks are read in every busy cycle and each bank has a free cycle in every slot for AHB.
+
+Grant latency is counted from the ``clk_smp`` edge at which the west-edge input register captures a window's last vector to the ``clk_core`` edge that loads the grant register (the edge at which ``grant_strobe`` rises). The bound is 20 core cycles (18.8 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+     - total
+   * - FIFO write at the next ``clk_smp`` edge
+     - 2.2
+     - 2.2
+   * - write pointer through the two-stage synchronizer, first possible pop
+     - 4.0
+     - 6.2
+   * - wait for a slot boundary, pop into the vector register, weight address to the bank
+     - 1.0
+     - 7.2
+   * - weight read into the weight register
+     - 1.0
+     - 8.2
+   * - multiply (streams 0 and 1, then 2 and 3), carry-save sum and rounding, odd beams one cycle behind
+     - 4.0
+     - 12.2
+   * - square (two stages) and accumulate
+     - 3.0
+     - 15.2
+   * - snapshot and compare
+     - 2.0
+     - 17.2
+   * - merge into the grant register
+     - 1.0
+     - 18.2
+
+The FIFO crossing alone takes about seven cycles, so the compare and the merge have one stage each. The products are registered in carry-save form and the sum, the accumulation of the two halves and the rounding take the next stage, because a full 8x8 multiply, a five-operand sum and a 19-bit carry-propagate add do not fit 941 ps in LVT at the slow corner.
+
+The FIFO is 8 entries deep. A written entry becomes visible to the core after about three core cycles and leaves at the next slot, so at the sample rate at most three entries wait. The writer sees the read pointer two ``clk_smp`` cycles late, which adds two more. Eight entries leave a margin of three.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - ``clk_core``
+     - core PLL, through ``u_occ_core``
+     - 0.941 ns
+     - beamformer, energy, decision, mask, register file, FIFO read side, bridge core side
+   * - ``clk_smp``
+     - converter PLL, through ``u_occ_smp``
+     - 2.0345 ns
+     - input register, FIFO write side and storage, drop counter
+   * - ``hclk``
+     - fabric, through the ``hclk`` test mux
+     - 4.0 ns
+     - AHB side of the bridge
+   * - ``tclk``
+     - test controller
+     - 10 ns
+     - shift clock of every register, slow source of both controllers
+
+The three functional clocks are asynchronous to each other. Every crossing uses a synchronizer (``lbt_sync``), a Gray-pointer FIFO, or a toggle handshake with its data held stable while the toggle crosses.
+
+Each PLL clock enters through an on-chip clock controller (``lbt_occ``). In functional mode the controller passes the PLL clock. In shift mode it passes ``tclk``. When ``scan_en`` falls in test mode, it waits until both clock paths are quiet, switches to the PLL clock, passes exactly two PLL pulses and stays quiet until ``scan_en`` rises. Its own registers run on the PLL clock and on ``tclk`` and are not scanned. The ``hclk`` domain has a static mux to ``tclk`` in test mode.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 350 ps from the clock port to every register and macro clock pin of ``clk_core`` and ``clk_smp``, the controller included, and skew within each is at most 80 ps, in functional and capture modes at both corners. The budget is 25 ps for the port buffer and trunk, 80 ps for the controller and 245 ps for the tree with its gates. The core controller stands at the centre of its sinks and its output gate drives the root of the tree, and the RTL clock gates sit one level above their registers, so the controller and the gates replace tree levels instead of adding to them. The tree is SLVT on M5 and M6.
+
+Resets
+------
+
+Each domain has its own reset input, asserted low. Every reset is synchronized in its own domain (two stages) and acts synchronously, and each reset is also observed through a synchronizer by the other domains that must react to it. Every clock must run while a reset is asserted. Every clock gate's enable is ORed with its domain's synchronized reset, so gated registers see the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - own domain
+     - effect elsewhere
+   * - ``rst_core_n``
+     - every core register, the FIFO read side, the bridge core side; grant mask zero, no strobe
+     - FIFO write side flushed and vectors dropped uncounted; drop count cleared; AHB accesses answered with ERROR
+   * - ``rst_smp_n``
+     - input control and FIFO write side
+     - FIFO read side flushed, an open window closed as malformed; vectors taken meanwhile are dropped and counted
+   * - ``hresetn``
+     - AHB response logic
+     - none; an access already passed to the core completes there, and its response is discarded
+
+Sample side
+~~~~~~~~~~~
+
+A reset of either side flushes the FIFO on both sides. The write side holds its pointer at zero while ``rst_smp_n`` or the observed ``rst_core_n`` is asserted, and the read side holds its pointer at zero while ``rst_core_n`` or the observed ``rst_smp_n`` is asserted. Each side clears its pointer one cycle after it sees the reset, and the other side sees the same reset within three of its own cycles, which is sooner, so neither side reads a pointer that is jumping. The sample side leaves reset at the second ``clk_smp`` edge after ``rst_smp_n`` rises. Valid vectors captured before then are dropped and counted, and the first vector taken after it is written normally. The drop count counts valid vectors that were not written while the core was out of reset, because the FIFO was full or the sample side was in reset. It lives in the ``clk_smp`` domain as a Gray code, is cleared only by the observed ``rst_core_n``, and saturates at 65,535.
+
+AHB bridge
+~~~~~~~~~~
+
+The bridge passes each access with a request toggle (``hclk`` side) and an acknowledge toggle (core side), with the access's address, direction and write data held stable on the ``hclk`` side while the toggles differ.
+
+- ``hresetn`` alone resets the AHB response logic but not the request toggle or the held access. If an access is outstanding, its late response is discarded, and a new access waits until the acknowledge equals the request, so no access runs twice.
+- ``rst_core_n`` alone loads the acknowledge toggle from the synchronized request toggle in every cycle of the reset, so an access outstanding at the reset is dropped, never replayed. The ``hclk`` side sees the core reset through its own synchronizer and answers an outstanding access, and every new access, with ERROR until it sees the reset end.
+- Both toggles clear only when both resets are asserted and each side sees the other's reset.
+
+``hreadyout`` is high while the bridge is in reset and idle. A transfer whose address phase falls in the two ``hclk`` cycles in which the bridge is still in reset after ``hresetn`` rises is captured, held with ``hreadyout`` low, and carried out when the bridge leaves reset. The bridge sees a core reset end two or three ``hclk`` edges after ``rst_core_n`` rises, so an access in that window gets either ERROR with no effect or a normal response.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Every reset must be asserted for at least 64 ns (16 ``hclk`` cycles). The longest thing a reset must clear is the toggle pair of the bridge, which needs both resets seen on both sides at once: three ``hclk`` cycles for the core reset to reach the ``hclk`` side plus three core cycles the other way, about 15 ns of overlap. The FIFO flush needs about 9 ns (three ``clk_smp`` cycles to clear the write pointer and three core cycles for the cleared pointer to cross), and the core pipeline clears in two core cycles once the synchronized reset arrives. 64 ns covers each of these with a margin of four.
+
+Error cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - window shorter or longer than the length register, missing end flag, vector dropped inside it, cut by a flush
+     - decided busy in every subband, malformed count incremented
+   * - missing start flag
+     - vectors ignored until the next start flag
+   * - FIFO full when a valid vector arrives
+     - vector dropped and counted, next written vector carries the gap flag
+   * - AHB access of another size than 32 bits, unaligned, unmapped, write to a read-only location, out-of-range field value
+     - ERROR response, nothing changed
+   * - shadow write or commit while a commit is pending
+     - ERROR response, nothing changed
+   * - AHB access while the core is in reset, or outstanding when the core reset arrives
+     - ERROR response
+
+Floorplan
+---------
+
+The core area is the placed cell area plus the macro area, divided by 0.54, in a rectangle 1.25 times as tall (north to south) as wide, so that west and east are the long edges. The trial synthesis fixes the figure, and the outline is locked at RTL freeze. The history banks, tall and used once per window, take the north-west corner in mirrored pairs that face two channels holding their write registers. The floor tables, the bridge, the register file and the floor update share the north band east of them. The datapath band below holds, from west to east, the FIFO write side, the weight banks in a column with their pins facing east (each level with its beam unit), the beam units, the energy unit, the decision logic, and the grant merge and register along the east edge, where the 513 grant pins are spread over the whole height. Macros keep a halo of at least 5 um with channels for their pin registers and hold buffers. Signals route on M1 to M7.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the block's supply pins, onto which the chip's upper mesh drops. The straps over each weight bank are at least as dense as over logic, since each weight bank draws 3 mW and each history or floor macro 1 mW. Static IR drop stays within 3% of 0.63 V (19 mV) on each rail at the slow corner.
+
+Test
+----
+
+Every functional register is a scan flop (``SDFH*``, whose QN output makes chains invert), swapped after the floorplan and stitched by location after global placement. Chains stay within one clock domain, never end on a synchronizer's first stage, and hold at most about 600 flops. The clock controllers' own registers and the reset synchronizers' first stages are the only unscanned registers. In capture mode each controller's pulses are generated clocks at its output (``clk_core_capture`` and ``clk_smp_capture``), and the ``hclk`` domain captures on ``tclk``.
