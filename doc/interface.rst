@@ -204,7 +204,7 @@ Registers
      - 0
      - shadow coverage, transmit beams 63..32
 
-Reads of ``SELECT`` and ``COVERAGE`` return the shadow set. Registers hold until the next core reset. A write to ``COMMIT`` with bit 0 clear does nothing and gets OKAY. ``DROP_COUNT`` is cleared by the core reset, every other register too.
+Reserved bits are ignored on writes and read as zero, and range checks apply to the field alone. Reads of ``SELECT`` and ``COVERAGE`` return the shadow set. Registers hold until the next core reset. A write to ``COMMIT`` with bit 0 clear does nothing and gets OKAY. ``DROP_COUNT`` is cleared by the core reset, every other register too.
 
 Memories
 --------
@@ -230,9 +230,9 @@ Memories
 
 Any other address gets ERROR, as does a write to history. The memories are not cleared by any reset.
 
-A weight word is written whole. A write of bits 31:0 is held in a staging register, and a write of bits 63:32 writes the whole word with the staged low half into the bank. The staging register is shared by all banks and cleared by the core reset. Software writes the low half and then the high half of each word. A read of either half reads the bank.
+A weight word is written whole. A write of bits 31:0 is held in a staging register, and a write of bits 63:32 writes the whole word with the staged low half into the bank. The staging register is shared by all banks, keeps its value after a high-half write, and is cleared by the core reset. Software writes the low half and then the high half of each word. A read of either half reads the bank.
 
-Floor entry *e* = 8c + s lies in table ``e & 1`` at row ``e >> 1``.
+Floor entry *e* = 8c + s lies in table ``e & 1`` at row ``e >> 1``. The map is laid out for ``N_BEAMS`` up to 4: a fifth beam would need a third floor table and new weight and floor ranges.
 
 Requests that meet
 ------------------
@@ -244,6 +244,8 @@ Requests that meet
      - outcome
    * - AHB write to a floor entry and the floor update of that entry
      - The update is atomic and the AHB access waits while the decision unit uses the table. The write lands wholly before the update (the update starts from the written word) or wholly after it (the written word stands). Which one depends on timing and is free.
+   * - AHB read of a floor entry during the floor update of that entry
+     - The read waits like a write and returns the entry before or after the update. The order is free.
    * - AHB write to a floor entry and the threshold prefetch that reads it
      - The threshold uses the old or the new entry, and the order is free.
    * - AHB read of a history row while the decision unit writes it

@@ -33,7 +33,8 @@ A window is framed by the flags of the vectors as they leave the FIFO. The windo
 - A window that reaches one vector more than the expected length without an end flag is closed as malformed at that vector, and the engine then ignores vectors until the next start flag.
 - Vectors outside a window, including a stray end flag, are ignored. A window that lacks its start flag is therefore never seen.
 - A FIFO flush (a reset of either side, below) closes an open window as malformed.
-- A vector dropped at the FIFO input marks the next written vector with a gap flag. A gap flag inside an open window makes it malformed, and it closes at its end flag as usual.
+- A vector dropped at the FIFO input marks the next written vector with a gap flag. A gap flag on a vector of an open window makes it malformed, and it closes at its end flag as usual. A gap flag on a start vector leaves the new window alone, because the lost vector came before it.
+- A lower window length written while a window is open applies at once, so the window is cut as malformed at its next vector if its count already passes the new length.
 
 A vector that carries both flags opens and closes a window of one vector, which is malformed because the length register is at least 64.
 
@@ -54,7 +55,7 @@ Beam selection ``sel[k]`` and coverage ``cov[k]`` (64 bits, bit *t* set when sen
      - by software
      - nothing but the commit
    * - active
-     - from shadow, when a start flag leaves the FIFO while a commit is pending
+     - from shadow, when a start flag leaves the FIFO while a commit is pending, in time for that start vector's own weight read and the window's prefetch
      - weight addresses, threshold prefetch
    * - holding
      - from active, when a well-formed window closes at the FIFO output
@@ -94,7 +95,7 @@ After the compare, the floor of every pair judged idle in the well-formed window
    step      = k == 0 ? d : (d + 2^(k-1)) >>> k           rounded to nearest
    new_floor = min(floor + step, C << 13)
 
-The margin is written back unchanged. Rounding to nearest with 13 spare fraction bits keeps the average from stalling: for any *k* up to 13 a difference of half a threshold step or more always moves the floor. The weight 2^-k gives an averaging time of 2^k windows, 4.3 ms at *k* = 10. The ceiling bounds the floor that the engine can learn, so a transmitter that rises too slowly to be judged busy can still raise the threshold no higher than software allows. A floor that stays busy is reloaded by software.
+The margin is written back unchanged. Rounding to nearest with 13 spare fraction bits keeps the average from stalling. For any *k* up to 13, a rise of half a threshold step or more always moves the floor, and so does a fall of more than half a step (an exact half-step fall rounds to no change). The weight 2^-k gives an averaging time of 2^k windows, 4.3 ms at *k* = 10. The ceiling bounds the floor that the engine can learn, so a transmitter that rises too slowly to be judged busy can still raise the threshold no higher than software allows. A floor that stays busy is reloaded by software.
 
 Each update is an atomic read-modify-write: the entry is read, and the new word is written in the next cycle, with AHB access to that table held off in between. An AHB write to an entry therefore lands wholly before or wholly after an update. The tables are chosen by the subband's lowest bit, so each window reads 16 entries from each table and both run in parallel.
 
