@@ -97,7 +97,7 @@ After the compare, the floor of every pair judged idle in the well-formed window
 
 The margin is written back unchanged. Rounding to nearest with 13 spare fraction bits keeps the average from stalling. For any *k* up to 13, a rise of half a threshold step or more always moves the floor, and so does a fall of more than half a step (an exact half-step fall rounds to no change). The weight 2^-k gives an averaging time of 2^k windows, 4.3 ms at *k* = 10. The ceiling bounds the floor that the engine can learn, so a transmitter that rises too slowly to be judged busy can still raise the threshold no higher than software allows. A floor that stays busy is reloaded by software.
 
-Each update is an atomic read-modify-write: the entry is read, and the new word is written in the next cycle, with AHB access to that table held off in between. An AHB write to an entry therefore lands wholly before or wholly after an update. The tables are chosen by the subband's lowest bit, so each window reads 16 entries from each table and both run in parallel.
+Each update is an atomic read-modify-write: the entry is read, and the new word is written back a few cycles later, because the macro's read time and the update arithmetic take more than one cycle. AHB access to the tables is held off for the whole update, about 32 cycles. An AHB write to an entry therefore lands wholly before or wholly after an update. The tables are chosen by the subband's lowest bit, so each window reads 16 entries from each table and both run in parallel.
 
 History
 ~~~~~~~
@@ -227,7 +227,7 @@ The bridge passes each access with a request toggle (``hclk`` side) and an ackno
 Minimum length
 ~~~~~~~~~~~~~~
 
-Every reset must be asserted for at least 64 ns (16 ``hclk`` cycles). The longest thing a reset must clear is the toggle pair of the bridge, which needs both resets seen on both sides at once: three ``hclk`` cycles for the core reset to reach the ``hclk`` side plus three core cycles the other way, about 15 ns of overlap. The FIFO flush needs about 9 ns (three ``clk_smp`` cycles to clear the write pointer and three core cycles for the cleared pointer to cross), and the core pipeline clears in two core cycles once the synchronized reset arrives. 64 ns covers each of these with a margin of four.
+Every reset must be asserted for at least 64 ns (16 ``hclk`` cycles). Resets asserted together must overlap for at least that long, and a reset of one domain must not begin within 64 ns before another domain's reset ends, because the bridge clears its toggles only when each side has seen both resets. The longest thing a reset must clear is the toggle pair of the bridge, which needs both resets seen on both sides at once: three ``hclk`` cycles for the core reset to reach the ``hclk`` side plus three core cycles the other way, about 15 ns of overlap. The FIFO flush needs about 9 ns (three ``clk_smp`` cycles to clear the write pointer and three core cycles for the cleared pointer to cross), and the core pipeline clears in two core cycles once the synchronized reset arrives. 64 ns covers each of these with a margin of four.
 
 Error cases
 -----------
