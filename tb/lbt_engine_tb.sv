@@ -1,0 +1,1536 @@
+// Self-checking top-level testbench of lbt_engine
+`timescale 1ns/1fs
+
+module lbt_engine_tb;
+
+  // case file limits
+  localparam int MAX_VECTORS = 65536;
+  localparam int MAX_DECISIONS = 4096;
+  localparam int MAX_SCRIPT = 16384;
+  localparam int NO_LINE = 32'h7FFF_FFFF;
+
+  // design figures from the specification and the interface document
+  localparam int SENSING_BEAMS = 4;
+  localparam int TX_BEAMS = 64;
+  localparam int SCAN_CHAINS = 24;
+  localparam logic [31:0] ID_VALUE = 32'h4C42_5404;
+  localparam logic [31:0] WINDOW_LENGTH_RESET = 32'd2048;
+  localparam logic [31:0] FLOOR_CONTROL_RESET = 32'h07FF_000A;
+
+  // clocks and limits
+  localparam real HCLK_PERIOD = 4.0;
+  localparam real TCLK_PERIOD = 10.0;
+  localparam real NOMINAL_SMP_PERIOD = 2.0345;
+  localparam real RESET_LENGTH = 64.0;
+  localparam real HCLK_DRIVE = 0.2;
+  localparam real SMP_DRIVE = 0.1;
+  localparam real LATENCY_LIMIT = 20.0;
+  localparam int AHB_WAIT_LIMIT = 64;
+  localparam int POLL_LIMIT = 2000;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_WINDOW_LENGTH = 16'h0004;
+  localparam logic [15:0] REG_FLOOR_CONTROL = 16'h0008;
+  localparam logic [15:0] REG_COMMIT = 16'h000C;
+  localparam logic [15:0] REG_STATUS = 16'h0010;
+  localparam logic [15:0] REG_WINDOW_COUNT = 16'h0014;
+  localparam logic [15:0] REG_MALFORMED_COUNT = 16'h0018;
+  localparam logic [15:0] REG_DROP_COUNT = 16'h001C;
+  localparam logic [15:0] REG_SELECT = 16'h0040;
+  localparam logic [15:0] REG_COVERAGE = 16'h0080;
+  localparam logic [15:0] MEM_WEIGHT = 16'h1000;
+  localparam logic [15:0] MEM_FLOOR = 16'h2000;
+
+  // reset runs: window length, weight of stream 0 in sensing beam 0
+  localparam int TEST_WINDOW = 64;
+  localparam logic [31:0] TEST_WEIGHT = 32'h0000_0040;
+
+  // ports
+  logic clk_core;
+  logic clk_smp;
+  logic hclk;
+  logic tclk;
+  logic rst_core_n;
+  logic rst_smp_n;
+  logic hresetn;
+  logic [63:0] smp_iq;
+  logic [2:0] smp_subband;
+  logic smp_win_start;
+  logic smp_win_end;
+  logic smp_valid;
+  logic [511:0] grant_mask;
+  logic grant_strobe;
+  logic hsel;
+  logic [15:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  assign hready = hreadyout;
+
+  lbt_engine dut (
+    .clk_smp(clk_smp),
+    .rst_smp_n(rst_smp_n),
+    .smp_iq(smp_iq),
+    .smp_subband(smp_subband),
+    .smp_win_start(smp_win_start),
+    .smp_win_end(smp_win_end),
+    .smp_valid(smp_valid),
+    .grant_mask(grant_mask),
+    .grant_strobe(grant_strobe),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .tclk(tclk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  string case_dir;
+  int unsigned seed;
+  int max_errors;
+  int error_count;
+  bit model_run;
+  real core_period;
+  real smp_period;
+  real core_phase;
+  real smp_phase;
+  real hclk_phase;
+  real tclk_phase;
+  // Flags that start processes are set at declaration, before any process runs, because
+  // gate-level runs fill every other variable with random values.
+  bit clocks_running = 1'b0;
+  bit monitors_on = 1'b0;
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
+  real watchdog;
+
+  // case files
+  logic [31:0] meta [8];
+  logic [512:0] grant_lines [MAX_DECISIONS];
+  logic [31:0] window_lines [MAX_DECISIONS];
+  logic [104:0] script [MAX_SCRIPT];
+
+  // vector stream
+  logic [71:0] vectors [MAX_VECTORS];
+  realtime capture_time [MAX_VECTORS];
+  int vector_count;
+  int next_line;
+  int driven_line;
+  int lines_presented;
+  bit stream_released;
+
+  // expected decisions, in strobe order
+  logic [511:0] expected_mask [MAX_DECISIONS];
+  logic [511:0] alternate_mask [MAX_DECISIONS];
+  bit has_alternate [MAX_DECISIONS];
+  bit took_alternate [MAX_DECISIONS];
+  bit well_formed [MAX_DECISIONS];
+  int end_line [MAX_DECISIONS];
+  int decision_count;
+  int strobes_seen;
+  int well_formed_seen;
+  real worst_latency;
+
+  // grant monitor state
+  logic [511:0] previous_mask;
+  bit previous_strobe;
+  realtime core_edge_time;
+  realtime hclk_edge_time;
+  int core_edges_in_reset;
+  int hclk_edges_in_reset;
+
+  // AHB bookkeeping
+  bit request_pending = 1'b0;
+  bit request_write;
+  logic [15:0] request_address;
+  logic [2:0] request_size;
+  logic [31:0] request_data;
+  bit request_through_reset;
+  bit request_error;
+  logic [31:0] request_read_data;
+  bit request_aborted;
+  int crossed_count;
+  int expected_window_count;
+  int expected_malformed_count;
+
+  // ------------------------------------------------------------------
+  // failures
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("BENCH FAIL at %s: %s", now_text(), message);
+    if (error_count >= max_errors) begin
+      $fatal(1, "stopping after %0d failures", error_count);
+    end
+  endtask
+
+  function automatic string response_text(input bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    wait (clocks_running);
+    #(core_phase);
+    forever begin
+      clk_core = ~clk_core;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(smp_phase);
+    forever begin
+      clk_smp = ~clk_smp;
+      #(smp_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(hclk_phase);
+    forever begin
+      hclk = ~hclk;
+      #(HCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(tclk_phase);
+    forever begin
+      tclk = ~tclk;
+      #(TCLK_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+    if (!rst_core_n) begin
+      core_edges_in_reset++;
+    end else begin
+      core_edges_in_reset = 0;
+    end
+  end
+
+  always @(posedge hclk) begin
+    hclk_edge_time = $realtime;
+    if (!hresetn) begin
+      hclk_edges_in_reset++;
+    end else begin
+      hclk_edges_in_reset = 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // vector player: one line per clk_smp cycle, captured at the next rising edge
+
+  initial begin
+    wait (clocks_running);
+    forever begin
+      @(posedge clk_smp);
+      if (driven_line >= 0) begin
+        capture_time[driven_line] = $realtime;
+        lines_presented = driven_line + 1;
+        driven_line = -1;
+      end
+      #(SMP_DRIVE);
+      if (stream_released && next_line < vector_count) begin
+        smp_valid = vectors[next_line][69];
+        smp_win_end = vectors[next_line][68];
+        smp_win_start = vectors[next_line][67];
+        smp_subband = vectors[next_line][66:64];
+        smp_iq = vectors[next_line][63:0];
+        driven_line = next_line;
+        next_line++;
+      end else begin
+        smp_valid = 1'b0;
+        smp_win_end = 1'b0;
+        smp_win_start = 1'b0;
+        smp_subband = 3'd0;
+        smp_iq = 64'd0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // grant monitor, sampled half a core cycle after each rising edge
+
+  task automatic check_decision(input logic [511:0] mask, input realtime strobe_time);
+    int index;
+    real latency;
+    index = strobes_seen;
+    strobes_seen++;
+    if (index >= decision_count) begin
+      fail($sformatf("grant_strobe %0d with no expected decision left, mask %h", index, mask));
+      return;
+    end
+    if (mask === expected_mask[index]) begin
+      took_alternate[index] = 1'b0;
+    end else if (has_alternate[index] && mask === alternate_mask[index]) begin
+      took_alternate[index] = 1'b1;
+    end else begin
+      fail($sformatf("decision %0d: grant_mask %h, expected %h%s", index, mask, expected_mask[index],
+                     has_alternate[index] ? $sformatf(" or %h", alternate_mask[index]) : ""));
+    end
+    if (well_formed[index]) begin
+      well_formed_seen++;
+      if (end_line[index] < 0 || end_line[index] >= lines_presented) begin
+        fail($sformatf("decision %0d strobed before its end vector (line %0d) was captured", index, end_line[index]));
+      end else begin
+        latency = (strobe_time - capture_time[end_line[index]]) / core_period;
+        if (latency > worst_latency) begin
+          worst_latency = latency;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          fail($sformatf("decision %0d: grant latency %0.2f core cycles exceeds the specification's %0.0f",
+                         index, latency, LATENCY_LIMIT));
+        end
+      end
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    if (monitors_on) begin
+      if (grant_strobe) begin
+        if (previous_strobe) begin
+          fail("grant_strobe high for more than one core cycle");
+        end
+        if (!rst_core_n && core_edges_in_reset >= 3) begin
+          fail($sformatf("grant_strobe %0d core cycles into a core reset", core_edges_in_reset));
+        end
+        check_decision(grant_mask, core_edge_time);
+      end else if (grant_mask !== previous_mask) begin
+        if (!(rst_core_n == 1'b0 && grant_mask == '0)) begin
+          fail($sformatf("grant_mask changed without grant_strobe: %h", grant_mask));
+        end
+      end
+      if (!rst_core_n && core_edges_in_reset >= 4 && grant_mask != '0) begin
+        fail($sformatf("grant_mask not zero %0d core cycles into a core reset", core_edges_in_reset));
+      end
+      previous_strobe = grant_strobe;
+      previous_mask = grant_mask;
+    end
+  end
+
+  // the bridge answers no transfer while in reset
+  always @(negedge hclk) begin
+    if (monitors_on && !hresetn && hclk_edges_in_reset >= 3 && hreadyout !== 1'b1) begin
+      fail($sformatf("hreadyout low %0d hclk cycles into hresetn", hclk_edges_in_reset));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master: single NONSEQ transfers, hready = hreadyout
+
+  // Start an address phase only in the first half of an hclk cycle, so the
+  // negedge sample below always belongs to the edge that takes the address.
+  task automatic ahb_align();
+    real elapsed;
+    elapsed = $realtime - hclk_edge_time;
+    if (hclk === 1'b1 && elapsed < HCLK_PERIOD / 2.0 - 0.5) begin
+      if (elapsed < HCLK_DRIVE) begin
+        #(HCLK_DRIVE - elapsed);
+      end
+    end else begin
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+    end
+  endtask
+
+  task automatic hclk_step();
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+  endtask
+
+  task automatic bus_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    haddr = 16'd0;
+  endtask
+
+  // One process runs every transfer, so the bus sequence exists once in the compiled bench.
+  // An hresetn seen by the master ends its transfer at once, as a master in reset would.
+  initial begin
+    bit ready;
+    bit response;
+    bit error_pending;
+    int cycles;
+    wait (clocks_running);
+    forever begin
+      wait (request_pending);
+      request_error = 1'b0;
+      request_read_data = 32'd0;
+      request_aborted = 1'b0;
+      ahb_align();
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = request_address;
+      hwrite = request_write;
+      hsize = request_size;
+
+      // address phase
+      cycles = 0;
+      forever begin
+        @(negedge hclk);
+        ready = hreadyout;
+        if (!hresetn && !request_through_reset) begin
+          request_aborted = 1'b1;
+          bus_idle();
+          hclk_step();
+          break;
+        end
+        hclk_step();
+        if (ready) begin
+          break;
+        end
+        cycles++;
+        if (cycles > AHB_WAIT_LIMIT) begin
+          fail($sformatf("address phase at %h held for %0d hclk cycles", request_address, cycles));
+          bus_idle();
+          request_aborted = 1'b1;
+          break;
+        end
+      end
+
+      // data phase, with the two-cycle ERROR response
+      if (!request_aborted) begin
+        bus_idle();
+        if (request_write) begin
+          hwdata = request_data;
+        end
+        error_pending = 1'b0;
+        cycles = 0;
+        forever begin
+          @(negedge hclk);
+          ready = hreadyout;
+          response = hresp;
+          request_read_data = hrdata;
+          if (!hresetn && !request_through_reset) begin
+            request_aborted = 1'b1;
+            hclk_step();
+            break;
+          end
+          hclk_step();
+          if (ready) begin
+            if (response && !error_pending) begin
+              fail($sformatf("ERROR response at %h without its first cycle", request_address));
+            end
+            if (!response && error_pending) begin
+              fail($sformatf("ERROR response at %h without its second cycle", request_address));
+            end
+            request_error = response;
+            break;
+          end
+          if (error_pending) begin
+            fail($sformatf("wait state after the first ERROR cycle at %h", request_address));
+          end
+          error_pending = response;
+          cycles++;
+          if (cycles > AHB_WAIT_LIMIT) begin
+            fail($sformatf("data phase at %h held for %0d hclk cycles", request_address, cycles));
+            request_aborted = 1'b1;
+            break;
+          end
+        end
+        if (!request_aborted && !request_error && !request_through_reset) begin
+          crossed_count++;
+        end
+      end
+      request_pending = 1'b0;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] data, input bit through_reset,
+                              output bit error, output logic [31:0] read_data, output bit aborted);
+    request_write = write;
+    request_address = address;
+    request_size = size;
+    request_data = data;
+    request_through_reset = through_reset;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    error = request_error;
+    read_data = request_read_data;
+    aborted = request_aborted;
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit aborted;
+    ahb_transfer(1'b1, address, 3'd2, data, 1'b0, error, unused, aborted);
+    if (aborted) begin
+      fail($sformatf("write %h ended without response", address));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data, output bit error);
+    bit aborted;
+    ahb_transfer(1'b0, address, 3'd2, 32'd0, 1'b0, error, data, aborted);
+    if (aborted) begin
+      fail($sformatf("read %h ended without response", address));
+    end
+  endtask
+
+  task automatic write_check(input logic [15:0] address, input logic [31:0] data, input bit expect_error);
+    bit error;
+    ahb_write(address, data, error);
+    if (error != expect_error) begin
+      fail($sformatf("write %h = %h: %s, expected %s", address, data, response_text(error),
+                     response_text(expect_error)));
+    end
+  endtask
+
+  task automatic read_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    bit error;
+    logic [31:0] data;
+    ahb_read(address, data, error);
+    if (error || (data & mask) != (expected & mask)) begin
+      fail($sformatf("read %h = %h (%s), expected %h under mask %h", address, data, response_text(error),
+                     expected, mask));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // case files
+
+  task automatic load_case();
+    string folder;
+    int lines;
+    folder = {case_dir, "/", test_name};
+    foreach (meta[i]) begin
+      meta[i] = '1;
+    end
+    for (int i = 0; i < MAX_VECTORS; i++) begin
+      vectors[i] = '1;
+    end
+    for (int i = 0; i < MAX_DECISIONS; i++) begin
+      grant_lines[i] = '1;
+      window_lines[i] = '1;
+    end
+    for (int i = 0; i < MAX_SCRIPT; i++) begin
+      script[i] = '1;
+    end
+    $readmemh({folder, "/meta.hex"}, meta);
+    check(meta[4] !== '1 && meta[5] === '1, {folder, "/meta.hex does not hold five words"});
+    check(meta[0] > 0 && meta[0] < MAX_VECTORS, $sformatf("meta: %0d vector lines", meta[0]));
+    check(meta[1] < MAX_DECISIONS, $sformatf("meta: %0d grant lines", meta[1]));
+    check(meta[2] > 0 && meta[2] < MAX_SCRIPT, $sformatf("meta: %0d script lines", meta[2]));
+    check(meta[3] >= 10000 && meta[3] <= 40000, $sformatf("meta: clk_smp period %0d x 0.1 ps", meta[3]));
+    check(meta[4] <= 1, $sformatf("meta: figure flag %0d", meta[4]));
+    if (error_count > 0) begin
+      return;
+    end
+    $readmemh({folder, "/vectors.hex"}, vectors);
+    $readmemh({folder, "/grants.hex"}, grant_lines);
+    $readmemh({folder, "/windows.hex"}, window_lines);
+    $readmemh({folder, "/ahb.hex"}, script);
+
+    // line counts against meta: unread lines keep their all-ones fill
+    lines = meta[0];
+    check(vectors[lines - 1][71:70] == 2'b00 && vectors[lines][71:70] == 2'b11,
+          {folder, "/vectors.hex line count differs from meta"});
+    lines = meta[1];
+    check((lines == 0 || grant_lines[lines - 1][512] == 1'b0) && grant_lines[lines][512] == 1'b1,
+          {folder, "/grants.hex line count differs from meta"});
+    check((lines == 0 || window_lines[lines - 1] !== '1) && window_lines[lines] === '1,
+          {folder, "/windows.hex line count differs from meta"});
+    lines = meta[2];
+    check(script[lines - 1][104] == 1'b0 && script[lines][104] == 1'b1,
+          {folder, "/ahb.hex line count differs from meta"});
+
+    vector_count = meta[0];
+    decision_count = meta[1];
+    smp_period = real'(meta[3]) * 1.0e-4;
+    for (int i = 0; i < decision_count; i++) begin
+      expected_mask[i] = grant_lines[i][511:0];
+      has_alternate[i] = 1'b0;
+      well_formed[i] = window_lines[i][31];
+      end_line[i] = int'(window_lines[i][30:0]);
+      if (well_formed[i]) begin
+        check(end_line[i] < vector_count && vectors[end_line[i]][69] && vectors[end_line[i]][68],
+              $sformatf("windows.hex line %0d: line %0d is no valid end-flag vector", i, end_line[i]));
+      end else begin
+        check(end_line[i] == NO_LINE || end_line[i] < vector_count,
+              $sformatf("windows.hex line %0d: line %0d out of range", i, end_line[i]));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // script interpreter of the model-based runs
+
+  task automatic run_script();
+    logic [7:0] op;
+    logic [31:0] argument;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] read_data;
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    bit ended;
+    int polls;
+    ended = 1'b0;
+    for (int line = 0; line < int'(meta[2]) && !ended; line++) begin
+      op = script[line][103:96];
+      argument = script[line][95:64];
+      data = script[line][63:32];
+      mask = script[line][31:0];
+      case (op)
+        8'h00: begin
+          ended = 1'b1;
+        end
+        8'h01, 8'h02: begin
+          ahb_write(argument[15:0], data, error);
+          if (error != (op == 8'h02)) begin
+            fail($sformatf("ahb.hex line %0d: write %h = %h got %s", line, argument[15:0], data,
+                           response_text(error)));
+          end
+        end
+        8'h03: begin
+          ahb_read(argument[15:0], read_data, error);
+          if (error || (read_data & mask) != (data & mask)) begin
+            fail($sformatf("ahb.hex line %0d: read %h = %h (%s), expected %h under mask %h", line, argument[15:0],
+                           read_data, response_text(error), data, mask));
+          end
+        end
+        8'h04: begin
+          ahb_read(argument[15:0], read_data, error);
+          if (!error) begin
+            fail($sformatf("ahb.hex line %0d: read %h got OKAY, expected ERROR", line, argument[15:0]));
+          end
+        end
+        8'h05: begin
+          while (lines_presented < int'(argument)) begin
+            hclk_step();
+          end
+        end
+        8'h06: begin
+          repeat (argument) begin
+            hclk_step();
+          end
+        end
+        8'h07: begin
+          while (strobes_seen < int'(argument)) begin
+            hclk_step();
+          end
+        end
+        8'h08: begin
+          polls = 0;
+          forever begin
+            ahb_read(argument[15:0], read_data, error);
+            polls++;
+            if (!error && (read_data & mask) == (data & mask)) begin
+              break;
+            end
+            if (polls >= POLL_LIMIT) begin
+              fail($sformatf("ahb.hex line %0d: %h read %0d times, last %h, waiting for %h under mask %h",
+                             line, argument[15:0], polls, read_data, data, mask));
+              break;
+            end
+          end
+        end
+        8'h09: begin
+          stream_released = 1'b1;
+        end
+        8'h0A: begin
+          ahb_read(argument[15:0], read_data, error);
+          if (error || (read_data != data && read_data != mask)) begin
+            fail($sformatf("ahb.hex line %0d: read %h = %h (%s), expected %h or %h", line, argument[15:0],
+                           read_data, response_text(error), data, mask));
+          end
+        end
+        8'h0B: begin
+          ahb_transfer(1'b1, argument[15:0], argument[18:16], data, 1'b0, error, unused, aborted);
+          if (aborted || !error) begin
+            fail($sformatf("ahb.hex line %0d: write with hsize %0d got OKAY", line, argument[18:16]));
+          end
+        end
+        8'h0C: begin
+          ahb_transfer(1'b1, argument[15:0], 3'd2, data, 1'b0, error, unused, aborted);
+          if (aborted || !error) begin
+            fail($sformatf("ahb.hex line %0d: unaligned write %h got OKAY", line, argument[15:0]));
+          end
+        end
+        default: begin
+          fail($sformatf("ahb.hex line %0d: unknown op %h", line, op));
+        end
+      endcase
+    end
+    if (!ended) begin
+      fail("ahb.hex has no end of script");
+    end
+  endtask
+
+  task automatic run_model_case();
+    realtime deadline;
+    logic [31:0] drops;
+    bit error;
+    run_script();
+
+    // every grants line matched, within the time the stream still needs
+    deadline = $realtime + real'(vector_count - lines_presented) * smp_period + 2000.0;
+    while (strobes_seen < decision_count && $realtime < deadline) begin
+      hclk_step();
+    end
+    check(strobes_seen >= decision_count,
+          $sformatf("%0d of %0d grants lines left unmatched", decision_count - strobes_seen, decision_count));
+
+    // the rest of the stream must not strobe again
+    if (stream_released) begin
+      while (lines_presented < vector_count) begin
+        hclk_step();
+      end
+    end
+    repeat (50) begin
+      hclk_step();
+    end
+
+    if (meta[4] == 1) begin
+      ahb_read(REG_DROP_COUNT, drops, error);
+      check(!error && drops[15:0] == 16'd0, $sformatf("DROP_COUNT %0d, the rate needs every vector", drops[15:0]));
+      print_rate();
+    end
+  endtask
+
+  // vectors of well-formed windows per microsecond, from the first start vector to one
+  // clk_smp period after the last end vector
+  task automatic print_rate();
+    int first_start;
+    int last_end;
+    int window_vectors;
+    int start;
+    real span;
+    real rate;
+    first_start = -1;
+    last_end = -1;
+    window_vectors = 0;
+    for (int i = 0; i < decision_count; i++) begin
+      if (well_formed[i]) begin
+        start = end_line[i];
+        while (start > 0 && !(vectors[start][69] && vectors[start][67])) begin
+          start--;
+        end
+        for (int j = start; j <= end_line[i]; j++) begin
+          window_vectors += int'(vectors[j][69]);
+        end
+        if (first_start < 0) begin
+          first_start = start;
+        end
+        last_end = end_line[i];
+      end
+    end
+    if (first_start < 0) begin
+      fail("no well-formed window to measure the rate on");
+      return;
+    end
+    span = capture_time[last_end] + smp_period - capture_time[first_start];
+    rate = real'(window_vectors) / span * 1000.0;
+    $display("FIGURE vectors_per_us %0.2f", rate);
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset runs: stream and decisions built by the bench
+
+  function automatic logic [71:0] vector_line(input bit valid, input bit start, input bit finish,
+                                              input logic [2:0] subband, input logic [63:0] iq);
+    return {2'b00, valid, finish, start, subband, iq};
+  endfunction
+
+  task automatic push_line(input logic [71:0] line);
+    if (vector_count >= MAX_VECTORS) begin
+      fail("vector stream longer than the bench holds");
+      return;
+    end
+    vectors[vector_count] = line;
+    vector_count++;
+  endtask
+
+  task automatic push_idle(input int count);
+    repeat (count) begin
+      push_line(vector_line(1'b0, 1'b0, 1'b0, 3'd0, 64'd0));
+    end
+  endtask
+
+  // Sensing beam 0 is busy in subbands 0 to 3, every other pair is idle. Stream 0 of
+  // those subbands is never zero, and subbands 4 to 7 carry zero samples.
+  function automatic logic [63:0] window_sample(input int subband);
+    logic [63:0] iq;
+    iq = {$urandom, $urandom};
+    if (subband >= 4) begin
+      return 64'd0;
+    end
+    if (iq[7:0] == 8'd0) begin
+      iq[7:0] = 8'd1;
+    end
+    return iq;
+  endfunction
+
+  // a window of the given length, or the start of one without its end flag
+  task automatic push_window(input int length, input bit with_end, output int first, output int last);
+    first = vector_count;
+    for (int j = 0; j < length; j++) begin
+      push_line(vector_line(1'b1, j == 0, with_end && j == length - 1, 3'(j % 8), window_sample(j % 8)));
+    end
+    last = vector_count - 1;
+  endtask
+
+  task automatic push_filler(input int count);
+    for (int j = 0; j < count; j++) begin
+      push_line(vector_line(1'b1, 1'b0, 1'b0, 3'(j % 8), window_sample(j % 8)));
+    end
+  endtask
+
+  task automatic expect_decision(input logic [511:0] mask, input bit two_options, input logic [511:0] other,
+                                 input bit formed, input int last);
+    if (decision_count >= MAX_DECISIONS) begin
+      fail("more decisions than the bench holds");
+      return;
+    end
+    expected_mask[decision_count] = mask;
+    alternate_mask[decision_count] = other;
+    has_alternate[decision_count] = two_options;
+    well_formed[decision_count] = formed;
+    end_line[decision_count] = last;
+    decision_count++;
+  endtask
+
+  // Grant mask of a configuration: 1 puts sensing beam k on transmit beams 16k to 16k+15,
+  // 2 reverses the order, 0 is the reset coverage.
+  function automatic logic [511:0] config_mask(input int configuration);
+    case (configuration)
+      1: return {{48{8'hFF}}, {16{8'hF0}}};
+      2: return {{16{8'hF0}}, {48{8'hFF}}};
+      default: return '0;
+    endcase
+  endfunction
+
+  task automatic write_coverage(input int configuration, input bit every_half);
+    logic [31:0] low [SENSING_BEAMS];
+    logic [31:0] high [SENSING_BEAMS];
+    if (configuration == 1) begin
+      low = '{32'h0000_FFFF, 32'hFFFF_0000, 32'h0, 32'h0};
+      high = '{32'h0, 32'h0, 32'h0000_FFFF, 32'hFFFF_0000};
+    end else begin
+      low = '{32'h0, 32'h0, 32'hFFFF_0000, 32'h0000_FFFF};
+      high = '{32'hFFFF_0000, 32'h0000_FFFF, 32'h0, 32'h0};
+    end
+    for (int k = 0; k < SENSING_BEAMS; k++) begin
+      if (every_half || low[k] != 0) begin
+        write_check(REG_COVERAGE + 16'(8 * k), low[k], 1'b0);
+      end
+      if (every_half || high[k] != 0) begin
+        write_check(REG_COVERAGE + 16'(8 * k + 4), high[k], 1'b0);
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] coverage_word(input int configuration, input int k, input bit high_half);
+    logic [63:0] word;
+    int first;
+    first = (configuration == 1) ? 16 * k : 16 * (SENSING_BEAMS - 1 - k);
+    word = 64'hFFFF << first;
+    return high_half ? word[63:32] : word[31:0];
+  endfunction
+
+  // Memories survive every reset, so they are loaded once per run.
+  task automatic load_memories();
+    logic [15:0] address;
+    for (int k = 0; k < SENSING_BEAMS; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        address = MEM_WEIGHT + 16'(16'h400 * k + 8 * s);
+        write_check(address, (k == 0) ? TEST_WEIGHT : 32'd0, 1'b0);
+        write_check(address + 16'd4, 32'd0, 1'b0);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      write_check(MEM_FLOOR + 16'(4 * s), 32'd0, 1'b0);
+    end
+  endtask
+
+  // Registers after a core reset: length, coverage, commit.
+  task automatic configure(input int configuration, input bit every_half);
+    write_check(REG_WINDOW_LENGTH, TEST_WINDOW, 1'b0);
+    write_coverage(configuration, every_half);
+    write_check(REG_COMMIT, 32'd1, 1'b0);
+  endtask
+
+  task automatic wait_decisions(input int count, input string what);
+    realtime deadline;
+    deadline = $realtime + 4000.0;
+    while (strobes_seen < count && $realtime < deadline) begin
+      hclk_step();
+    end
+    check(strobes_seen >= count, $sformatf("%s: %0d of %0d decisions seen", what, strobes_seen, count));
+  endtask
+
+  task automatic wait_line(input int line);
+    wait (lines_presented > line);
+  endtask
+
+  task automatic wait_stream_done();
+    while (lines_presented < vector_count) begin
+      hclk_step();
+    end
+  endtask
+
+  // One window in the given configuration, decided and counted.
+  task automatic decide_window(input int configuration, input string what);
+    int first;
+    int last;
+    push_window(TEST_WINDOW, 1'b1, first, last);
+    expect_decision(config_mask(configuration), 1'b0, '0, 1'b1, last);
+    expected_window_count++;
+    wait_decisions(decision_count, what);
+  endtask
+
+  task automatic check_counts();
+    read_check(REG_WINDOW_COUNT, expected_window_count, '1);
+    read_check(REG_MALFORMED_COUNT, expected_malformed_count, '1);
+  endtask
+
+  // every register at its reset value
+  task automatic check_reset_values();
+    read_check(REG_ID, ID_VALUE, '1);
+    read_check(REG_WINDOW_LENGTH, WINDOW_LENGTH_RESET, '1);
+    read_check(REG_FLOOR_CONTROL, FLOOR_CONTROL_RESET, '1);
+    read_check(REG_COMMIT, 32'd0, 32'h1);
+    read_check(REG_STATUS, 32'd0, 32'h1);
+    read_check(REG_WINDOW_COUNT, 32'd0, '1);
+    read_check(REG_MALFORMED_COUNT, 32'd0, '1);
+    read_check(REG_DROP_COUNT, 32'd0, 32'hFFFF);
+    for (int k = 0; k < SENSING_BEAMS; k++) begin
+      read_check(REG_SELECT + 16'(4 * k), 32'd0, 32'hF);
+      read_check(REG_COVERAGE + 16'(8 * k), 32'd0, '1);
+      read_check(REG_COVERAGE + 16'(8 * k + 4), 32'd0, '1);
+    end
+  endtask
+
+  // A write and a read right after a reset ends, in either order, on FLOOR_CONTROL.
+  // Where ERROR is allowed it must have had no effect, which the readback shows.
+  task automatic probe_after_reset(input bit read_first, input logic [31:0] old_value, input logic [31:0] value,
+                                   input bit error_allowed, input string what);
+    bit write_error;
+    bit read_error;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int tries;
+    if (read_first) begin
+      ahb_read(REG_FLOOR_CONTROL, data, read_error);
+      check(!read_error || error_allowed, {what, ": first read after the reset got ERROR"});
+      check(read_error || data == old_value, $sformatf("%s: first read after the reset = %h, expected %h",
+                                                    what, data, old_value));
+    end
+    ahb_write(REG_FLOOR_CONTROL, value, write_error);
+    check(!write_error || error_allowed, {what, ": write right after the reset got ERROR"});
+    expected = write_error ? old_value : value;
+    tries = 0;
+    do begin
+      ahb_read(REG_FLOOR_CONTROL, data, read_error);
+      tries++;
+    end while (read_error && error_allowed && tries < 4);
+    check(!read_error, {what, ": reads keep getting ERROR after the reset"});
+    check(data == expected, $sformatf("%s: FLOOR_CONTROL = %h after a write that got %s, expected %h",
+                                      what, data, response_text(write_error), expected));
+    if (!write_error) begin
+      write_check(REG_FLOOR_CONTROL, old_value, 1'b0);
+    end
+  endtask
+
+  // Bring the count of accesses passed to the core to the wanted parity.
+  task automatic access_parity(input int parity);
+    if ((crossed_count % 2) != parity) begin
+      read_check(REG_ID, ID_VALUE, '1);
+    end
+  endtask
+
+  task automatic initial_setup();
+    read_check(REG_ID, ID_VALUE, '1);
+    load_memories();
+    configure(1, 1'b0);
+    decide_window(1, "first window");
+    check_counts();
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset_core: core reset alone in mid-traffic
+
+  task automatic core_reset_trial(input int trial);
+    int first;
+    int last;
+    int unused_first;
+    bit error;
+    bit aborted;
+    logic [31:0] unused;
+    logic [31:0] probe_value;
+    string what;
+    what = $sformatf("core reset trial %0d", trial);
+    probe_value = 32'h0123_0005 + 32'(trial);
+
+    // registers away from their reset values
+    write_check(REG_FLOOR_CONTROL, 32'h0345_0007, 1'b0);
+    for (int k = 1; k < SENSING_BEAMS; k++) begin
+      write_check(REG_SELECT + 16'(4 * k), 32'(k + 8), 1'b0);
+    end
+    write_check(MEM_WEIGHT + 16'h0C00 + 16'(8 * 127), 32'hDEAD_BEEF, 1'b0);
+    if (trial >= 2) begin
+      access_parity(trial % 2);
+    end
+
+    // a short window and a full one decided, the next one cut by the reset, then plain
+    // vectors through the reset
+    push_window(TEST_WINDOW - 24, 1'b1, first, last);
+    expect_decision('0, 1'b0, '0, 1'b0, last);
+    expected_malformed_count++;
+    push_window(TEST_WINDOW, 1'b1, first, last);
+    expect_decision(config_mask(1), 1'b0, '0, 1'b1, last);
+    expected_window_count++;
+    push_window(TEST_WINDOW, 1'b1, unused_first, last);
+    push_filler(40);
+    wait_line(unused_first + 16);
+    check(strobes_seen == decision_count, {what, ": window before the reset not decided in time"});
+
+    ahb_align();
+    if (trial < 2) begin
+      // An access in flight at the reset ends with ERROR. Trial 0 asserts the reset in
+      // its address phase, trial 1 one cycle into its data phase, where a response the
+      // bridge already had may still be OKAY.
+      fork
+        begin
+          ahb_transfer(1'b1, REG_SELECT, 3'd2, 32'd5, 1'b0, error, unused, aborted);
+          check(!aborted, {what, ": access ended without response"});
+          if (trial == 0) begin
+            check(error, {what, ": access outstanding at the core reset got OKAY"});
+          end
+          crossed_count += error ? 1 : 0;
+        end
+        begin
+          #((trial == 0) ? 0.5 : HCLK_PERIOD * 2.0 - HCLK_DRIVE + 1.0);
+          rst_core_n = 1'b0;
+          #(RESET_LENGTH);
+          rst_core_n = 1'b1;
+        end
+      join
+    end else begin
+      write_check(REG_SELECT, 32'd6, 1'b0);
+      #(0.8);
+      rst_core_n = 1'b0;
+      #(RESET_LENGTH);
+      rst_core_n = 1'b1;
+    end
+    expected_window_count = 0;
+    expected_malformed_count = 0;
+
+    // at once: write and read, then every register at its reset value
+    probe_after_reset(trial % 2 == 1, FLOOR_CONTROL_RESET, probe_value, 1'b1, what);
+    check_reset_values();
+
+    // the weight staging register was cleared
+    write_check(MEM_WEIGHT + 16'h0C00 + 16'(8 * 127 + 4), 32'h1234_5678, 1'b0);
+    read_check(MEM_WEIGHT + 16'h0C00 + 16'(8 * 127), 32'd0, '1);
+    read_check(MEM_WEIGHT + 16'h0C00 + 16'(8 * 127 + 4), 32'h1234_5678, '1);
+
+    // back in service
+    wait_stream_done();
+    configure(1, 1'b0);
+    decide_window(1, {what, ": window after the reset"});
+    check_counts();
+  endtask
+
+  task automatic run_reset_core();
+    int filler;
+    logic [31:0] drops;
+    bit error;
+    initial_setup();
+
+    // drops to be cleared by the core reset
+    filler = vector_count;
+    push_filler(48);
+    wait_line(filler + 4);
+    rst_smp_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+    wait_stream_done();
+    ahb_read(REG_DROP_COUNT, drops, error);
+    check(!error && drops[15:0] != 16'd0, "no vector counted in DROP_COUNT during rst_smp_n");
+
+    for (int trial = 0; trial < 4; trial++) begin
+      core_reset_trial(trial);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset_smp: sample-side reset alone in mid-traffic
+
+  task automatic smp_reset_trial(input int trial);
+    int first;
+    int last;
+    int cut;
+    int rise_line;
+    int counted;
+    int flush_decision;
+    real fraction;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    bit error;
+    string what;
+    what = $sformatf("sample reset trial %0d", trial);
+    fraction = 0.25 + 0.5 * real'($urandom_range(0, 1000)) / 1000.0;
+    ahb_read(REG_DROP_COUNT, drops_before, error);
+    check(!error, {what, ": DROP_COUNT read got ERROR"});
+    access_parity(trial % 2);
+
+    // Line positions follow the clk_smp edges. The reset falls between the edges of lines
+    // cut and cut + 1 and rises 64 ns later. The lines right after the fall and the second
+    // one after the rise are idle, because the synchronizers decide their fate. Every valid
+    // line between is dropped and counted, including the first one after the rise.
+    push_window(24, 1'b0, first, last);
+    cut = last;
+    rise_line = cut + 1 + int'($floor(fraction + RESET_LENGTH / smp_period));
+    push_idle(4);
+    counted = 0;
+    for (int line = cut + 5; line <= rise_line; line++) begin
+      push_line(vector_line(1'b1, line == cut + 5, line == cut + 12, 3'(line % 8), window_sample(line % 8)));
+      counted++;
+    end
+    push_idle(1);
+    push_window(TEST_WINDOW, 1'b1, first, last);
+    flush_decision = decision_count;
+    expect_decision('0, 1'b0, '0, 1'b0, NO_LINE);
+    expected_malformed_count++;
+    expect_decision(config_mask(1), 1'b0, '0, 1'b1, last);
+    expected_window_count++;
+
+    wait_line(cut);
+    fork
+      begin
+        #(fraction * smp_period);
+        rst_smp_n = 1'b0;
+        #(RESET_LENGTH);
+        rst_smp_n = 1'b1;
+      end
+      begin
+        // the bridge carries on through a sample-side reset
+        #(20.0);
+        read_check(REG_WINDOW_LENGTH, TEST_WINDOW, '1);
+      end
+    join
+    if (strobes_seen <= flush_decision) begin
+      fail({what, ": the open window was not closed during the reset"});
+    end
+    probe_after_reset(trial % 2 == 1, FLOOR_CONTROL_RESET, 32'h0222_0004 + 32'(trial), 1'b0, what);
+    wait_decisions(decision_count, what);
+    ahb_read(REG_DROP_COUNT, drops_after, error);
+    check(!error && drops_after[15:0] == drops_before[15:0] + 16'(counted),
+          $sformatf("%s: DROP_COUNT %0d, expected %0d + %0d", what, drops_after[15:0], drops_before[15:0], counted));
+    check_counts();
+    decide_window(1, {what, ": next window"});
+  endtask
+
+  task automatic run_reset_smp();
+    initial_setup();
+    for (int trial = 0; trial < 3; trial++) begin
+      smp_reset_trial(trial);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset_ahb: hresetn alone, at each cycle offset of a commit the core has sampled
+
+  task automatic ahb_reset_trial(input int offset, input int configuration);
+    int first;
+    int last;
+    int previous;
+    bit error;
+    bit aborted;
+    logic [31:0] data;
+    bit in_reset_error;
+    bit in_reset_aborted;
+    logic [31:0] in_reset_data;
+    realtime fall_time;
+    logic [31:0] probe_value;
+    string what;
+    what = $sformatf("hresetn at offset %0d", offset);
+    previous = (configuration == 1) ? 2 : 1;
+    probe_value = 32'h0111_0003 + 32'(offset);
+
+    write_coverage(configuration, 1'b1);
+    access_parity(offset % 2);
+
+    // The commit's address phase is taken one cycle after the drive point. Its window
+    // starts about when hresetn falls, so a second execution of the commit would leave
+    // the pending flag set after that start.
+    ahb_align();
+    fork
+      begin
+        ahb_transfer(1'b1, REG_COMMIT, 3'd2, 32'd1, 1'b0, error, data, aborted);
+        check(aborted || !error, {what, ": commit got ERROR"});
+        crossed_count += aborted ? 1 : 0;
+      end
+      begin
+        #(HCLK_PERIOD * real'(1 + offset) - HCLK_DRIVE - 1.5 * smp_period);
+        push_window(TEST_WINDOW, 1'b1, first, last);
+        expect_decision(config_mask(configuration), 1'b1, config_mask(previous), 1'b1, last);
+        expected_window_count++;
+      end
+      begin
+        #(HCLK_PERIOD * real'(1 + offset) - HCLK_DRIVE + 1.0);
+        hresetn = 1'b0;
+        fall_time = $realtime;
+        repeat (4) begin
+          @(posedge hclk);
+        end
+        #(HCLK_DRIVE);
+        // no transfer is taken during the reset
+        ahb_transfer(1'b1, REG_WINDOW_LENGTH, 3'd2, 32'd128, 1'b1, in_reset_error, in_reset_data, in_reset_aborted);
+        #(fall_time + RESET_LENGTH - $realtime);
+        hresetn = 1'b1;
+      end
+    join
+
+    // right after: a read that must be held and carried out, then a write
+    read_check(REG_COVERAGE + ((configuration == 1) ? 16'd0 : 16'd4),
+               coverage_word(configuration, 0, configuration != 1), '1);
+    probe_after_reset(1'b0, FLOOR_CONTROL_RESET, probe_value, 1'b0, what);
+
+    wait_decisions(decision_count, what);
+    if (took_alternate[decision_count - 1]) begin
+      // the commit applies at the next start
+      read_check(REG_STATUS, 32'd1, 32'h1);
+      decide_window(configuration, {what, ": window after the late commit"});
+    end
+    read_check(REG_STATUS, 32'd0, 32'h1);
+    repeat (25) begin
+      hclk_step();
+    end
+    read_check(REG_STATUS, 32'd0, 32'h1);
+    read_check(REG_WINDOW_LENGTH, TEST_WINDOW, '1);
+    decide_window(configuration, {what, ": next window"});
+    check_counts();
+  endtask
+
+  // hresetn with nothing outstanding, after a commit that a window start has applied
+  task automatic ahb_reset_idle_trial(input int parity);
+    string what;
+    what = $sformatf("idle hresetn, parity %0d", parity);
+    write_coverage(1, 1'b1);
+    access_parity(1 - parity);
+    write_check(REG_COMMIT, 32'd1, 1'b0);
+    decide_window(1, {what, ": window applying the commit"});
+    hclk_step();
+    #(0.8);
+    hresetn = 1'b0;
+    #(RESET_LENGTH);
+    hresetn = 1'b1;
+    read_check(REG_STATUS, 32'd0, 32'h1);
+    probe_after_reset(1'b0, FLOOR_CONTROL_RESET, 32'h0333_0006, 1'b0, what);
+    read_check(REG_STATUS, 32'd0, 32'h1);
+    decide_window(1, {what, ": next window"});
+  endtask
+
+  task automatic run_reset_ahb();
+    initial_setup();
+    ahb_reset_idle_trial(0);
+    ahb_reset_idle_trial(1);
+    for (int offset = 1; offset <= 8; offset++) begin
+      ahb_reset_trial(offset, (offset % 2 == 1) ? 2 : 1);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset_all: the three resets together at the minimum length
+
+  task automatic all_resets(input real length);
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    hresetn = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    hresetn = 1'b1;
+  endtask
+
+  task automatic after_all_resets(input string what, input int trial);
+    expected_window_count = 0;
+    expected_malformed_count = 0;
+    probe_after_reset(trial % 2 == 1, FLOOR_CONTROL_RESET, 32'h0444_0008, 1'b1, what);
+    check_reset_values();
+    wait_stream_done();
+    configure(1, 1'b0);
+    decide_window(1, {what, ": window after the reset"});
+    check_counts();
+  endtask
+
+  task automatic run_reset_all();
+    int first;
+    int last;
+    int line;
+    bit error;
+    bit aborted;
+    logic [31:0] unused;
+    initial_setup();
+
+    // from a random state: windows flowing and an access on the bus
+    push_window(TEST_WINDOW, 1'b1, first, last);
+    expect_decision(config_mask(1), 1'b0, '0, 1'b1, last);
+    push_window(40, 1'b0, first, last);
+    line = first + $urandom_range(16, 24);
+    wait_line(line);
+    fork
+      begin
+        ahb_transfer(1'b1, REG_SELECT, 3'd2, 32'd9, 1'b0, error, unused, aborted);
+      end
+      begin
+        #(real'($urandom_range(0, 4000)) / 1000.0);
+        all_resets(RESET_LENGTH);
+      end
+    join
+    after_all_resets("resets from a random state", 0);
+
+    // each cycle offset across an AHB transfer's crossing
+    for (int offset = 0; offset < 8; offset++) begin
+      ahb_align();
+      fork
+        begin
+          ahb_transfer(1'b1, REG_SELECT, 3'd2, 32'd9, 1'b0, error, unused, aborted);
+        end
+        begin
+          #(HCLK_PERIOD * real'(offset) + 1.0 + real'($urandom_range(0, 2000)) / 1000.0);
+          all_resets(RESET_LENGTH);
+        end
+      join
+      after_all_resets($sformatf("resets at AHB offset %0d", offset), offset + 1);
+    end
+
+    // each clk_smp cycle offset across a FIFO write's crossing
+    for (int offset = 0; offset < 6; offset++) begin
+      push_window(12, 1'b0, first, last);
+      wait_line(first);
+      #(smp_period * (real'(offset) + 0.2 + 0.6 * real'($urandom_range(0, 1000)) / 1000.0));
+      all_resets(RESET_LENGTH);
+      after_all_resets($sformatf("resets at FIFO offset %0d", offset), offset);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // one process per kind of run keeps each compiled coroutine small
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_smp") begin
+      run_reset_smp();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_ahb") begin
+      run_reset_ahb();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_all") begin
+      run_reset_all();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (model_run) begin
+      run_model_case();
+      run_finished = 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // main
+
+  initial begin
+    clk_core = 1'b0;
+    clk_smp = 1'b0;
+    hclk = 1'b0;
+    tclk = 1'b0;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    hresetn = 1'b1;
+    smp_iq = 64'd0;
+    smp_subband = 3'd0;
+    smp_win_start = 1'b0;
+    smp_win_end = 1'b0;
+    smp_valid = 1'b0;
+    hwdata = 32'd0;
+    bus_idle();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    error_count = 0;
+    clocks_running = 1'b0;
+    monitors_on = 1'b0;
+    run_started = 1'b0;
+    run_finished = 1'b0;
+    vector_count = 0;
+    next_line = 0;
+    driven_line = -1;
+    lines_presented = 0;
+    stream_released = 1'b0;
+    decision_count = 0;
+    strobes_seen = 0;
+    well_formed_seen = 0;
+    worst_latency = 0.0;
+    previous_mask = '0;
+    previous_strobe = 1'b0;
+    core_edge_time = 0.0;
+    hclk_edge_time = 0.0;
+    core_edges_in_reset = 0;
+    hclk_edges_in_reset = 0;
+    request_pending = 1'b0;
+    crossed_count = 0;
+    expected_window_count = 0;
+    expected_malformed_count = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    seed = 0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.941;
+    end
+    smp_period = NOMINAL_SMP_PERIOD;
+
+    model_run = 1'b0;
+    case (test_name)
+      "workload", "framing", "commit", "floor", "rmw", "weights", "errors": begin
+        model_run = 1'b1;
+        load_case();
+      end
+      "reset_core", "reset_smp", "reset_ahb", "reset_all": begin
+        stream_released = 1'b1;
+      end
+      default: begin
+        fail({"unknown test ", test_name});
+      end
+    endcase
+    if (error_count > 0) begin
+      $fatal(1, "run not started");
+    end
+    $display("run %s, seed %0d, clk_core %0.4f ns, clk_smp %0.4f ns", test_name, seed, core_period, smp_period);
+
+    // watchdog
+    watchdog = 100000.0;
+    if (model_run) begin
+      watchdog = real'(meta[0]) * smp_period * 3.0 + real'(meta[2]) * 200.0 + 50000.0;
+      for (int line = 0; line < int'(meta[2]); line++) begin
+        if (script[line][103:96] == 8'h06) begin
+          watchdog += real'(script[line][95:64]) * HCLK_PERIOD;
+        end
+      end
+    end
+    fork
+      begin
+        #(watchdog);
+        fail("watchdog expired");
+        $fatal(1, "watchdog");
+      end
+    join_none
+
+    // every clock running from a random phase, then the three resets together
+    clk_core = 1'($urandom_range(0, 1));
+    clk_smp = 1'($urandom_range(0, 1));
+    hclk = 1'($urandom_range(0, 1));
+    tclk = 1'($urandom_range(0, 1));
+    core_phase = core_period / 2.0 * real'($urandom_range(1, 999)) / 1000.0;
+    smp_phase = smp_period / 2.0 * real'($urandom_range(1, 999)) / 1000.0;
+    hclk_phase = HCLK_PERIOD / 2.0 * real'($urandom_range(1, 999)) / 1000.0;
+    tclk_phase = TCLK_PERIOD / 2.0 * real'($urandom_range(1, 999)) / 1000.0;
+    clocks_running = 1'b1;
+    #(12.0 + real'($urandom_range(0, 8000)) / 1000.0);
+    all_resets(RESET_LENGTH);
+    previous_mask = grant_mask;
+    check(grant_mask == '0 && grant_strobe == 1'b0, "grant_mask or grant_strobe set after the reset");
+    monitors_on = 1'b1;
+
+    run_started = 1'b1;
+    wait (run_finished);
+
+    // a strobe left over would show here
+    repeat (20) begin
+      hclk_step();
+    end
+    check(strobes_seen == decision_count, $sformatf("%0d strobes seen, %0d decisions expected",
+                                                    strobes_seen, decision_count));
+    if (well_formed_seen > 0) begin
+      $display("FIGURE grant_latency_cycles %0.2f", worst_latency);
+    end
+    if (error_count > 0) begin
+      $fatal(1, "%0d failures", error_count);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
