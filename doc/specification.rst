@@ -19,9 +19,9 @@ Each sensing beam *k* owns a weight bank of 128 words of 64 bits. Word ``{sel[k]
    y_i   = saturate16((sum_i + 4) >>> 3)
    y_q   = saturate16((sum_q + 4) >>> 3)
 
-where ``>>>`` is an arithmetic shift and ``saturate16`` clips to -32768..32767. The energy of the vector in that beam is ``y_i * y_i + y_q * y_q``, at most 2^31, so 32 bits unsigned.
+where ``>>>`` is an arithmetic shift and ``saturate16`` clips to -32768..32767. Each sum lies within -130,560..130,560, so the outputs stay within -16,320..16,320 and the clipping never acts. The energy of the vector in that beam is ``y_i * y_i + y_q * y_q``, below 2^29.
 
-The energy unit keeps one accumulator per sensing beam and subband. The first vector of a window loads the accumulators (its own subband with its energy, the others with zero), and every later vector of the window adds its energy to its own subband. A window holds at most 4,097 vectors before it is cut (see window framing), and 4,097 x 2^31 is below 2^44, so 44-bit accumulators never overflow and need no saturation.
+The energy unit keeps one accumulator per sensing beam and subband. The first vector of a window loads the accumulators (its own subband with its energy, the others with zero), and every later vector of the window adds its energy to its own subband. A window holds at most 4,097 vectors before it is cut (see window framing), and 4,097 x 2^29 is below 2^41, so the accumulators never overflow and need no saturation. They are 44 bits wide to match the threshold format, which reaches 2^44 - 1.
 
 Window framing
 --------------
@@ -112,7 +112,7 @@ The decision unit's work after a well-formed window takes about 70 core cycles: 
 Latency and rate
 ----------------
 
-The core takes a vector from the FIFO at most once every two cycles (a slot). Its capacity of 531.25 M vectors/s exceeds the sample rate by 8%, so the FIFO stays nearly empty. Even sensing beams read their weight bank in the first cycle of a slot and odd beams in the second, so two banks are read in every busy cycle and each bank has a free cycle in every slot for AHB.
+The core takes a vector from the FIFO at most once every two cycles (a slot). Pops are limited in rate, not aligned to slot boundaries, so a vector waits for no boundary. Its capacity of 531.25 M vectors/s exceeds the sample rate by 8%, so the FIFO stays nearly empty. Even sensing beams read their weight bank in the first cycle of a slot and odd beams in the second, so two banks are read in every busy cycle and each bank has a free cycle in every slot for AHB.
 
 Grant latency is counted from the ``clk_smp`` edge at which the west-edge input register captures a window's last vector to the ``clk_core`` edge that loads the grant register (the edge at which ``grant_strobe`` rises). The bound is 20 core cycles (18.8 ns).
 
@@ -125,10 +125,10 @@ Grant latency is counted from the ``clk_smp`` edge at which the west-edge input 
    * - FIFO write at the next ``clk_smp`` edge
      - 2.2
      - 2.2
-   * - write pointer through the two-stage synchronizer, first possible pop
+   * - write pointer through the two-stage synchronizer (one cycle of phase, one of metastability), pop into the vector register
      - 4.0
      - 6.2
-   * - wait for a slot boundary, pop into the vector register, weight address to the bank
+   * - weight address into the even banks, with the active set that a commit may just have loaded
      - 1.0
      - 7.2
    * - weight read into the weight register
