@@ -327,11 +327,18 @@ module lbt_regfile
   logic [N_BEAMS*4-1:0]        shadow_select;
   logic [N_BEAMS*TX_BEAMS-1:0] shadow_coverage;
 
+  // Each select field is written under its own decoded enable. Yosys writes a part-select
+  // write at a variable offset as a part-select with a negative base, which Verilator reads as
+  // if the base were zero, so the netlist of the mutant check would lose the write.
   always_ff @(posedge clk) begin
     if (reset) begin
       shadow_select <= '0;
     end else if (write_accepted && hit_select) begin
-      shadow_select[4*offset[5:2] +: 4] <= access_write_data[3:0];
+      for (int beam = 0; beam < N_BEAMS; beam++) begin
+        if (offset[5:2] == 4'(beam)) begin
+          shadow_select[4*beam +: 4] <= access_write_data[3:0];
+        end
+      end
     end
   end
 
