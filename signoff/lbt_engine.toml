@@ -1,0 +1,117 @@
+include = "signoff/lbt_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lbt_engine/1_synth.v"
+odb = "build/lbt_engine/6_final.odb"
+gds = "build/lbt_engine/6_final.gds"
+
+# Modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SRAM macros, with models that replace the whole word on a write
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# Scan, added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement, and the RTL ties scan_out low until then"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray[*]_reg", "u_fifo.read_gray[*]_reg"]
+reason = "FIFO pointers in Gray code, so one bit changes per write or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.drop_gray[*]_reg"]
+reason = "drop count copied to Gray code one cycle after the binary count, so one bit changes per drop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_toggle_reg", "u_bridge.acknowledge_toggle_reg"]
+reason = "toggle handshake: each toggle flips once per transfer and holds until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_occ_core.grant_reg", "u_occ_smp.grant_reg", "u_occ_core.tclk_enable_reg", "u_occ_smp.tclk_enable_reg"]
+reason = "clock controller interlock: the grant and the tclk gate enable are levels that change once per switch between shift and capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].data[*]_reg"]
+reason = "FIFO words, read on the core side only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.payload_*"]
+reason = "request payload, held from the request toggle until the acknowledge returns and taken once the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_*"]
+reason = "response, held from the acknowledge toggle until the next request and used once the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_occ_core.output_enable_reg", "u_occ_smp.output_enable_reg"]
+modes = ["shift", "capture"]
+reason = "each controller changes its output gate enable only while both clock legs are closed, so the merged clock is low at every change"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into a reset synchronizer in every domain that reacts to it"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_ahb.reset_n_stage1_reg", "u_reset_ahb_in_core.reset_n_stage1_reg"]
+modes = ["func"]
+reason = "asynchronous AHB reset into the reset synchronizers on hclk and clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n"]
+modes = ["shift", "capture"]
+reason = "the same reset synchronizers, clocked by tclk or the capture pulses, since no reset is bypassed in test"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_ahb.reset_n_stage1_reg", "u_reset_ahb_in_core.reset_n_stage1_reg"]
+modes = ["shift", "capture"]
+reason = "the same reset synchronizers, clocked by tclk or the capture pulses, since no reset is bypassed in test"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "the bridge also qualifies new transfers with hresetn itself, and the bus keeps htrans IDLE whenever hresetn changes, so that term holds at every hclk edge"
+
+# Activity for power from the sustained run
+[power]
+workload = "test=workload"
