@@ -263,7 +263,7 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the blo
 Test
 ----
 
-Every functional register is a scan flop (``SDFH*``, whose QN output makes chains invert), swapped after the floorplan and stitched by location after global placement. Chains stay within one clock domain, never end on a synchronizer's first stage, and hold at most about 600 flops. The clock controllers' own registers and the reset synchronizers' first stages are the only unscanned registers. In capture mode each controller's pulses are generated clocks at its output (``clk_core_capture`` and ``clk_smp_capture``), and the ``hclk`` domain captures on ``tclk``.
+Every functional register is a scan flop (``SDFH*``, whose QN output makes chains invert), swapped after the floorplan and stitched by location after global placement. Chains stay within one clock domain, never end on a synchronizer's first stage, and hold at most about 600 flops. The clock controllers' own registers and the reset synchronizers' first stages are the only unscanned registers. In shift mode ``scan_en`` also opens every clock gate, so gated registers load at every ``tclk`` edge and the engine's function in shift is only that of its chains. In capture mode each controller's pulses are generated clocks at its output (``clk_core_capture`` and ``clk_smp_capture``), and the ``hclk`` domain captures on ``tclk``.
 
 Each controller has one gate for the PLL clock and one for ``tclk``, merged by an AND-OR cell and followed by the output gate, so the PLL clock passes three cells. The ``tclk`` gate's enable is registered on the falling edge of ``tclk``, and each gate opens only after a synchronizer in its own domain has seen the other gate closed, so no runt pulse can pass at either switch. ``test_mode`` low blocks the ``tclk`` leg at the merge without waiting for a ``tclk`` edge, and the PLL clock reaches the output from the fourth PLL edge after ``test_mode`` falls, from any state of the controller. The tester must keep to these rules:
 

@@ -115,3 +115,10 @@ reason = "the bridge also qualifies new transfers with hresetn itself, and the b
 # Activity for power from the sustained run
 [power]
 workload = "test=workload"
+
+# The test-mode run shifts with scan_en high, which the final netlist's scan flops answer by
+# taking their scan inputs, so it stands apart from the runs that gate simulation repeats
+[[extra_bench]]
+top = "lbt_engine_tb"
+files = ["tb/lbt_engine_tb.sv"]
+plusargs = ["+test=test_mode"]

@@ -128,6 +128,10 @@ module lbt_engine_tb;
   bit monitors_on = 1'b0;
   bit run_started = 1'b0;
   bit run_finished = 1'b0;
+  bit pll_stopped = 1'b0;
+  bit hclk_stopped = 1'b0;
+  bit bus_on_tclk = 1'b0;
+  bit test_monitor_on = 1'b0;
   real watchdog;
 
   // case files
@@ -161,7 +165,7 @@ module lbt_engine_tb;
   logic [511:0] previous_mask;
   bit previous_strobe;
   realtime core_edge_time;
-  realtime hclk_edge_time;
+  realtime bus_edge_time;
   int core_edges_in_reset;
   int hclk_edges_in_reset;
 
@@ -213,6 +217,7 @@ module lbt_engine_tb;
     forever begin
       clk_core = ~clk_core;
       #(core_period / 2.0);
+      wait (!pll_stopped || clk_core);
     end
   end
 
@@ -222,6 +227,7 @@ module lbt_engine_tb;
     forever begin
       clk_smp = ~clk_smp;
       #(smp_period / 2.0);
+      wait (!pll_stopped || clk_smp);
     end
   end
 
@@ -231,6 +237,7 @@ module lbt_engine_tb;
     forever begin
       hclk = ~hclk;
       #(HCLK_PERIOD / 2.0);
+      wait (!hclk_stopped || hclk);
     end
   end
 
@@ -253,7 +260,6 @@ module lbt_engine_tb;
   end
 
   always @(posedge hclk) begin
-    hclk_edge_time = $realtime;
     if (!hresetn) begin
       hclk_edges_in_reset++;
     end else begin
@@ -261,13 +267,26 @@ module lbt_engine_tb;
     end
   end
 
+  // bus clocks of the bench, tclk in test mode
+  logic bus_clock;
+  logic sample_bus_clock;
+  real bus_period;
+
+  assign bus_clock = bus_on_tclk ? tclk : hclk;
+  assign sample_bus_clock = bus_on_tclk ? tclk : clk_smp;
+
+  always @(posedge bus_clock) begin
+    bus_edge_time = $realtime;
+  end
+
   // ------------------------------------------------------------------
-  // vector player: one line per clk_smp cycle, captured at the next rising edge
+  // vector player: one line per sample clock cycle, captured at the next rising edge
+  // On tclk the bus keeps its last line once the stream runs out, so that a capture can drive it.
 
   initial begin
     wait (clocks_running);
     forever begin
-      @(posedge clk_smp);
+      @(posedge sample_bus_clock);
       if (driven_line >= 0) begin
         capture_time[driven_line] = $realtime;
         lines_presented = driven_line + 1;
@@ -282,7 +301,7 @@ module lbt_engine_tb;
         smp_iq = vectors[next_line][63:0];
         driven_line = next_line;
         next_line++;
-      end else begin
+      end else if (!bus_on_tclk) begin
         smp_valid = 1'b0;
         smp_win_end = 1'b0;
         smp_win_start = 1'b0;
@@ -362,23 +381,23 @@ module lbt_engine_tb;
   // ------------------------------------------------------------------
   // AHB-Lite master: single NONSEQ transfers, hready = hreadyout
 
-  // Start an address phase only in the first half of an hclk cycle, so the
+  // Start an address phase only in the first half of a bus clock cycle, so the
   // negedge sample below always belongs to the edge that takes the address.
   task automatic ahb_align();
     real elapsed;
-    elapsed = $realtime - hclk_edge_time;
-    if (hclk === 1'b1 && elapsed < HCLK_PERIOD / 2.0 - 0.5) begin
+    elapsed = $realtime - bus_edge_time;
+    if (bus_clock === 1'b1 && elapsed < bus_period / 2.0 - 0.5) begin
       if (elapsed < HCLK_DRIVE) begin
         #(HCLK_DRIVE - elapsed);
       end
     end else begin
-      @(posedge hclk);
+      @(posedge bus_clock);
       #(HCLK_DRIVE);
     end
   endtask
 
-  task automatic hclk_step();
-    @(posedge hclk);
+  task automatic bus_step();
+    @(posedge bus_clock);
     #(HCLK_DRIVE);
   endtask
 
@@ -413,21 +432,21 @@ module lbt_engine_tb;
       // address phase
       cycles = 0;
       forever begin
-        @(negedge hclk);
+        @(negedge bus_clock);
         ready = hreadyout;
         if (!hresetn && !request_through_reset) begin
           request_aborted = 1'b1;
           bus_idle();
-          hclk_step();
+          bus_step();
           break;
         end
-        hclk_step();
+        bus_step();
         if (ready) begin
           break;
         end
         cycles++;
         if (cycles > AHB_WAIT_LIMIT) begin
-          fail($sformatf("address phase at %h held for %0d hclk cycles", request_address, cycles));
+          fail($sformatf("address phase at %h held for %0d bus cycles", request_address, cycles));
           bus_idle();
           request_aborted = 1'b1;
           break;
@@ -443,16 +462,16 @@ module lbt_engine_tb;
         error_pending = 1'b0;
         cycles = 0;
         forever begin
-          @(negedge hclk);
+          @(negedge bus_clock);
           ready = hreadyout;
           response = hresp;
           request_read_data = hrdata;
           if (!hresetn && !request_through_reset) begin
             request_aborted = 1'b1;
-            hclk_step();
+            bus_step();
             break;
           end
-          hclk_step();
+          bus_step();
           if (ready) begin
             if (response && !error_pending) begin
               fail($sformatf("ERROR response at %h without its first cycle", request_address));
@@ -469,7 +488,7 @@ module lbt_engine_tb;
           error_pending = response;
           cycles++;
           if (cycles > AHB_WAIT_LIMIT) begin
-            fail($sformatf("data phase at %h held for %0d hclk cycles", request_address, cycles));
+            fail($sformatf("data phase at %h held for %0d bus cycles", request_address, cycles));
             request_aborted = 1'b1;
             break;
           end
@@ -645,17 +664,17 @@ module lbt_engine_tb;
         end
         8'h05: begin
           while (lines_presented < int'(argument)) begin
-            hclk_step();
+            bus_step();
           end
         end
         8'h06: begin
           repeat (argument) begin
-            hclk_step();
+            bus_step();
           end
         end
         8'h07: begin
           while (strobes_seen < int'(argument)) begin
-            hclk_step();
+            bus_step();
           end
         end
         8'h08: begin
@@ -714,7 +733,7 @@ module lbt_engine_tb;
     // every grants line matched, within the time the stream still needs
     deadline = $realtime + real'(vector_count - lines_presented) * smp_period + 2000.0;
     while (strobes_seen < decision_count && $realtime < deadline) begin
-      hclk_step();
+      bus_step();
     end
     check(strobes_seen >= decision_count,
           $sformatf("%0d of %0d grants lines left unmatched", decision_count - strobes_seen, decision_count));
@@ -722,11 +741,11 @@ module lbt_engine_tb;
     // the rest of the stream must not strobe again
     if (stream_released) begin
       while (lines_presented < vector_count) begin
-        hclk_step();
+        bus_step();
       end
     end
     repeat (50) begin
-      hclk_step();
+      bus_step();
     end
 
     if (meta[4] == 1) begin
@@ -902,7 +921,7 @@ module lbt_engine_tb;
     realtime deadline;
     deadline = $realtime + 4000.0;
     while (strobes_seen < count && $realtime < deadline) begin
-      hclk_step();
+      bus_step();
     end
     check(strobes_seen >= count, $sformatf("%s: %0d of %0d decisions seen", what, strobes_seen, count));
   endtask
@@ -913,7 +932,7 @@ module lbt_engine_tb;
 
   task automatic wait_stream_done();
     while (lines_presented < vector_count) begin
-      hclk_step();
+      bus_step();
     end
   endtask
 
@@ -1244,7 +1263,7 @@ module lbt_engine_tb;
     end
     read_check(REG_STATUS, 32'd0, 32'h1);
     repeat (25) begin
-      hclk_step();
+      bus_step();
     end
     read_check(REG_STATUS, 32'd0, 32'h1);
     read_check(REG_WINDOW_LENGTH, TEST_WINDOW, '1);
@@ -1260,7 +1279,7 @@ module lbt_engine_tb;
     access_parity(1 - parity);
     write_check(REG_COMMIT, 32'd1, 1'b0);
     decide_window(1, {what, ": window applying the commit"});
-    hclk_step();
+    bus_step();
     #(0.8);
     hresetn = 1'b0;
     #(RESET_LENGTH);
@@ -1356,6 +1375,288 @@ module lbt_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // test_mode: shift and capture on tclk, then back to functional mode
+
+  localparam real TEST_DRIVE = 1.0;
+  localparam int TEST_RESET_PERIODS = 16;
+  localparam int VECTOR_SPACING = 4;
+  localparam int SHORT_WINDOW = 6;
+  localparam int CAPTURE_DELAY = 6;
+  localparam int CAPTURE_PERIODS = 4;
+  localparam int TEST_WAIT_LIMIT = 400;
+
+  int passed_edges;
+  bit scan_en_at_fall;
+  int test_strobes;
+  int strobe_rises;
+  int strobe_edge;
+  bit strobe_before;
+  logic [511:0] strobe_mask;
+
+  // tclk edges passed to the core and sample registers, those with scan_en high at the falling edge before
+  always @(posedge tclk) begin
+    if (test_mode && scan_en_at_fall) begin
+      passed_edges++;
+    end
+  end
+
+  // grant strobe in test mode, half a tclk period after each edge
+  always @(negedge tclk) begin
+    scan_en_at_fall = scan_en;
+    if (test_monitor_on) begin
+      if (grant_strobe) begin
+        if (strobe_before) begin
+          fail("grant_strobe high for more than one tclk cycle in shift");
+        end
+        test_strobes++;
+        strobe_edge = passed_edges;
+        strobe_mask = grant_mask;
+      end
+      strobe_before = grant_strobe;
+    end
+  end
+
+  // strobes that a capture raises and drops between two falling edges of tclk
+  always @(posedge grant_strobe) begin
+    if (test_monitor_on) begin
+      strobe_rises++;
+    end
+  end
+
+  task automatic tclk_step();
+    @(posedge tclk);
+    #(TEST_DRIVE);
+  endtask
+
+  // Every reset synchronizer runs on tclk in shift, so the minimum of 16 hclk cycles is kept
+  // as 16 tclk cycles.
+  task automatic test_resets();
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (TEST_RESET_PERIODS) begin
+      tclk_step();
+    end
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (4) begin
+      tclk_step();
+    end
+  endtask
+
+  task automatic wait_test_strobes(input int count, input string what);
+    int cycles;
+    cycles = 0;
+    while (test_strobes < count && cycles < TEST_WAIT_LIMIT) begin
+      tclk_step();
+      cycles++;
+    end
+    check(test_strobes == count && strobe_rises == count,
+          $sformatf("%s: %0d strobes sampled and %0d rising edges, expected %0d", what, test_strobes, strobe_rises,
+                    count));
+  endtask
+
+  // scan_en low for the given tclk periods, changed while tclk is high. With take_vectors, smp_valid
+  // is high over the same span, so only the capture pulses of the sample clock can take a vector.
+  task automatic capture(input int periods, input bit take_vectors);
+    tclk_step();
+    scan_en = 1'b0;
+    smp_valid = take_vectors;
+    repeat (periods) begin
+      tclk_step();
+    end
+    scan_en = 1'b1;
+    smp_valid = 1'b0;
+  endtask
+
+  // In shift every clock gate is open, so each FIFO entry reloads from the input register at every
+  // edge. Each vector is therefore held on the bus, with valid low, until the core has popped it.
+  task automatic push_held_window(input int length, output int last);
+    logic [71:0] line;
+    for (int j = 0; j < length; j++) begin
+      line = vector_line(1'b1, j == 0, j == length - 1, 3'(j % 8), 64'd0);
+      push_line(line);
+      last = vector_count - 1;
+      line[69] = 1'b0;
+      repeat (VECTOR_SPACING - 1) begin
+        push_line(line);
+      end
+    end
+  endtask
+
+  // A malformed window, whose strobe carries a zero mask. The latency counts the edges that reach
+  // the core from the capture of the end vector to the strobe, with two for a capture. The capture
+  // starts once the end vector has left the FIFO, so only core registers lie on the path then.
+  task automatic short_window(input bit with_capture, input string what, output int latency);
+    int last;
+    int start_edge;
+    int strobes;
+    strobes = test_strobes;
+    push_held_window(SHORT_WINDOW, last);
+    expected_malformed_count++;
+    wait_line(last);
+    #(TEST_DRIVE);
+    start_edge = passed_edges;
+    if (with_capture) begin
+      while (passed_edges < start_edge + CAPTURE_DELAY) begin
+        tclk_step();
+      end
+      capture(CAPTURE_PERIODS, 1'b0);
+    end
+    wait_test_strobes(strobes + 1, what);
+    latency = strobe_edge - start_edge + (with_capture ? 2 : 0);
+    check(strobe_mask == '0, $sformatf("%s: malformed window strobed mask %h", what, strobe_mask));
+  endtask
+
+  task automatic run_test_mode();
+    int reference;
+    int latency;
+    int last;
+    int first;
+    logic [31:0] drops;
+    bit error;
+    passed_edges = 0;
+    test_strobes = 0;
+    strobe_rises = 0;
+    strobe_edge = 0;
+    strobe_before = 1'b0;
+    strobe_mask = '0;
+
+    // registers away from their reset values, then into shift with every clock running and the
+    // resets on tclk
+    write_check(REG_WINDOW_LENGTH, 32'd100, 1'b0);
+    write_check(REG_FLOOR_CONTROL, 32'h0345_0007, 1'b0);
+    monitors_on = 1'b0;
+    tclk_step();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    bus_on_tclk = 1'b1;
+    bus_period = TCLK_PERIOD;
+    test_monitor_on = 1'b1;
+    repeat (8) begin
+      tclk_step();
+    end
+
+    test_resets();
+    expected_window_count = 0;
+    expected_malformed_count = 0;
+
+    // registers and memories on tclk
+    read_check(REG_ID, ID_VALUE, '1);
+    read_check(REG_WINDOW_LENGTH, WINDOW_LENGTH_RESET, '1);
+    read_check(REG_FLOOR_CONTROL, FLOOR_CONTROL_RESET, '1);
+    check_counts();
+    write_check(REG_WINDOW_LENGTH, TEST_WINDOW, 1'b0);
+    write_check(REG_WINDOW_LENGTH, 32'd4097, 1'b1);
+    read_check(REG_WINDOW_LENGTH, TEST_WINDOW, '1);
+    for (int k = 0; k < SENSING_BEAMS; k++) begin
+      write_check(REG_SELECT + 16'(4 * k), 32'(k + 5), 1'b0);
+    end
+    for (int k = 0; k < SENSING_BEAMS; k++) begin
+      read_check(REG_SELECT + 16'(4 * k), 32'(k + 5), 32'hF);
+    end
+    write_check(MEM_WEIGHT + 16'h0800 + 16'(8 * 9), 32'h1357_9BDF, 1'b0);
+    write_check(MEM_WEIGHT + 16'h0800 + 16'(8 * 9 + 4), 32'h2468_ACE0, 1'b0);
+    read_check(MEM_WEIGHT + 16'h0800 + 16'(8 * 9), 32'h1357_9BDF, '1);
+    read_check(MEM_WEIGHT + 16'h0800 + 16'(8 * 9 + 4), 32'h2468_ACE0, '1);
+    write_check(MEM_FLOOR + 16'(4 * 301), 32'h5A01_2345, 1'b0);
+    read_check(MEM_FLOOR + 16'(4 * 301), 32'h5A01_2345, '1);
+
+    // a short window with every clock running
+    short_window(1'b0, "shift, clocks running", reference);
+    check_counts();
+
+    // PLL clocks and hclk stopped: tclk alone
+    pll_stopped = 1'b1;
+    hclk_stopped = 1'b1;
+    repeat (4) begin
+      tclk_step();
+    end
+    write_check(REG_FLOOR_CONTROL, 32'h0400_0003, 1'b0);
+    read_check(REG_FLOOR_CONTROL, 32'h0400_0003, '1);
+    short_window(1'b0, "shift, tclk alone", latency);
+    check(latency == reference,
+          $sformatf("short window strobed %0d core edges after its end on tclk alone, %0d with every clock running",
+                    latency, reference));
+    check_counts();
+
+    // a commit applied by a full window on tclk alone
+    write_check(REG_COMMIT, 32'd1, 1'b0);
+    read_check(REG_STATUS, 32'd1, 32'h1);
+    write_check(REG_SELECT, 32'd2, 1'b1);
+    read_check(REG_SELECT, 32'd5, 32'hF);
+    push_held_window(TEST_WINDOW, last);
+    expected_window_count++;
+    wait_line(last);
+    wait_test_strobes(test_strobes + 1, "full window on tclk alone");
+    read_check(REG_STATUS, 32'd0, 32'h1);
+    check_counts();
+
+    // capture, core side: PLL clocks running again and a capture in a short window's close
+    pll_stopped = 1'b0;
+    repeat (4) begin
+      tclk_step();
+    end
+    check(reference > CAPTURE_DELAY + 4,
+          $sformatf("short window strobed %0d core edges after its end, too soon to place a capture", reference));
+    short_window(1'b1, "capture in a short window", latency);
+    check(latency == reference, $sformatf("core registers took %0d edges in a capture, expected two",
+                                          reference - latency + 2));
+    check_counts();
+
+    // capture, sample side: every valid vector taken during rst_smp_n is counted as a drop, and
+    // smp_valid is high only in the capture, so DROP_COUNT grows by its two clk_smp pulses
+    ahb_read(REG_DROP_COUNT, drops, error);
+    check(!error, "DROP_COUNT read got ERROR");
+    tclk_step();
+    rst_smp_n = 1'b0;
+    repeat (6) begin
+      tclk_step();
+    end
+    capture(CAPTURE_PERIODS + 2, 1'b1);
+    repeat (4) begin
+      tclk_step();
+    end
+    rst_smp_n = 1'b1;
+    repeat (4) begin
+      tclk_step();
+    end
+    read_check(REG_DROP_COUNT, drops + 32'd2, 32'hFFFF);
+
+    // back in shift after the captures
+    read_check(REG_WINDOW_LENGTH, TEST_WINDOW, '1);
+    write_check(REG_FLOOR_CONTROL, 32'h0123_0004, 1'b0);
+    read_check(REG_FLOOR_CONTROL, 32'h0123_0004, '1);
+    check_counts();
+    check(test_strobes == 4 && strobe_rises == 4, $sformatf("%0d strobes in test mode, expected 4", test_strobes));
+
+    // functional mode again, with the resets
+    hclk_stopped = 1'b0;
+    tclk_step();
+    test_monitor_on = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    bus_on_tclk = 1'b0;
+    bus_period = HCLK_PERIOD;
+    #(TCLK_PERIOD);
+    all_resets(RESET_LENGTH);
+    previous_mask = grant_mask;
+    previous_strobe = 1'b0;
+    monitors_on = 1'b1;
+    expected_window_count = 0;
+    expected_malformed_count = 0;
+    probe_after_reset(1'b0, FLOOR_CONTROL_RESET, 32'h0666_000B, 1'b1, "functional mode after test");
+    check_reset_values();
+    write_check(REG_WINDOW_LENGTH, TEST_WINDOW, 1'b0);
+    push_window(SHORT_WINDOW, 1'b1, first, last);
+    expect_decision('0, 1'b0, '0, 1'b0, last);
+    expected_malformed_count++;
+    wait_decisions(decision_count, "functional mode after test");
+    check_counts();
+  endtask
+
+  // ------------------------------------------------------------------
   // one process per kind of run keeps each compiled coroutine small
 
   initial begin
@@ -1386,6 +1687,14 @@ module lbt_engine_tb;
     wait (run_started);
     if (test_name == "reset_all") begin
       run_reset_all();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "test_mode") begin
+      run_test_mode();
       run_finished = 1'b1;
     end
   end
@@ -1436,7 +1745,8 @@ module lbt_engine_tb;
     previous_mask = '0;
     previous_strobe = 1'b0;
     core_edge_time = 0.0;
-    hclk_edge_time = 0.0;
+    bus_edge_time = 0.0;
+    bus_period = HCLK_PERIOD;
     core_edges_in_reset = 0;
     hclk_edges_in_reset = 0;
     request_pending = 1'b0;
@@ -1468,7 +1778,7 @@ module lbt_engine_tb;
         model_run = 1'b1;
         load_case();
       end
-      "reset_core", "reset_smp", "reset_ahb", "reset_all": begin
+      "reset_core", "reset_smp", "reset_ahb", "reset_all", "test_mode": begin
         stream_released = 1'b1;
       end
       default: begin
@@ -1519,7 +1829,7 @@ module lbt_engine_tb;
 
     // a strobe left over would show here
     repeat (20) begin
-      hclk_step();
+      bus_step();
     end
     check(strobes_seen == decision_count, $sformatf("%0d strobes seen, %0d decisions expected",
                                                     strobes_seen, decision_count));
