@@ -59,9 +59,41 @@ def pack_streams(streams):
     return iq
 
 
-def dft_word(direction, amplitude):
+def dft_word(direction, amplitude, phase=0):
     """Weights that add a source of this direction coherently over the four streams and null the other three."""
-    return pack_streams([rotate(amplitude, 0, -direction * s) for s in range(m.STREAMS)])
+    c, s = UNIT[phase]
+    base = ((amplitude * c + 32) >> 6, (amplitude * s + 32) >> 6)
+    return pack_streams([rotate(*base, -direction * n) for n in range(m.STREAMS)])
+
+
+def varied_codebook(direction, seed):
+    """Codebook of DFT words with a random amplitude and common phase, drawn again for a beam
+    until its eight words set and clear every weight bit. The phase is applied before the
+    quarter turns, so the nulls stay exact."""
+    cache = {}
+
+    def codebook(k, sel, s):
+        if (k, sel) not in cache:
+            rng = random.Random(seed * 4096 + 16 * k + sel)
+            for _ in range(1000):
+                words = [dft_word(direction(k, sel, n), rng.randint(40, 127), rng.randrange(16))
+                         for n in range(m.SUBBANDS)]
+                if weight_bits_exercised(words):
+                    break
+            else:
+                raise RuntimeError(f"no codebook for beam {k} that exercises every weight bit")
+            cache[(k, sel)] = words
+        return cache[(k, sel)][s]
+    return codebook
+
+
+def weight_bits_exercised(words):
+    ones = 0
+    zeros = 0
+    for word in words:
+        ones |= word
+        zeros |= ~word & ((1 << 64) - 1)
+    return ones == zeros == (1 << 64) - 1
 
 
 def sample_iq(sources, noise, phase_rng, noise_rng):
@@ -111,6 +143,7 @@ class Run:
         self.noise_rng = random.Random(seed + 1000)
         self.junk_rng = random.Random(seed + 2000)
         self.notes = []
+        self.floors_read = {}
 
     # stream
 
@@ -288,6 +321,13 @@ class Run:
                     self.write(m.weight_address(k, index, 0), word & WORD)
                     self.write(m.weight_address(k, index, 1), word >> 32)
 
+    def write_coverage(self, old, new):
+        for k in range(m.N_BEAMS):
+            for half in range(2):
+                word = (new[k] >> (32 * half)) & WORD
+                if word != (old[k] >> (32 * half)) & WORD:
+                    self.write(m.coverage_address(k, half), word)
+
     def configure(self, select, coverage):
         for k in range(m.N_BEAMS):
             self.write(m.select_address(k), select[k])
@@ -295,15 +335,47 @@ class Run:
             for half in range(2):
                 self.write(m.coverage_address(k, half), (coverage[k] >> (32 * half)) & WORD)
 
-    def read_floors(self, select):
-        for k in range(m.N_BEAMS):
-            for s in range(m.SUBBANDS):
-                self.read(m.floor_address(m.BANK_BEAMS * k + select[k], s))
+    def read_floors(self, *selects):
+        # every entry a floor update has touched so far, whichever set it came from
+        entries = set(self.engine.updated_entries)
+        for select in selects:
+            entries |= {m.pair_entry(k, select[k], s) for k in range(m.N_BEAMS) for s in range(m.SUBBANDS)}
+        for entry in sorted(entries):
+            self.read(m.FLOOR_BASE + 4 * entry)
+        self.floors_read[len(self.engine.decisions)] = entries
 
-    def read_history(self, row):
-        for k in range(m.N_BEAMS):
-            for j in range(4):
+    def read_history(self, *rows):
+        for row in rows:
+            for k in range(m.N_BEAMS):
+                for j in range(4):
+                    self.read(m.history_address(k, row, j))
+
+    def history_word(self, k, row, j):
+        logs = self.engine.history.get((k, row))
+        return None if logs is None else logs[2 * j] | (logs[2 * j + 1] << 16)
+
+    def read_history_spread(self, rows):
+        """Reads one word per bank and row, each unlike the same word of every written row one address bit away."""
+        written = {row for _, row in self.engine.history}
+        bits = max(written).bit_length()
+        seen = {(k, b, level): False for k in range(m.N_BEAMS) for b in range(bits) for level in (0, 1)}
+        for row in rows:
+            for k in range(m.N_BEAMS):
+                partners = [row ^ (1 << b) for b in range(bits) if row ^ (1 << b) in written]
+                for j in ((row + k + n) % 4 for n in range(4)):
+                    word = self.history_word(k, row, j)
+                    if all(self.history_word(k, other, j) != word for other in partners):
+                        break
+                else:
+                    raise RuntimeError(f"{self.name}: history row {row} of bank {k} matches a neighbour in every word")
                 self.read(m.history_address(k, row, j))
+                for b in range(bits):
+                    if row ^ (1 << b) in written:
+                        seen[(k, b, (row >> b) & 1)] = True
+        missing = [key for key, hit in seen.items() if not hit]
+        if missing:
+            raise RuntimeError(f"{self.name}: history address bits left unpaired (bank, bit, level) {missing[:4]}")
+        return bits
 
     def read_status(self, drops_known=True):
         self.read(m.WINDOW_COUNT)
@@ -364,6 +436,9 @@ class Run:
             raise RuntimeError(f"{self.name}: a window is still open at the end of the stream")
         self.op(0x00)
         self.check_order()
+        last = self.floors_read.get(len(self.engine.decisions), set())
+        if not self.engine.updated_entries <= last:
+            raise RuntimeError(f"{self.name}: floor entries updated but not read back after the last window")
 
         decisions = self.engine.decisions
         folder.mkdir(parents=True, exist_ok=True)
@@ -433,18 +508,58 @@ def busy_count(decisions):
     return sum(1 for b in pairs if b), len(pairs)
 
 
+# coverage patterns
+
+def coverage_registers(members):
+    """Coverage register values from the sensing beams that cover each transmit beam."""
+    return tuple(sum(1 << t for t in range(m.TX_BEAMS) if k in members[t]) for k in range(m.N_BEAMS))
+
+
+def random_members(rng, weights):
+    """Covering beams of every transmit beam, with weights for 0 to N_BEAMS of them."""
+    members = []
+    for _ in range(m.TX_BEAMS):
+        size = rng.choices(range(len(weights)), weights)[0]
+        members.append(frozenset(rng.sample(range(m.N_BEAMS), size)))
+    return members
+
+
+def merge_cases(decisions):
+    """Sets of (t, s, k) where sensing beam k alone blocks transmit beam t in subband s, and where k is
+    busy in s without covering t while t is granted there."""
+    blocks, passes = set(), set()
+    for d in decisions:
+        if not d.well_formed:
+            continue
+        for t in range(m.TX_BEAMS):
+            covering = {k for k in range(m.N_BEAMS) if (d.config.coverage[k] >> t) & 1}
+            if not covering:
+                continue
+            for s in range(m.SUBBANDS):
+                busy = {k for k in range(m.N_BEAMS) if d.busy[k][s]}
+                blocking = busy & covering
+                if len(blocking) == 1:
+                    blocks.add((t, s, blocking.pop()))
+                elif not blocking:
+                    passes |= {(t, s, k) for k in busy}
+    return blocks, passes
+
+
 # runs
 
 def build_workload():
     run = Run("workload", period=20340, figures=True, seed=11)
-    select = (3, 7, 11, 14)
-    coverage = (band_mask(0, 19), band_mask(12, 35), band_mask(28, 51), band_mask(44, 59))
+    select = (14, 7, 9, 2)
+    windows = 4
 
-    def codebook(k, sel, s):
-        return dft_word((k + sel + s) % 4, 64)
+    # Each window has its own coverage, committed during the window before, with two or three
+    # sensing beams over most transmit beams and a few beams left uncovered.
+    cover_rng = random.Random(14)
+    coverages = [coverage_registers(random_members(cover_rng, (1, 3, 10, 8, 1))) for _ in range(windows)]
+
+    codebook = varied_codebook(lambda k, sel, s: (k + sel + s) % 4, 15)
 
     plan_rng = random.Random(12)
-    windows = 4
     plans = []
     for _ in range(windows):
         plans.append({s: [(d, plan_rng.choice((0, 0, 4, 10, 20))) for d in range(4)] for s in range(8)})
@@ -458,7 +573,7 @@ def build_workload():
     run.load_words(codebook, [select])
     for address, word in floors.items():
         run.write(address, word)
-    run.configure(select, coverage)
+    run.configure(select, coverages[0])
     run.write(m.COMMIT, 1)
 
     order_rng = random.Random(13)
@@ -468,15 +583,22 @@ def build_workload():
             subbands += order_rng.sample(range(8), 8)
         run.window(2048, lambda s, plan=plan: ([x for x in plan[s] if x[1]], 12), subbands=subbands)
     run.release()
+    for w in range(1, windows):
+        run.wait_commit_applied()
+        run.write_coverage(coverages[w - 1], coverages[w])
+        run.write(m.COMMIT, 1)
     run.wait_strobes(windows)
     run.wait_hclk(50)
     run.read_status()
     run.read_floors(select)
-    run.read_history(windows - 1)
+    run.read_history(*range(windows))
 
-    busy, pairs = busy_count(run.engine.decisions)
+    decisions = run.engine.decisions
+    if [d.config.coverage for d in decisions] != coverages:
+        raise RuntimeError("workload: a window is decided with another coverage than the one committed for it")
+    busy, pairs = busy_count(decisions)
     run.notes.append(f"{busy} of {pairs} pair decisions busy")
-    grants = [bin(d.mask).count("1") for d in run.engine.decisions]
+    grants = [bin(d.mask).count("1") for d in decisions]
     run.notes.append(f"granted bits per window {grants}")
     return run
 
@@ -578,8 +700,7 @@ def build_framing(drop_pattern=None):
     run.wait_hclk(50)
     run.read_status(drops_known=False)
     run.read_floors(select)
-    run.read_history(3)
-    run.read_history(4)
+    run.read_history(3, 4)
 
     kinds = [("well formed" if d.well_formed else "malformed") + f" at line {d.line}" for d in run.engine.decisions]
     run.notes.append("; ".join(kinds))
@@ -588,30 +709,71 @@ def build_framing(drop_pattern=None):
 
 def build_commit():
     run = Run("commit", seed=31)
-    length = 256
-    sets = {
-        "A": ((2, 5, 9, 12), (band_mask(0, 19), band_mask(12, 31), 0, 0)),
-        "B": ((6, 1, 13, 4), (0, 0, band_mask(32, 51), band_mask(44, 63))),
-    }
+    length = 352
+    selects = {"A": (2, 5, 9, 12), "B": (6, 1, 13, 4)}
+    windows = 14
 
-    def codebook(k, sel, s):
-        return dft_word((3 * sel + s + k) % 4, 64)
+    def direction(k, select, s):
+        return (3 * select[k] + s + k) % 4
 
-    def scene(s):
-        return ([(s % 4, 20), ((s + 2) % 4, 7 if s % 3 else 0)], 8)
+    codebook = varied_codebook(lambda k, sel, s: (3 * sel + s + k) % 4, 35)
+
+    for select in selects.values():
+        if any(len({direction(k, select, s) for k in range(m.N_BEAMS)}) < m.N_BEAMS for s in range(m.SUBBANDS)):
+            raise RuntimeError("commit: two sensing beams look the same way")
+
+    # The first eight decided windows come in pairs with complementary coverage, and in each
+    # subband one sensing beam is busy, the same one for both windows of a pair. Every sensing
+    # beam then blocks every transmit beam alone in one window and passes it in the other, in
+    # every subband. Half the pairs split a transmit beam three to one, so that it has a single
+    # covering beam in one window, and the later windows give each transmit beam the single
+    # covering beams that the pairs left out and one window without coverage.
+    everyone = frozenset(range(m.N_BEAMS))
+    cover_rng = random.Random(32)
+    paired = []
+    for pair in range(4):
+        members = []
+        for t in range(m.TX_BEAMS):
+            if (t // 4 + pair) % 2 == 0:
+                members.append(everyone - {(t + pair) % m.N_BEAMS})
+            else:
+                members.append(frozenset(cover_rng.sample(range(m.N_BEAMS), 2)))
+        paired += [members, [everyone - c for c in members]]
+    spread = windows + 1 - len(paired)
+    later = [random_members(cover_rng, (0, 0, 10, 8, 1)) for _ in range(spread)]
+    for t in range(m.TX_BEAMS):
+        first = (t // 4) % 2
+        later[t % spread][t] = frozenset()
+        later[(t + 1) % spread][t] = frozenset([(t + first + 1) % m.N_BEAMS])
+        later[(t + 2) % spread][t] = frozenset([(t + first + 3) % m.N_BEAMS])
+    coverages = [coverage_registers(members) for members in paired + later]
+    busy_rng = random.Random(33)
+    busy_sets = [[{(i // 2 + s) % m.N_BEAMS} for s in range(m.SUBBANDS)] for i in range(len(paired))]
+    for _ in range(spread):
+        busy_sets.append([{k for k in range(m.N_BEAMS) if busy_rng.random() < 0.4} for _ in range(m.SUBBANDS)])
+    names = ["A" if n % 2 == 0 else "B" for n in range(len(coverages))]
+    amplitude_rng = random.Random(34)
+
+    def scene_for(n):
+        select = selects[names[n]]
+        levels = {(k, s): amplitude_rng.randint(12, 24) for k in range(m.N_BEAMS) for s in range(m.SUBBANDS)}
+
+        def scene(s):
+            return [(direction(k, select, s), levels[(k, s)]) for k in sorted(busy_sets[n][s])], 8
+        return scene
 
     quiet = Run("quiet", seed=31)
     quiet.window(length, lambda s: ([], 8))
     floors = {}
-    for select, _ in sets.values():
+    for select in selects.values():
         floors.update(floors_from(dry_run(quiet.lines, select, codebook, length)[0].logs, select, [32] * m.PAIRS))
 
     run.write(m.WINDOW_LENGTH, length)
     run.write(m.FLOOR_CONTROL, (0x7FF << 16) | 4)
-    run.load_words(codebook, [sets["A"][0], sets["B"][0]])
+    run.load_words(codebook, [selects["A"], selects["B"]])
     for address, word in floors.items():
         run.write(address, word)
-    run.configure(*sets["A"])
+    run.configure(selects["A"], coverages[0])
     run.write(m.COMMIT, 1)
 
     # pending before the stream runs, so every probe is determined
@@ -623,32 +785,22 @@ def build_commit():
     run.read(m.select_address(0), 0xF)
     run.read(m.coverage_address(2, 1))
 
-    windows = 10
-    for _ in range(windows):
-        run.window(length, scene)
-    run.add(start=True, end=True, subband=3, iq=sample_iq(scene(3)[0], 8, run.phase_rng, run.noise_rng))
+    for n in range(windows):
+        run.window(length, scene_for(n))
+    run.add(start=True, end=True, subband=3, iq=sample_iq([], 8, run.phase_rng, run.noise_rng))
     run.release()
 
-    # one commit in every window, alternating, taken by the next start flag
-    order = ["B", "A"] * (windows // 2)
-    previous = "A"
-    for name in order:
+    # one commit in every window, alternating the selection, taken by the next start flag
+    for n in range(1, windows + 1):
         run.wait_commit_applied()
-        select, coverage = sets[name]
         for k in range(m.N_BEAMS):
-            run.write(m.select_address(k), select[k])
-        old = sets[previous][1]
-        for k in range(m.N_BEAMS):
-            for half in range(2):
-                new_word = (coverage[k] >> (32 * half)) & WORD
-                if new_word != (old[k] >> (32 * half)) & WORD:
-                    run.write(m.coverage_address(k, half), new_word)
+            run.write(m.select_address(k), selects[names[n]][k])
+        run.write_coverage(coverages[n - 1], coverages[n])
         run.write(m.COMMIT, 1)
-        previous = name
 
-    # Window 9 is decided with set B from the holding set, although the one-vector window right
-    # after it has already loaded set A. In the gap that follows, a new pending commit is probed
-    # with shadow writes at several offsets.
+    # The last window of the loop is decided with set B from the holding set, although the
+    # one-vector window right after it has already loaded set A. In the gap that follows, a
+    # new pending commit is probed with shadow writes at several offsets.
     run.wait_strobes(windows + 1)
     run.write(m.COMMIT, 1)
     run.read(m.STATUS, 1)
@@ -666,21 +818,41 @@ def build_commit():
     run.read(m.coverage_address(3, 1))
     run.idle_until_script()
 
-    run.window(length, scene)
+    run.window(length, scene_for(windows))
     run.idle(20)
     run.wait_strobes(windows + 2)
     run.wait_hclk(50)
     run.read(m.STATUS, 1)
     run.read_status()
-    run.read_floors(sets["A"][0])
-    run.read_floors(sets["B"][0])
-    run.read_history(windows - 1)
-    run.read_history(windows)
+    run.read_floors(selects["A"], selects["B"])
+    run.read_history(windows - 1, windows)
 
-    used = []
-    for d in run.engine.decisions:
-        used.append("-" if not d.well_formed else ("A" if d.config.select == sets["A"][0] else "B"))
-    run.notes.append(f"sets by decision {''.join(used)}")
+    decided = [d for d in run.engine.decisions if d.well_formed]
+    committed = [(selects[name], coverage) for name, coverage in zip(names, coverages)]
+    if [(d.config.select, d.config.coverage) for d in decided] != committed:
+        raise RuntimeError("commit: a window is decided with another set than the one committed for it")
+    for d, busy in zip(decided, busy_sets):
+        if any(d.busy[k][s] != (k in busy[s]) for k in range(m.N_BEAMS) for s in range(m.SUBBANDS)):
+            raise RuntimeError(f"commit: window {d.index} is not busy where its sources are")
+    blocks, passes = merge_cases(decided[:len(paired)])
+    everything = m.TX_BEAMS * m.SUBBANDS * m.N_BEAMS
+    if len(blocks) != everything or len(passes) != everything:
+        raise RuntimeError(f"commit: the paired windows leave {everything - len(blocks)} blocking and "
+                           f"{everything - len(passes)} passing cases of the merge")
+    single, uncovered = set(), set()
+    for d in decided:
+        for t in range(m.TX_BEAMS):
+            covering = [k for k in range(m.N_BEAMS) if (d.config.coverage[k] >> t) & 1]
+            if not covering:
+                uncovered.add(t)
+            elif len(covering) == 1 and (d.mask >> (8 * t)) & 0xFF:
+                single.add((t, covering[0]))
+    if len(uncovered) != m.TX_BEAMS or len(single) != m.TX_BEAMS * m.N_BEAMS:
+        raise RuntimeError("commit: some transmit beam is never uncovered, or never granted through a single beam")
+    run.notes.append("merge: every sensing beam blocks and passes every transmit beam in every subband, and "
+                     "every transmit beam is granted through each single beam and is once uncovered")
+    labels = iter(names)
+    run.notes.append("sets by decision " + "".join(next(labels) if d.well_formed else "-" for d in run.engine.decisions))
     busy, pairs = busy_count(run.engine.decisions)
     run.notes.append(f"{busy} of {pairs} pair decisions busy")
     return run
@@ -767,6 +939,7 @@ def build_floor():
                 run.read_status()
                 run.read_floors(select)
                 run.read_history(w)
+                bits = run.read_history_spread([*range(16), 16, 32, 48, 64, 80])
             else:
                 for pair in (tone_pair, up_pair, down_pair, rising_pair):
                     run.read(entry_of(pair))
@@ -820,6 +993,7 @@ def build_floor():
     if not all(busy[first_busy:]) or not all(at_ceiling[first_ceiling:]) or first_ceiling >= first_busy:
         raise RuntimeError("floor: the rising occupant does not stop at the ceiling and then turn busy")
     run.notes.append(f"rising occupant: floor at the ceiling from window {first_ceiling}, busy from window {first_busy}")
+    run.notes.append(f"history read back with each of the {bits} row address bits used both ways in every bank")
     return run
 
 
@@ -832,8 +1006,7 @@ def build_rmw():
     collisions = {n: (n % 4, (3 * n + 1) % 8) for n in range(1, 9)}
     raised = {}
 
-    def codebook(k, sel, s):
-        return dft_word((s + k + sel) % 4, 64)
+    codebook = varied_codebook(lambda k, sel, s: (s + k + sel) % 4, 52)
 
     def pair_direction(k, s):
         return (s + k + select[k]) % 4
@@ -1146,10 +1319,10 @@ committed files through the model. Both need only Python 3 and its standard libr
 """
 
 PURPOSE = {
-    "workload": "four 2,048-vector windows back to back at the full sample rate",
+    "workload": "four 2,048-vector windows back to back at the full sample rate, new coverage for each, all history read back",
     "framing": "short, long, unterminated and unopened windows, stray flags, FIFO overflow",
-    "commit": "a commit before every window, holding set, ERROR while a commit is pending",
-    "floor": "tone that stays busy, 7 dB steps at k = 3, rising occupant against the ceiling",
+    "commit": "a commit before every window, paired complementary coverage, holding set, ERROR while a commit is pending",
+    "floor": "tone that stays busy, 7 dB steps at k = 3, rising occupant against the ceiling, history rows on row address bits 0 to 6",
     "rmw": "floor writes racing the floor update",
     "weights": "weight words rewritten between windows, shared staging register",
     "errors": "every ERROR case, each followed by a read",

@@ -225,6 +225,7 @@ class Engine:
         self.history = {}
         self.prefetch_extra = {}
         self.last_updates = {}
+        self.updated_entries = set()
         self.window = None
         self.gap_pending = False
         self.line = 0
@@ -500,6 +501,7 @@ class Engine:
                 self.floors[entry] = frozenset(
                     floor_update(w, logs[p], self.shift, self.ceiling) for w in self.floors[entry])
                 self.last_updates[entry] = (logs[p], self.shift, self.ceiling)
+                self.updated_entries.add(entry)
 
         row = self.window_count % HISTORY_ROWS
         for k in range(N_BEAMS):

@@ -279,6 +279,16 @@ class FloorBehaviour(unittest.TestCase):
         error_db = abs((word & 0xFFFFFF) / (1 << 18) - level_low / 1024) * 3.0103
         self.assertLess(error_db, 0.2)
 
+    def test_updated_entries(self):
+        # subband 3 busy in every beam, so only the other 28 entries are averaged
+        engine = small_engine(select=(1, 2, 3, 4))
+        level = [10] * 8
+        level[3] = 100
+        decision = send_window(engine, 64, level)[0]
+        self.assertEqual([decision.busy[k][3] for k in range(4)], [True] * 4)
+        expected = {m.floor_index(16 * k + k + 1, s) for k in range(4) for s in range(8) if s != 3}
+        self.assertEqual(engine.updated_entries, expected)
+
 
 class CommittedCases(unittest.TestCase):
 
