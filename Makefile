@@ -1,0 +1,95 @@
+# Implementation flow of lbt_engine (ASAP7)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/lbt_engine
+FUNC_SDC ?= constraints/func.sdc
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+# Yosys's ABC stalls under a long TMPDIR or a dumb terminal
+export TMPDIR := /tmp
+export TERM := xterm
+
+DESIGN_DIR := $(patsubst %/,%,$(dir $(DESIGN_JSON)))
+TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_PATHS := $(addprefix $(DESIGN_DIR)/,$(RTL_FILES))
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+REPORTS := $(BUILD_DIR)/reports
+
+export FLOW_HOME BUILD_DIR FUNC_SDC NUM_THREADS TOP REPORTS
+export RTL_FILES := $(RTL_PATHS)
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+SETTINGS := flow/settings
+KIT := flow/settings.tcl $(SETTINGS)/kit.tcl
+SETUP := $(KIT) flow/setup.tcl
+
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_PATHS) $(KIT) $(SETTINGS)/synthesis.tcl flow/synth.tcl flow/synth_stat.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
+  $(SETTINGS)/placement.tcl flow/place_global.tcl flow/place_repair.tcl flow/report.tcl scripts/region_density.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
+  $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl
+CHECK_INPUTS := $(BUILD_DIR)/3_place.odb $(KIT) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
+  scripts/check_floorplan.tcl $(wildcard flow/scan_stitch.tcl)
+
+.PHONY: synth floorplan place cts ci-flow check-floorplan clean-flow FORCE
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+ci-flow: place check-floorplan
+check-floorplan: $(STAMPS)/check_floorplan.pass
+
+# Content stamps: a stage reruns when the hash of its inputs changes, whatever their dates
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@test -n "$(TOP)" || { echo "no top in $(DESIGN_JSON)"; exit 1; }
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.md5: $(BUILD_DIR)/1_synth.v
+$(STAMPS)/place.md5: $(BUILD_DIR)/2_floorplan.odb
+$(STAMPS)/cts.md5: $(BUILD_DIR)/3_place.odb
+$(STAMPS)/check.md5: $(BUILD_DIR)/3_place.odb
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_check = $(CHECK_INPUTS)
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.md5
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	@cat $(BUILD_DIR)/1_synth_stat.txt
+
+$(BUILD_DIR)/1_synth_stat.txt: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.md5
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/place.md5
+	$(OPENROAD) -log $(LOGS)/3_1_global_place.log flow/place_global.tcl
+	$(OPENROAD) -log $(LOGS)/3_2_place_repair.log flow/place_repair.tcl
+
+$(BUILD_DIR)/3_place.sdc: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.md5
+	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
+
+$(STAMPS)/check_floorplan.pass: $(STAMPS)/check.md5
+	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+	@touch $@
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,236 @@
+# Timing and area reports shared by the stages
+
+# Unit of a pin or port: the first instance name on its path
+proc unit_of {name} {
+  set parts [split $name /]
+  return [expr {[llength $parts] > 2 ? [lindex $parts 0] : "top"}]
+}
+
+proc path_summary {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  set stages 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      incr stages
+    }
+  }
+  set slack [expr {[get_property $path_end slack]}]
+  return [list $slack $start $end $stages]
+}
+
+# Path groups follow the capture clock, so the worst of each search is taken across groups
+proc worst_paths {paths count} {
+  set summaries [lmap path_end $paths { path_summary $path_end }]
+  return [lrange [lsort -real -index 0 $summaries] 0 [expr {$count - 1}]]
+}
+
+proc print_path_row {channel label summary} {
+  lassign $summary slack start end stages
+  puts $channel [format "%-28s %8.1f %4d  %-14s %-14s %s -> %s" $label $slack $stages \
+    [unit_of $start] [unit_of $end] $start $end]
+}
+
+proc print_path_header {channel first} {
+  puts $channel [format "%-28s %8s %4s  %-14s %-14s %s" $first "slack" "cells" "from unit" "to unit" "startpoint -> endpoint"]
+}
+
+# Worst setup paths at the slow corner: per clock pair, per endpoint unit, and the worst overall
+proc report_setup_paths {file {count 30}} {
+  set channel [open $file w]
+  puts $channel "Setup at the slow corner (ps)"
+  set scene [sta::find_scene slow]
+  puts $channel [format "worst slack %.1f, total negative slack %.1f" \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+  puts $channel ""
+
+  print_path_header $channel "launch -> capture"
+  set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  foreach launch $clocks {
+    foreach capture $clocks {
+      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -scenes slow \
+        -path_delay max -group_path_count 1]
+      foreach path_end $paths {
+        print_path_row $channel "$launch -> $capture" [path_summary $path_end]
+      }
+    }
+  }
+  puts $channel ""
+
+  set endpoints [dict create]
+  foreach pin [get_pins -hierarchical */D] {
+    dict lappend endpoints [unit_of [get_full_name $pin]] $pin
+  }
+  foreach pin [get_pins -hierarchical */SI] {
+    dict lappend endpoints [unit_of [get_full_name $pin]] $pin
+  }
+  print_path_header $channel "endpoint unit"
+  foreach unit [lsort [dict keys $endpoints]] {
+    set paths [find_timing_paths -to [dict get $endpoints $unit] -scenes slow -path_delay max -group_path_count 1]
+    foreach summary [worst_paths $paths 1] {
+      print_path_row $channel $unit $summary
+    }
+  }
+  puts $channel ""
+
+  print_path_header $channel "worst $count endpoints"
+  set paths [find_timing_paths -scenes slow -path_delay max -group_path_count $count -endpoint_path_count 1 \
+    -sort_by_slack]
+  set index 1
+  foreach summary [worst_paths $paths $count] {
+    print_path_row $channel $index $summary
+    incr index
+  }
+  close $channel
+}
+
+# Cell area, utilization as signoff defines it, and the share of each threshold voltage
+proc report_cells {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  set counts [dict create cells 0 taps 0 macros 0 L 0 R 0 SL 0 buffers 0]
+  set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set kind taps
+    } else {
+      set kind cells
+      if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+      }
+      if {[string match BUF* [$master getName]]} {
+        dict incr counts buffers
+      }
+    }
+    dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+  }
+  set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+  set channel [open $file w]
+  puts $channel [format "core %.1f um2" $core_area]
+  foreach kind {cells taps macros} {
+    puts $channel [format "%-7s %7d %10.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
+  }
+  puts $channel [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $used / $core_area}]]
+  puts $channel [format "buffers %d" [dict get $counts buffers]]
+  set cells [dict get $counts cells]
+  foreach {flavour name} {L LVT R RVT SL SLVT} {
+    puts $channel [format "%-5s %7d  %5.1f%%" $name [dict get $counts $flavour] \
+      [expr {100.0 * [dict get $counts $flavour] / max(1, $cells)}]]
+  }
+  close $channel
+}
+
+# Clock arrival at register and macro clock pins in functional mode, at the slow corner:
+# a summary for the stage log, with test_mode and scan_en held low while it runs
+proc report_clock_arrivals {file clocks} {
+  set held [get_ports {test_mode scan_en}]
+  set_case_analysis 0 $held
+  set channel [open $file w]
+  puts $channel [format "%-10s %-9s %6s %8s %8s %8s %8s  %s" clock sinks count min median max spread "latest sink"]
+  foreach clock $clocks {
+    set arrivals [dict create registers {} macros {}]
+    set latest [dict create]
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[regexp {^(DFF|SDF)} $cell]} {
+        set kind registers
+      } elseif {[string match fakeram* $cell]} {
+        set kind macros
+      } else {
+        continue
+      }
+      if {[lsearch [lmap item [get_property $pin clocks] { get_name $item }] $clock] < 0} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend arrivals $kind $arrival
+      if {![dict exists $latest $kind] || $arrival > [lindex [dict get $latest $kind] 0]} {
+        dict set latest $kind [list $arrival [get_full_name $pin]]
+      }
+    }
+    foreach kind {registers macros} {
+      set values [lsort -real [dict get $arrivals $kind]]
+      set count [llength $values]
+      if {$count == 0} {
+        continue
+      }
+      puts $channel [format "%-10s %-9s %6d %8.1f %8.1f %8.1f %8.1f  %s" $clock $kind $count [lindex $values 0] \
+        [lindex $values [expr {$count / 2}]] [lindex $values end] \
+        [expr {[lindex $values end] - [lindex $values 0]}] [lindex [dict get $latest $kind] 1]]
+    }
+  }
+  close $channel
+  unset_case_analysis $held
+}
+
+# Conditions that stop the flow: SDC names that match nothing, unconstrained endpoints,
+# macros off the core or on top of each other, and cells without their supplies
+proc read_sdc_strict {file} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $file} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    utl::error FLW 1 "reading $file: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $text]
+  if {$unmatched > 0} {
+    utl::error FLW 2 "$file names $unmatched objects that match nothing"
+  }
+}
+
+proc check_flow_health {} {
+  set problems {}
+
+  utl::redirectStringBegin
+  check_setup -unconstrained_endpoints -no_clock -verbose
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {[regexp {unconstrained endpoint|no clock} $text]} {
+    lappend problems "unconstrained endpoints or unclocked registers"
+  }
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+      set box [$inst getBBox]
+      if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] \
+          || [$box yMax] > [$core yMax] || ![$inst isFixed]} {
+        lappend problems "macro [$inst getName] off the core or not fixed"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] has no $type net"
+      }
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[string compare [$first getName] [$second getName]] < 0} {
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+          lappend problems "macros [$first getName] and [$second getName] overlap"
+        }
+      }
+    }
+  }
+
+  if {[llength $problems] > 0} {
+    utl::error FLW 3 "[llength $problems] problems: [lrange $problems 0 9]"
+  }
+  puts "Flow checks: every endpoint constrained, macros legal, every supply pin connected"
+}
