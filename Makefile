@@ -93,3 +93,26 @@ $(STAMPS)/check_floorplan.pass: $(STAMPS)/check.md5
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Checks that CI runs on every landing, in this order
+CI_STEPS := model-check ci-function ci-sims ci-flow ci-early
+SIGNOFF_CONFIG := signoff/lbt_engine.toml
+CI_DIR := build/ci
+
+.PHONY: ci $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+model-check:
+	python3 model/test_lbt_model.py
+	python3 model/gen_cases.py --check
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function
+
+ci-sims:
+	bash scripts/occ_sim.sh
+	bash scripts/xprop_sim.sh
+
+ci-early: $(BUILD_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early

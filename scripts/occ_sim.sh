@@ -18,24 +18,16 @@ fail() {
 for tool in iverilog vvp verilator; do
   command -v "$tool" >/dev/null || fail "missing tool: $tool"
 done
-[[ -n "${FLOW_HOME:-}" ]] || fail "FLOW_HOME is not set"
-stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
-mkdir -p "$work/cells" || fail "cannot create $work"
-
-# The kit ships behavioural models for the RVT cells only. The SLVT cells in the controller have the
-# same functions, so run-time copies are renamed to their SLVT names.
-for library in SEQ_RVT_TT_220101 AO_RVT_TT_201020; do
-  source_model=$stdcell/asap7sc7p5t_$library.v
-  [[ -f $source_model ]] || fail "missing kit model: $source_model"
-  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$source_model" > "$work/cells/asap7sc7p5t_${library/RVT/SLVT}.v"
-done
+# The controller uses SLVT cells only
+models=$("$root/scripts/cell_models.sh" "$work/cells" SL SEQ_RVT_TT_220101 AO_RVT_TT_201020) \
+  || fail "cannot prepare the kit cell models"
+mapfile -t models <<< "$models"
 
 sources=(
   "$root/tb/occ_tb.sv"
   "$occ_source"
   "$root/rtl/lbt_sync.sv"
-  "$work/cells/asap7sc7p5t_SEQ_SLVT_TT_220101.v"
-  "$work/cells/asap7sc7p5t_AO_SLVT_TT_201020.v"
+  "${models[@]}"
 )
 echo "controller source: $occ_source"
 echo "work folder: $work"

@@ -21,8 +21,7 @@ for tool in iverilog vvp; do
   major=$("$tool" -V 2>&1 | sed -n 's/^Icarus Verilog.* version \([0-9]*\)\..*/\1/p' | head -n 1)
   [[ ${major:-0} -ge 13 ]] || fail "$tool $(command -v "$tool") is not Icarus 13 or later (major version '${major:-none}')"
 done
-[[ -n "${FLOW_HOME:-}" ]] || fail "FLOW_HOME is not set"
-mkdir -p "$work/cells" || fail "cannot create $work"
+mkdir -p "$work" || fail "cannot create $work"
 
 # design files in the order of design.json
 [[ -f $root/design.json ]] || fail "missing $root/design.json"
@@ -56,19 +55,11 @@ for macro in "$root"/models/*.sv; do
   sources+=("$macro")
 done
 
-# The kit ships behavioural models for the RVT cells only. The SLVT and LVT cells have the same
-# functions, so run-time copies are renamed to their SLVT and LVT names.
-stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for library in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
-  model=$stdcell/asap7sc7p5t_$library.v
-  [[ -f $model ]] || fail "missing kit model: $model"
-  sources+=("$model")
-  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$model" > "$work/cells/asap7sc7p5t_${library/RVT/SLVT}.v" \
-    || fail "cannot copy $model"
-  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model" > "$work/cells/asap7sc7p5t_${library/RVT/LVT}.v" \
-    || fail "cannot copy $model"
-  sources+=("$work/cells/asap7sc7p5t_${library/RVT/SLVT}.v" "$work/cells/asap7sc7p5t_${library/RVT/LVT}.v")
-done
+# kit cell models
+models=$("$root/scripts/cell_models.sh" "$work/cells" "R SL L" AO_RVT_TT_201020 INVBUF_RVT_TT_201020 \
+  OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020) || fail "cannot prepare the kit cell models"
+mapfile -t models <<< "$models"
+sources+=("${models[@]}")
 
 for source in "${sources[@]}"; do
   [[ -f $source ]] || fail "missing source: $source"
