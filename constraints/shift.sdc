@@ -100,7 +100,9 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_pins u_occ_smp/u_output
 # Functional crossings
 # Every domain runs on tclk in shift, and the next state of an SDFH flop is SI whenever SE is high
 # (its Liberty function), so the D paths between domains capture nothing here. They keep the setup
-# check but need no hold check across the different tree latencies of the domains.
+# check but need no hold check across the different tree latencies of the domains. The scan shift
+# simulation (scripts/scan_shift_sim.sh) asserts every flop's QN against the bit shifted into it, so a
+# D path that captured in shift would fail it.
 set register_d_pins [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == D"]
 # Synchronizer first stages of the FIFO and the bridge, whose D comes from the other domain
 set_false_path -hold -to [get_pins {u_fifo/u_*_sync/stage1*/D u_bridge/u_*_sync/stage1*/D}]

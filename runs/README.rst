@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) in ps, hold at the fast corner, both with the specification's derates and uncertainty. The records beside this file give the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - core um2, utilization
+   * - r01
+     - 76f5ad7
+     - synthesis, 4 and 3 beams
+     -
+     -
+     -
+     -
+     -
+     - 55,576 and 43,964
+     -
+   * - r02
+     - 76f5ad7
+     - placement
+     - +52.4
+     - 0
+     - not repaired
+     -
+     -
+     - 55,175
+     - 33,863, 49.2%
+   * - r03
+     - 76f5ad7
+     - trial clock tree
+     - -22.7
+     - -220.8
+     - not repaired
+     -
+     -
+     - 56,708
+     - 33,863, 50.0%
