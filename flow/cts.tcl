@@ -52,55 +52,64 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Core controller at the centre of its sinks
-set gate [$block findInst $core_output_gate]
-if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
-  error "no clock gate $core_output_gate"
-}
-set root_net [output_net $gate]
-set sinks [clock_sinks $root_net]
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $sinks {
-  lassign [$iterm getAvgXY] found x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set centre_x [expr {round($sum_x / [llength $sinks])}]
-set centre_y [expr {round($sum_y / [llength $sinks])}]
-puts [format "Root %s: %d sinks, centre (%.1f, %.1f) um" [$root_net getName] [llength $sinks] \
-  [expr {$centre_x / double([$block getDbUnitsPerMicron])}] [expr {$centre_y / double([$block getDbUnitsPerMicron])}]]
+# Each controller at the centre of its sinks, fed by a buffered trunk from its port: one buffer by
+# the pin and the rest evenly spaced on the way. The trunk nets have one sink each, which the tree
+# builder leaves alone.
+proc place_controller {port_name output_gate} {
+  global trunk_buffer trunk_spacing
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
 
-set controller [lindex [split $core_output_gate /] 0]
-foreach inst [$block getInsts] {
-  if {[string match $controller/* [$inst getName]]} {
-    $inst setLocation $centre_x $centre_y
-    $inst setPlacementStatus PLACED
+  set gate [$block findInst $output_gate]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "no clock gate $output_gate"
   }
-}
-detailed_placement
+  set root_net [output_net $gate]
+  set sinks [clock_sinks $root_net]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {round($sum_x / [llength $sinks])}]
+  set centre_y [expr {round($sum_y / [llength $sinks])}]
+  puts [format "Root %s: %d sinks, centre (%.1f, %.1f) um" [$root_net getName] [llength $sinks] \
+    [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 
-# Buffered trunk from the port to the controller, one buffer by the pin and the rest evenly
-# spaced on the way. Its nets have one sink each, which the tree builder leaves alone.
-set dbu [$block getDbUnitsPerMicron]
-set port [$block findBTerm $core_clock_port]
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set start_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
-set start_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
-set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
-set trunk_count [expr {1 + int(floor($length / ($trunk_spacing * $dbu)))}]
-set sinks [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == input"]
-for {set index 0} {$index < $trunk_count} {incr index} {
-  set fraction [expr {double($index) / $trunk_count}]
-  set x [expr {round($start_x + $fraction * ($centre_x - $start_x)) / double($dbu)}]
-  set y [expr {round($start_y + $fraction * ($centre_y - $start_y)) / double($dbu)}]
-  set name ${core_clock_port}_trunk_$index
-  insert_buffer -buffer_cell $trunk_buffer -load_pins $sinks -location [list $x $y] \
-    -buffer_name $name -net_name $name
+  set controller [lindex [split $output_gate /] 0]
+  foreach inst [$block getInsts] {
+    if {[string match $controller/* [$inst getName]]} {
+      $inst setLocation $centre_x $centre_y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+
+  set port [$block findBTerm $port_name]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set start_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set start_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+  set trunk_count [expr {1 + int(floor($length / ($trunk_spacing * $dbu)))}]
+  set loads [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == input"]
+  for {set index 0} {$index < $trunk_count} {incr index} {
+    set fraction [expr {double($index) / $trunk_count}]
+    set x [expr {round($start_x + $fraction * ($centre_x - $start_x)) / double($dbu)}]
+    set y [expr {round($start_y + $fraction * ($centre_y - $start_y)) / double($dbu)}]
+    set name ${port_name}_trunk_$index
+    insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name $name -net_name $name
+  }
+  puts [format "Trunk from %s over %.1f um: %d buffers" $port_name [expr {$length / double($dbu)}] $trunk_count]
+  detailed_placement
 }
-puts [format "Trunk from %s over %.1f um: %d buffers" $core_clock_port [expr {$length / double($dbu)}] $trunk_count]
-detailed_placement
+
+foreach {port_name output_gate} $clock_controllers {
+  place_controller $port_name $output_gate
+}
 
 # The RTL's clock gates are a level of the tree, so they take the tree's flavour
 set swapped 0
@@ -135,12 +144,36 @@ puts "Macro clock pins held out of the tree: [llength $macro_clocks]"
 set_case_analysis 0 [get_ports $test_mode_port]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -delay_buffer_derate $cts_delay_buffer_derate \
-  -repair_clock_nets
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
+  -delay_buffer_derate $cts_delay_buffer_derate -repair_clock_nets
 unset_case_analysis [get_ports $test_mode_port]
 
-# Each macro joins the leaf net of its own clock that is driven nearest to its pin: the
-# builder's buffers are followed down from the macro's old net to the nets that clock registers
+# The builder pads branches with delay buffers to match its own latency estimates. Measured on this
+# block they made every sink of clk_core later without narrowing its spread, so they are taken out
+# again. Those in front of the controllers' own registers stay.
+foreach clock $cts_unpadded_clocks {
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match delaybuf_*_$clock [lindex [split $name /] end]] && ![string match u_occ_* $name]} {
+      lappend names $name
+    }
+  }
+  set cells [lmap name $names { get_cells $name }]
+  set cells [concat {*}$cells]
+  if {[llength $cells] != [llength $names]} {
+    error "delay buffers of $clock: [llength $cells] of [llength $names] found"
+  }
+  # remove_buffers with no argument would strip the whole tree
+  if {[llength $cells] > 0} {
+    remove_buffers {*}$cells
+  }
+  puts "Delay buffers taken out of $clock: [llength $cells]"
+}
+
+# Leaf nets below a macro's old net: the builder's buffers are followed down to the nets that
+# clock registers
 proc leaf_nets {net} {
   set leaves {}
   set queue [list $net]
@@ -170,7 +203,10 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# A macro's clock pin loads a leaf like some fifty registers, so each macro gets a buffer of its own
+# by its pin, in place of the leaf buffer: the new buffer hangs on the net above the nearest leaf.
 set taken {}
+set index 0
 foreach entry $macro_clocks {
   lassign $entry inst pin driver driver_pin
   set net [[$driver findITerm $driver_pin] getNet]
@@ -193,9 +229,25 @@ foreach entry $macro_clocks {
       }
     }
   }
-  $iterm connect $best
   lappend taken [$best getName]
-  puts [format "  %s/%s on %s" [$inst getName] $pin [$best getName]]
+  set leaf_driver [[$best getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    $iterm connect $best
+    puts [format "  %s/%s on %s" [$inst getName] $pin [$best getName]]
+    continue
+  }
+
+  set feed [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$index]
+  set buffered [odb::dbNet_create $block clknet_macro_$index]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $buffered
+  $iterm connect $buffered
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "  %s/%s by %s on %s" [$inst getName] $pin [$buffer getName] [$feed getName]]
+  incr index
 }
 
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail

@@ -56,7 +56,7 @@ module lbt_beamformer
 
   // Vector register
   logic vector_valid;
-  logic vector_clk;
+  logic [1:0] vector_clk;
   logic [IQ_BITS-1:0] vector_iq;
   logic [2:0] vector_subband;
   logic vector_start;
@@ -71,20 +71,26 @@ module lbt_beamformer
     end
   end
 
-  lbt_clock_gate u_vector_gate (
-    .clk         (clk),
-    .enable      (pop_valid),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (vector_clk)
-  );
+  // The register spreads over every beam unit, so each half has a clock gate of its own
+  for (genvar h = 0; h < 2; h++) begin : g_vector
+    lbt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pop_valid),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (vector_clk[h])
+    );
 
-  always_ff @(posedge vector_clk) begin
-    vector_iq <= pop_iq;
+    always_ff @(posedge vector_clk[h]) begin
+      vector_iq[IQ_BITS/2*h +: IQ_BITS/2] <= pop_iq[IQ_BITS/2*h +: IQ_BITS/2];
+    end
+  end
+
+  always_ff @(posedge vector_clk[0]) begin
     vector_subband <= pop_subband;
   end
 
-  always_ff @(posedge vector_clk) begin
+  always_ff @(posedge vector_clk[1]) begin
     if (reset) begin
       vector_start <= 1'b0;
       vector_end <= 1'b0;

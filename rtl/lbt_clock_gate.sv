@@ -12,7 +12,8 @@ module lbt_clock_gate (
   // The clock runs while the domain is in reset, so gated registers see the synchronous reset.
   assign gate_enable = enable | reset;
 
-  ICGx2_ASAP7_75t_R u_icg (
+  // SLVT like the buffers of the clock tree, of which the gate is a level
+  ICGx2_ASAP7_75t_SL u_icg (
     .CLK  (clk),
     .ENA  (gate_enable),
     .SE   (test_enable),

@@ -198,57 +198,66 @@ module lbt_decision
     end
   end
 
-  logic                                log_source_clock;
-  logic                                log_coarse_clock;
+  logic [ROW_ENERGY_BITS-1:0]          log_source_row;
   logic [ROW_ENERGY_BITS-1:0]          log_source;
   logic [N_SUBBANDS*COARSE_BITS-1:0]   log_coarse_next;
   logic [N_SUBBANDS*COARSE_BITS-1:0]   log_coarse_value;
   logic [HISTORY_BITS-1:0]             log_next;
   logic [LOG_BITS-1:0]                 log_value [PAIRS];
 
-  lbt_clock_gate u_log_source_gate (
-    .clk         (clk),
-    .enable      (log_load),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (log_source_clock)
-  );
+  assign log_source_row = snapshot_energy[ROW_ENERGY_BITS*log_beam +: ROW_ENERGY_BITS];
 
-  always_ff @(posedge log_source_clock) begin
-    log_source <= snapshot_energy[ROW_ENERGY_BITS*log_beam +: ROW_ENERGY_BITS];
-  end
-
-  lbt_clock_gate u_log_coarse_gate (
-    .clk         (clk),
-    .enable      (log_coarse_load),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (log_coarse_clock)
-  );
-
-  always_ff @(posedge log_coarse_clock) begin
-    log_coarse_value <= log_coarse_next;
-  end
-
+  // Source and coarse registers, each subband under clock gates of its own
   for (genvar s = 0; s < N_SUBBANDS; s++) begin : g_log
+    logic log_source_clock;
+    logic log_coarse_clock;
+
+    lbt_clock_gate u_source_gate (
+      .clk         (clk),
+      .enable      (log_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (log_source_clock)
+    );
+
+    always_ff @(posedge log_source_clock) begin
+      log_source[ACC_BITS*s +: ACC_BITS] <= log_source_row[ACC_BITS*s +: ACC_BITS];
+    end
+
+    lbt_clock_gate u_coarse_gate (
+      .clk         (clk),
+      .enable      (log_coarse_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (log_coarse_clock)
+    );
+
+    always_ff @(posedge log_coarse_clock) begin
+      log_coarse_value[COARSE_BITS*s +: COARSE_BITS] <= log_coarse_next[COARSE_BITS*s +: COARSE_BITS];
+    end
+
     assign log_coarse_next[COARSE_BITS*s +: COARSE_BITS] = log_coarse(log_source[ACC_BITS*s +: ACC_BITS]);
     assign log_next[LOG_BITS*s +: LOG_BITS] = log_fine(log_coarse_value[COARSE_BITS*s +: COARSE_BITS]);
   end
 
   for (genvar k = 0; k < N_BEAMS; k++) begin : g_log_row
-    logic                    log_clock;
     logic [HISTORY_BITS-1:0] row;
 
-    lbt_clock_gate u_log_gate (
-      .clk         (clk),
-      .enable      (log_store && log_store_beam == BEAM_INDEX_BITS'(k)),
-      .reset       (reset),
-      .test_enable (test_enable),
-      .gated_clk   (log_clock)
-    );
+    // one clock gate for each half row
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic log_clock;
 
-    always_ff @(posedge log_clock) begin
-      row <= log_next;
+      lbt_clock_gate u_log_gate (
+        .clk         (clk),
+        .enable      (log_store && log_store_beam == BEAM_INDEX_BITS'(k)),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gated_clk   (log_clock)
+      );
+
+      always_ff @(posedge log_clock) begin
+        row[HISTORY_BITS/2*h +: HISTORY_BITS/2] <= log_next[HISTORY_BITS/2*h +: HISTORY_BITS/2];
+      end
     end
 
     for (genvar s = 0; s < N_SUBBANDS; s++) begin : g_pair
@@ -473,28 +482,29 @@ module lbt_decision
     assign write_entry[t] = {update_margin[t], (update_sum[t] > ceiling) ? ceiling : update_sum[t]};
   end
 
-  // threshold registers, two pairs a step, loaded from the first stage
+  // threshold registers, two pairs a step with a clock gate each, loaded from the first stage
   logic threshold_load;
 
   assign threshold_load = tag_data.valid && !tag_data.update;
 
   for (genvar j = 0; j < STEPS; j++) begin : g_threshold
-    logic                       threshold_clock;
     logic [TABLES*ACC_BITS-1:0] value;
 
-    lbt_clock_gate u_threshold_gate (
-      .clk         (clk),
-      .enable      (threshold_load && tag_data.step == STEP_BITS'(j)),
-      .reset       (reset),
-      .test_enable (test_enable),
-      .gated_clk   (threshold_clock)
-    );
-
-    always_ff @(posedge threshold_clock) begin
-      value <= threshold_next;
-    end
-
     for (genvar t = 0; t < TABLES; t++) begin : g_pair
+      logic threshold_clock;
+
+      lbt_clock_gate u_threshold_gate (
+        .clk         (clk),
+        .enable      (threshold_load && tag_data.step == STEP_BITS'(j)),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gated_clk   (threshold_clock)
+      );
+
+      always_ff @(posedge threshold_clock) begin
+        value[ACC_BITS*t +: ACC_BITS] <= threshold_next[ACC_BITS*t +: ACC_BITS];
+      end
+
       assign threshold[TABLES*j + t] = value[ACC_BITS*t +: ACC_BITS];
     end
   end

@@ -243,24 +243,28 @@ module lbt_energy
 
   // Snapshot after the odd beams' last accumulation. The malformed close of a previous window comes one
   // cycle ahead of the vector's own close, which keeps every window's outcome in order.
-  logic snapshot_clk;
   logic take_snapshot;
   logic [PAIRS*ACC_BITS-1:0] snapshot_inverted;
 
   assign take_snapshot = tag_delay[3][1];
 
-  lbt_clock_gate u_snapshot_gate (
-    .clk         (clk),
-    .enable      (take_snapshot),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (snapshot_clk)
-  );
-
   // The kit's flip-flops have an inverted output only, so the snapshot is kept inverted. The copy from the
-  // accumulators and the output then need no inverter on any of the 1,408 bits.
-  always_ff @(posedge snapshot_clk) begin
-    snapshot_inverted <= ~accumulator;
+  // accumulators and the output then need no inverter on any of the 1,408 bits. Each pair has a clock gate
+  // of its own, so that the gate can be placed by its 44 registers.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_snapshot
+    logic snapshot_clk;
+
+    lbt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_snapshot),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      snapshot_inverted[ACC_BITS*p +: ACC_BITS] <= ~accumulator[p / N_SUBBANDS][p % N_SUBBANDS];
+    end
   end
 
   assign snapshot_energy = ~snapshot_inverted;

@@ -63,19 +63,23 @@ module lbt_mask
     end
   end
 
-  // grant register
-  logic grant_clock;
+  // grant register, one clock gate for every eight transmit beams along the edge
+  localparam int SLICE_BITS = 64;
 
-  lbt_clock_gate u_grant_gate (
-    .clk         (clk),
-    .enable      (grant_load),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (grant_clock)
-  );
+  for (genvar g = 0; g < GRANT_BITS / SLICE_BITS; g++) begin : g_grant
+    logic grant_clock;
 
-  always_ff @(posedge grant_clock) begin
-    grant_mask <= merged;
+    lbt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (grant_load),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (grant_clock)
+    );
+
+    always_ff @(posedge grant_clock) begin
+      grant_mask[SLICE_BITS*g +: SLICE_BITS] <= merged[SLICE_BITS*g +: SLICE_BITS];
+    end
   end
 
 endmodule

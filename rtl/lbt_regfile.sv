@@ -370,61 +370,66 @@ module lbt_regfile
   logic [N_BEAMS*TX_BEAMS-1:0] active_coverage;
   logic [N_BEAMS*4-1:0]        holding_select;
   logic [N_BEAMS*TX_BEAMS-1:0] holding_coverage;
-  logic                        active_clock;
-  logic                        holding_clock;
-  logic                        decision_clock;
 
-  lbt_clock_gate u_active_gate (
-    .clk         (clk),
-    .enable      (commit_apply),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (active_clock)
-  );
+  // A set has one clock gate for each beam's select and coverage, 68 registers, so that
+  // the gates can be placed by their registers.
+  for (genvar k = 0; k < N_BEAMS; k++) begin : g_set
+    logic active_clock;
+    logic holding_clock;
+    logic decision_clock;
 
-  always_ff @(posedge active_clock) begin
-    if (reset) begin
-      active_select <= '0;
-      active_coverage <= '0;
-    end else begin
-      active_select <= shadow_select;
-      active_coverage <= shadow_coverage;
+    lbt_clock_gate u_active_gate (
+      .clk         (clk),
+      .enable      (commit_apply),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (active_clock)
+    );
+
+    always_ff @(posedge active_clock) begin
+      if (reset) begin
+        active_select[4*k +: 4] <= '0;
+        active_coverage[TX_BEAMS*k +: TX_BEAMS] <= '0;
+      end else begin
+        active_select[4*k +: 4] <= shadow_select[4*k +: 4];
+        active_coverage[TX_BEAMS*k +: TX_BEAMS] <= shadow_coverage[TX_BEAMS*k +: TX_BEAMS];
+      end
     end
-  end
 
-  lbt_clock_gate u_holding_gate (
-    .clk         (clk),
-    .enable      (window_close_ok),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (holding_clock)
-  );
+    lbt_clock_gate u_holding_gate (
+      .clk         (clk),
+      .enable      (window_close_ok),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (holding_clock)
+    );
 
-  always_ff @(posedge holding_clock) begin
-    if (reset) begin
-      holding_select <= '0;
-      holding_coverage <= '0;
-    end else begin
-      holding_select <= active_select;
-      holding_coverage <= active_coverage;
+    always_ff @(posedge holding_clock) begin
+      if (reset) begin
+        holding_select[4*k +: 4] <= '0;
+        holding_coverage[TX_BEAMS*k +: TX_BEAMS] <= '0;
+      end else begin
+        holding_select[4*k +: 4] <= active_select[4*k +: 4];
+        holding_coverage[TX_BEAMS*k +: TX_BEAMS] <= active_coverage[TX_BEAMS*k +: TX_BEAMS];
+      end
     end
-  end
 
-  lbt_clock_gate u_decision_gate (
-    .clk         (clk),
-    .enable      (snapshot_valid),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (decision_clock)
-  );
+    lbt_clock_gate u_decision_gate (
+      .clk         (clk),
+      .enable      (snapshot_valid),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (decision_clock)
+    );
 
-  always_ff @(posedge decision_clock) begin
-    if (reset) begin
-      decision_select <= '0;
-      decision_coverage <= '0;
-    end else begin
-      decision_select <= holding_select;
-      decision_coverage <= holding_coverage;
+    always_ff @(posedge decision_clock) begin
+      if (reset) begin
+        decision_select[4*k +: 4] <= '0;
+        decision_coverage[TX_BEAMS*k +: TX_BEAMS] <= '0;
+      end else begin
+        decision_select[4*k +: 4] <= holding_select[4*k +: 4];
+        decision_coverage[TX_BEAMS*k +: TX_BEAMS] <= holding_coverage[TX_BEAMS*k +: TX_BEAMS];
+      end
     end
   end
 
