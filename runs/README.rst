@@ -46,3 +46,13 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      -
      - 56,708
      - 33,863, 50.0%
+   * - r04
+     - 94b5f7c
+     - trial clock tree, local gates
+     - +30.4
+     - 0
+     - not repaired
+     -
+     -
+     -
+     - 33,863

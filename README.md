@@ -8,15 +8,15 @@ The design is **not signed off**. The table gives each target of the specificati
 
 | target (specification) | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| clock period, setup at SS | 941 ps, slack >= 0 | +52.4 ps at placement | r02, 76f5ad7 | met at placement; not yet routed |
+| clock period, setup at SS | 941 ps, slack >= 0 | +23.3 ps at placement, +30.4 ps after the tree | r04, 94b5f7c | met through the tree; not yet routed |
 | hold at FF | slack >= 0 | not measured on a routed block | | open |
 | setup and hold uncertainty, 5% derates, 10% on macros | as specified | in all three SDCs, `signoff --early` sdc 32 of 32 | CI, 9d899bc | met |
 | port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | `signoff --early` sdc and constrained pass in every mode | CI, 9d899bc | met in the constraints; slack not yet judged on a routed block |
-| insertion delay, clk_core and clk_smp | <= 350 ps | 507 ps and 364 ps at SS | r03, 76f5ad7 | open (signoff/pending) |
-| skew within clk_core and clk_smp | <= 80 ps | 161 ps and 30 ps at SS | r03, 76f5ad7 | open (signoff/pending) |
+| insertion delay, clk_core and clk_smp | <= 350 ps | 382 ps and 265 ps at SS, clk_core 264 ps at FF | r04, 94b5f7c | open at SS for clk_core (signoff/pending) |
+| skew within clk_core and clk_smp | <= 80 ps | 65 ps and 25 ps at SS, 62 ps at FF | r04, 94b5f7c | met on the trial tree |
 | grant latency | <= 20 core cycles | 17.16 (worst over all runs) | bench, 9d899bc | met |
 | sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | bench workload, 9d899bc | met |
-| SLVT share | <= 28% of cells | 24.3% | r03, 76f5ad7 | met so far |
+| SLVT share | <= 28% of cells | 22.9% | r04, 94b5f7c | met so far |
 | utilization | 54% | 49.2% at placement, before tree and hold buffers | r02, 76f5ad7 | open until routed |
 | outline | 1.25:1, west and east long | 164.6 x 205.7 um | r02, 76f5ad7 | met |
 | signal layers | M1 to M7 | flow settings, floorplan check | CI, 9d899bc | met in the settings |
@@ -24,7 +24,7 @@ The design is **not signed off**. The table gives each target of the specificati
 | capture pulses for the test team | exactly two, no runt | OCC PASS, 16 phases each way, both controllers | `scripts/occ_sim.sh`, 9d899bc | met in simulation |
 | no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, 9d899bc | met |
 | scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the placed netlist | `scripts/scan_shift_sim.sh`, c6e46c0 | met at placement |
-| mutants | 85% and 70% | 30 of 30 and 18 of 20 | CI, 9d899bc | met |
+| mutants | 85% and 70% | 29 of 30 and 18 of 20 (survivors listed in the closing runs) | mutant check, 94b5f7c | met |
 
 Closed: the RTL and its bench, the reference model, the three mode constraints, the flow through placement with setup met at SS, scan swap and stitch. Open: the clock tree budgets, routing, hold, IR drop, DRC and LVS, and a whole sign-off run.
 
