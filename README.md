@@ -24,7 +24,7 @@ The design is **not signed off**. The table gives each target of the specificati
 | capture pulses for the test team | exactly two, no runt | OCC PASS, 16 phases each way, both controllers | `scripts/occ_sim.sh`, 9d899bc | met in simulation |
 | no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, 9d899bc | met |
 | scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the placed netlist | `scripts/scan_shift_sim.sh`, c6e46c0 | met at placement |
-| mutants | 85% and 70% | 29 of 30 and 18 of 20 (survivors listed in the closing runs) | mutant check, 94b5f7c | met |
+| mutants | 85% and 70% | 29 of 30 and 18 of 20 (survivors in r04) | mutant check, 94b5f7c | met |
 
 Closed: the RTL and its bench, the reference model, the three mode constraints, the flow through placement with setup met at SS, scan swap and stitch. Open: the clock tree budgets, routing, hold, IR drop, DRC and LVS, and a whole sign-off run.
 
@@ -53,4 +53,4 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants`, the controller capture simulation, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. `make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off and the project's own checks. `make handoff` collects the views for chip integration.
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants`, the controller capture simulation, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. The routing and finishing stages, `make signoff` (a rebuild from a clean checkout to GDS with the whole sign-off) and `make handoff` (the views for chip integration) are not written yet, so no GDS or whole sign-off run exists.
