@@ -6,7 +6,7 @@ These notes are for the chip team that places ``lbt_engine`` and for the test te
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the routed block in ``build/lbt_engine/handoff/``.
+The views of the routed block will be collected in ``build/lbt_engine/handoff/`` by ``make handoff``, which is not written yet.
 
 .. list-table::
    :header-rows: 1
