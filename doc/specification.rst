@@ -253,7 +253,29 @@ Error cases
 Floorplan
 ---------
 
-The core area is the placed cell area plus the macro area, divided by 0.54, in a rectangle 1.25 times as tall (north to south) as wide, so that west and east are the long edges. The trial synthesis fixes the figure, and the outline is locked at RTL freeze. The history banks, tall and used once per window, take the north-west corner in mirrored pairs that face two channels holding their write registers. The floor tables, the bridge, the register file and the floor update share the north band east of them. The datapath band below holds, from west to east, the FIFO write side, the weight banks in a column with their pins facing east (each level with its beam unit), the beam units, the energy unit, the decision logic, and the grant merge and register along the east edge, where the 513 grant pins are spread over the whole height. Macros keep a halo of at least 5 um with channels for their pin registers and hold buffers. Signals route on M1 to M7.
+The core area is the placed cell area plus the macro area, divided by 0.54, in a rectangle 1.25 times as tall (north to south) as wide, so that west and east are the long edges. The trial synthesis fixes the figure, and the outline is locked at RTL freeze. From the first synthesis (55,576 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - um2
+   * - synthesized cells
+     - 8,064
+   * - scan flops replacing plain ones
+     - 762
+   * - repair and clock tree, 12% of the cells
+     - 1,059
+   * - 6,500 hold buffers
+     - 474
+   * - taps
+     - 168
+   * - ten macros
+     - 7,765
+   * - total
+     - 18,292
+
+18,292 / 0.54 = 33,874 um2, so the core is 164.6 um wide and 205.7 um tall (1.25 x 164.6), on the site and row grid. The history banks, tall and used once per window, take the north-west corner in mirrored pairs that face two channels holding their write registers. The floor tables, the bridge, the register file and the floor update share the north band east of them. The datapath band below holds, from west to east, the FIFO write side, the weight banks in a column with their pins facing east (each level with its beam unit), the beam units, the energy unit, the decision logic, and the grant merge and register along the east edge, where the 513 grant pins are spread over the whole height. Macros keep a halo of at least 5 um with channels for their pin registers and hold buffers. Signals route on M1 to M7.
 
 Power
 -----

@@ -1,0 +1,41 @@
+Own checks seen to fail
+=======================
+
+Each check the project writes was run once on a bad input, in a scratch copy, and failed as it should. The bad inputs are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/occ_sim.sh``
+     - controller opening the ``tclk`` leg on the rising edge; one without the ``scan_en`` term; one giving three pulses; one without the ``test_mode`` block
+     - ``OCC FAIL`` (``controller 0 errors: width 195, runt 125 ...``) for each
+   * - ``scripts/xprop_sim.sh``
+     - reset removed from ``grant_strobe``; clock gate enable not ORed with reset
+     - ``XPROP FAIL`` (``grant_strobe unknown at clk_core rise``; a register read of X)
+   * - ``scripts/scan_shift_sim.sh``
+     - two flops of one chain swapped; chain cut; wrong parity in the chain list; missing or unknown flop
+     - ``SCAN FAIL`` for each (``flop errors 72``, ``measured 0 parity x``, ...)
+   * - ``scripts/check_floorplan.tcl``
+     - weight bank turned to R0 and ``grant_mask[0]`` moved north
+     - ``check_floorplan: FAIL (2 items)``
+   * - ``scripts/clock_report.tcl``
+     - the trial trees of r03 and r04
+     - ``CLOCK REPORT FAIL``
+   * - ``scripts/vt_share.tcl``
+     - a test placement at 28.9% SLVT
+     - ``VT SHARE`` fail, exit 1
+   * - ``scripts/buffer_count.tcl``
+     - a buffer named outside the flow's patterns
+     - fail, exit 1
+   * - ``model/test_lbt_model.py`` and ``gen_cases.py --check``
+     - truncating floor rounding, wrong threshold rounding, Mitchell padding, ceiling, cut point, staging; an edited case file
+     - a self-test fails for each; ``stale case files``
+   * - top-level testbench
+     - eleven RTL mutations (acknowledge cleared on core reset, request cleared on ``hresetn``, gate not ORed with reset, uncounted drops, no ERROR at core reset, transfers taken in reset, staging not cleared, count not reset, flush ignored, held transfer dropped, two-cycle strobe)
+     - at least one run fails for each
+   * - every script
+     - missing tool, file or ``FLOW_HOME``
+     - fails, never passes
