@@ -39,15 +39,24 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/sy
   $(SETTINGS)/placement.tcl flow/place_global.tcl flow/place_repair.tcl flow/report.tcl scripts/region_density.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl
+REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flow/report.tcl \
+  flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
+  flow/timing_summary.tcl flow/settings/routing.tcl
+FINISH_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/report.tcl \
+  flow/timing_summary.tcl flow/settings/finish.tcl flow/stream.py flow/layout_image.py
 CHECK_INPUTS := $(BUILD_DIR)/3_place.odb $(KIT) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   scripts/check_floorplan.tcl $(wildcard flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place cts ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts repair route finish ci-flow check-floorplan clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
+repair: $(BUILD_DIR)/4_repair.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.odb
 ci-flow: place check-floorplan
 check-floorplan: $(STAMPS)/check_floorplan.pass
 
@@ -62,12 +71,18 @@ $(STAMPS)/floorplan.md5: $(BUILD_DIR)/1_synth.v
 $(STAMPS)/place.md5: $(BUILD_DIR)/2_floorplan.odb
 $(STAMPS)/cts.md5: $(BUILD_DIR)/3_place.odb
 $(STAMPS)/check.md5: $(BUILD_DIR)/3_place.odb
+$(STAMPS)/repair.md5: $(BUILD_DIR)/4_cts.odb
+$(STAMPS)/route.md5: $(BUILD_DIR)/4_repair.odb
+$(STAMPS)/finish.md5: $(BUILD_DIR)/5_route.odb
 
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_check = $(CHECK_INPUTS)
+INPUTS_repair = $(REPAIR_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_finish = $(FINISH_INPUTS)
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.md5
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
@@ -86,6 +101,15 @@ $(BUILD_DIR)/3_place.sdc: $(BUILD_DIR)/3_place.odb
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.md5
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
+
+$(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.md5
+	$(OPENROAD) -log $(LOGS)/4_repair.log flow/repair.tcl
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
+	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.md5
+	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl
 
 $(STAMPS)/check_floorplan.pass: $(STAMPS)/check.md5
 	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl

@@ -1,0 +1,32 @@
+# Repair after the tree, routing
+
+# Repair after the tree
+# Sign-off reads hold from extracted wires, while this stage sees placement estimates and
+# the clock tree's M5 and M6 wire model, so hold is repaired 10 ps past the SDC's 8 ps of
+# uncertainty to leave room for the routed clock skew.
+set hold_margin_ps 10
+set setup_margin_ps 0
+set hold_max_buffer_percent 20
+
+# The kit's delay cells are barred with the other xp cells, yet one HB4 gives the hold delay
+# of three BUFx2 at the fast corner. Hold repair may use them, so that fewer buffers crowd
+# the macro pins.
+set hold_delay_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
+
+# Global route
+set route_signal_layers {M2 M7}
+# Clock nets on M5 to M7, since the hclk and tclk pins stand on M7
+set route_clock_layers {M5 M7}
+
+# With 0.25 on every layer, M2 and M3 took 26% and 34% of their capacity and M4 to M7 about
+# 10%. More of M2 and M3 is kept for pin access, which moves a fifth of their demand up.
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set congestion_iterations 100
+
+# Detailed routing starts only if setup at global route is within this of met
+set route_setup_gate_ps 20
+
+# Detailed route
+# The router runs on a fixed thread count, whatever the make's NUM_THREADS
+set route_threads 6
+set route_end_iteration 64
