@@ -56,3 +56,13 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      -
      -
      - 33,863
+   * - r05
+     - 1d75fd2
+     - global route (r03 tree), detailed route unfinished
+     - +6.8
+     - 0
+     - +9.8
+     - 0
+     - 13,866 after the first pass
+     - 61,559
+     - 33,863
