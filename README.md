@@ -9,7 +9,7 @@ The design is **not signed off**. The table gives each target of the specificati
 | target (specification) | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | clock period, setup at SS | 941 ps, slack >= 0 | +23.3 ps at placement, +30.4 ps after the tree | r04, 94b5f7c | met through the tree; not yet routed |
-| hold at FF | slack >= 0 | not measured on a routed block | | open |
+| hold at FF | slack >= 0 | +9.8 ps at global route after 4,819 hold buffers, on the r03 tree | r05, 1d75fd2 | met at global route; not yet routed |
 | setup and hold uncertainty, 5% derates, 10% on macros | as specified | in all three SDCs, `signoff --early` sdc 32 of 32 | CI, 9d899bc | met |
 | port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | `signoff --early` sdc and constrained pass in every mode | CI, 9d899bc | met in the constraints; slack not yet judged on a routed block |
 | insertion delay, clk_core and clk_smp | <= 350 ps | 382 ps and 265 ps at SS, clk_core 264 ps at FF | r04, 94b5f7c | open at SS for clk_core (signoff/pending) |
@@ -26,7 +26,7 @@ The design is **not signed off**. The table gives each target of the specificati
 | scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the placed netlist | `scripts/scan_shift_sim.sh`, c6e46c0 | met at placement |
 | mutants | 85% and 70% | 29 of 30 and 18 of 20 (survivors in r04) | mutant check, 94b5f7c | met |
 
-Closed: the RTL and its bench, the reference model, the three mode constraints, the flow through placement with setup met at SS, scan swap and stitch. Open: the clock tree budgets, routing, hold, IR drop, DRC and LVS, and a whole sign-off run.
+Closed: the RTL and its bench, the reference model, the three mode constraints, the flow through placement with setup met at SS, scan swap and stitch. Open: clock insertion at SS, detailed routing, IR drop, DRC and LVS, and a whole sign-off run.
 
 ## Layout of the repository
 
@@ -53,4 +53,4 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants`, the controller capture simulation, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. The routing and finishing stages, `make signoff` (a rebuild from a clean checkout to GDS with the whole sign-off) and `make handoff` (the views for chip integration) are not written yet, so no GDS or whole sign-off run exists.
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants`, the controller capture simulation, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. The routing and finishing stages exist (`make repair route finish`) but have not yet been run to the end, and `make signoff` (a rebuild from a clean checkout to GDS with the whole sign-off) and `make handoff` (the views for chip integration) are not written yet, so no GDS or whole sign-off run exists.
