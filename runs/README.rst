@@ -66,3 +66,13 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 13,866 after the first pass
      - 61,559
      - 33,863
+   * - r06
+     - dfe0b35
+     - repair and global route (r04 tree), stopped on overflow
+     - +9.9
+     - 0
+     - +9.9
+     - 1 (M2)
+     -
+     - 62,637
+     - 33,863, 51.9%

@@ -9,7 +9,7 @@ The design is **not signed off**. The table gives each target of the specificati
 | target (specification) | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | clock period, setup at SS | 941 ps, slack >= 0 | +23.3 ps at placement, +30.4 ps after the tree | r04, 94b5f7c | met through the tree; not yet routed |
-| hold at FF | slack >= 0 | +9.8 ps at global route after 4,819 hold buffers, on the r03 tree | r05, 1d75fd2 | met at global route; not yet routed |
+| hold at FF | slack >= 0 | +9.1 ps after repair with 5,087 hold buffers, +9.9 ps at global route | r06, dfe0b35 | met at global route; not yet routed |
 | setup and hold uncertainty, 5% derates, 10% on macros | as specified | in all three SDCs, `signoff --early` sdc 32 of 32 | CI, 9d899bc | met |
 | port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | `signoff --early` sdc and constrained pass in every mode | CI, 9d899bc | met in the constraints; slack not yet judged on a routed block |
 | insertion delay, clk_core and clk_smp | <= 350 ps | 382 ps and 265 ps at SS, clk_core 264 ps at FF | r04, 94b5f7c | open at SS for clk_core (signoff/pending) |
@@ -17,7 +17,7 @@ The design is **not signed off**. The table gives each target of the specificati
 | grant latency | <= 20 core cycles | 17.16 (worst over all runs) | bench, 9d899bc | met |
 | sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | bench workload, 9d899bc | met |
 | SLVT share | <= 28% of cells | 22.9% | r04, 94b5f7c | met so far |
-| utilization | 54% | 49.2% at placement, before tree and hold buffers | r02, 76f5ad7 | open until routed |
+| utilization | 54% | 51.9% after the tree and hold repair | r06, dfe0b35 | open until routed |
 | outline | 1.25:1, west and east long | 164.6 x 205.7 um | r02, 76f5ad7 | met |
 | signal layers | M1 to M7 | flow settings, floorplan check | CI, 9d899bc | met in the settings |
 | static IR drop | <= 3% per rail | not run | | open |
