@@ -4,6 +4,8 @@
 
 ![layout](runs/layout.png)
 
+The picture is the placement after hold repair (r06), drawn from the LEF abstracts: the history banks along the north edge from the west corner, the floor tables east of them, the weight banks in a column facing east, and the power grid over the logic. There is no routed layout yet.
+
 The design is **not signed off**. The table gives each target of the specification against the latest measured figure, the run that made it (records in `runs/`) and the commit.
 
 | target (specification) | limit | measured | run, commit | status |
