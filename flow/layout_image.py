@@ -12,6 +12,9 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+
+# The fakeram cells are empty in the stream, and their names would sit over the picture
+view.set_config("ghost-cells-visible", "false")
 view.load_layout(settings["gds"], True)
 view.load_layer_props(settings["layers"])
 view.max_hier()

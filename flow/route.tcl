@@ -55,8 +55,14 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_max_buffer_percent
   detailed_placement
-  set overflow [route_and_count_overflow -end_incremental -congestion_report_file $congestion_report \
-    -allow_congestion -verbose]
+  set overflow [route_and_count_overflow -end_incremental -allow_congestion -verbose]
+
+  # The incremental router runs no extra iterations, and left one overflow at M2 here, so
+  # the whole design is routed again then
+  if {$overflow > 0} {
+    set overflow [route_and_count_overflow -congestion_iterations $congestion_iterations \
+      -congestion_report_file $congestion_report -allow_congestion -verbose]
+  }
   estimate_parasitics -global_routing
   report_stage_slacks $reports_dir/global_route_slacks.txt
   exec cat $reports_dir/global_route_slacks.txt >@ stdout
@@ -66,7 +72,7 @@ report_setup_paths $reports_dir/global_route_setup.txt
 
 # Detailed routing starts only from a clean global route with setup nearly met
 if {$overflow > 0} {
-  error "global route left an overflow of $overflow, see $congestion_report"
+  error "global route left an overflow of $overflow"
 }
 if {$setup_slack < -$route_setup_gate_ps} {
   error [format "setup slack %.1f ps at global route, below the %.0f ps gate" $setup_slack -$route_setup_gate_ps]

@@ -3,7 +3,6 @@
 #      -rd cell_files="A.gds B.gds" -rd empty_cells="fakeram.*" -rd out=X.gds
 
 import re
-import sys
 
 import pya
 
@@ -19,7 +18,7 @@ tech.load(settings["technology"])
 layout = pya.Layout()
 layout.read(settings["def_file"], tech.load_layout_options)
 if not layout.has_cell(top_name):
-    sys.exit(f"stream: no cell {top_name} in {settings['def_file']}")
+    raise RuntimeError(f"stream: no cell {top_name} in {settings['def_file']}")
 
 # The DEF reader draws each cell from its LEF abstract. Those are cleared and filled from the
 # kit's GDS, except the vias, which the reader makes itself.
@@ -45,6 +44,6 @@ for cell in final.each_cell():
             missing += 1
 print(f"stream: {final.cells()} cells from {len(cell_files)} cell libraries")
 if missing:
-    sys.exit(f"stream: {missing} cells without layout")
+    raise RuntimeError(f"stream: {missing} cells without layout")
 
 final.write(settings["out"])

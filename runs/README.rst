@@ -68,11 +68,11 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 33,863
    * - r06
      - dfe0b35
-     - repair and global route (r04 tree), stopped on overflow
-     - +9.9
+     - repair and global route (r04 tree); with the full re-route, no overflow
+     - +10.5
      - 0
-     - +9.9
-     - 1 (M2)
+     - +7.2
+     - 0 (1 before the re-route)
      -
      - 62,637
      - 33,863, 51.9%

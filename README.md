@@ -11,7 +11,7 @@ The design is **not signed off**. The table gives each target of the specificati
 | target (specification) | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | clock period, setup at SS | 941 ps, slack >= 0 | +23.3 ps at placement, +30.4 ps after the tree | r04, 94b5f7c | met through the tree; not yet routed |
-| hold at FF | slack >= 0 | +9.1 ps after repair with 5,087 hold buffers, +9.9 ps at global route | r06, dfe0b35 | met at global route; not yet routed |
+| hold at FF | slack >= 0 | +9.1 ps after repair with 5,087 hold buffers, +7.2 ps at global route | r06, dfe0b35 | met at global route; not yet routed |
 | setup and hold uncertainty, 5% derates, 10% on macros | as specified | in all three SDCs, `signoff --early` sdc 32 of 32 | CI, 9d899bc | met |
 | port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | `signoff --early` sdc and constrained pass in every mode | CI, 9d899bc | met in the constraints; slack not yet judged on a routed block |
 | insertion delay, clk_core and clk_smp | <= 350 ps | 382 ps and 265 ps at SS, clk_core 264 ps at FF | r04, 94b5f7c | open at SS for clk_core (signoff/pending) |
