@@ -42,7 +42,7 @@ CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesi
 REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
-  flow/timing_summary.tcl flow/settings/routing.tcl
+  flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl
 FINISH_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/finish.tcl flow/stream.py flow/layout_image.py
 CHECK_INPUTS := $(BUILD_DIR)/3_place.odb $(KIT) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \

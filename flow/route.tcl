@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing_summary.tcl
 source $flow_dir/settings/routing.tcl
+source $flow_dir/settings/detail_route.tcl
 
 load_design 4_repair.odb
 set ::clock_tree_built 1
@@ -78,6 +79,10 @@ if {$setup_slack < -$route_setup_gate_ps} {
   error [format "setup slack %.1f ps at global route, below the %.0f ps gate" $setup_slack -$route_setup_gate_ps]
 }
 
+# Antenna repair on the global routes. The kit's technology LEF carries no antenna rules, so
+# the repair is expected to find nothing; it runs so that a kit with rules gets its diodes.
+repair_antennas -iterations 5
+
 # Detailed route
 set_thread_count $route_threads
 detailed_route -output_drc $reports_dir/route_drc.rpt -output_maze $reports_dir/route_maze.log \
@@ -85,6 +90,7 @@ detailed_route -output_drc $reports_dir/route_drc.rpt -output_maze $reports_dir/
 
 set violations [regexp -all -line {^\s*violation type:} [exec cat $reports_dir/route_drc.rpt]]
 puts "Detailed route violations: $violations"
+check_antennas -report_file $reports_dir/route_antennas.rpt -verbose
 report_cells $reports_dir/route_cells.txt
 
 write_stage 5_route

@@ -25,8 +25,3 @@ set congestion_iterations 100
 
 # Detailed routing starts only if setup at global route is within this of met
 set route_setup_gate_ps 20
-
-# Detailed route
-# The router runs on a fixed thread count, whatever the make's NUM_THREADS
-set route_threads 6
-set route_end_iteration 64
