@@ -140,3 +140,66 @@ ci-sims:
 
 ci-early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early
+
+# Hand-off views for chip integration and test
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := abstract func shift capture SS FF
+export HANDOFF_DIR
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%.done)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP).scan_chains.txt
+	@ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
+	@touch $@
+
+# Sign-off: the block rebuilt to GDS from the committed files, the signoff command, and the
+# project's own checks on the final layout. Every step runs, and the target fails if any did.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+CHECKS_DIR := $(BUILD_DIR)/checks
+OWN_CHECKS := check-utilization check-clocks check-vt check-scan check-xprop check-occ
+
+.PHONY: signoff signoff-run $(OWN_CHECKS)
+
+signoff: $(BUILD_DIR)/6_final.odb
+	@failed=""; \
+	for step in signoff-run $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-run: $(BUILD_DIR)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+
+check-utilization: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	DB=$< openroad -no_init -no_splash -exit scripts/utilization.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
+
+check-clocks: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	DB=$< openroad -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
+
+check-vt: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	DB=$< openroad -no_init -no_splash -exit scripts/vt_share.tcl 2>&1 | tee $(CHECKS_DIR)/vt_share.log
+
+check-scan: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	bash scripts/scan_shift_sim.sh $< 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+
+check-xprop:
+	@mkdir -p $(CHECKS_DIR)
+	bash scripts/xprop_sim.sh 2>&1 | tee $(CHECKS_DIR)/xprop.log
+
+check-occ:
+	@mkdir -p $(CHECKS_DIR)
+	bash scripts/occ_sim.sh 2>&1 | tee $(CHECKS_DIR)/occ.log

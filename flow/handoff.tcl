@@ -1,0 +1,59 @@
+# Hand-off views from the final database, one view a session
+# Run: HANDOFF_VIEW=abstract|func|shift|capture|SS|FF openroad -exit flow/handoff.tcl
+
+source [file dirname [info script]]/settings.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+set handoff_dir $::env(HANDOFF_DIR)
+set view $::env(HANDOFF_VIEW)
+set top $::env(TOP)
+file mkdir $handoff_dir
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+suppress_message STA 1140
+
+# Abstract
+if {$view eq "abstract"} {
+  foreach file [concat [stdcell_liberty SS] [macro_liberty]] {
+    read_liberty $file
+  }
+  read_db $build_dir/6_final.odb
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
+  exit
+}
+
+# Mode constraints
+# The timer writes each mode's SDC out again once it is read on the final netlist, so that
+# integration gets plain numbers in place of the port-budget procedures.
+if {$view in {func shift capture}} {
+  foreach file [concat [stdcell_liberty SS] [macro_liberty]] {
+    read_liberty $file
+  }
+  read_db $build_dir/6_final.odb
+  read_spef $build_dir/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc [file join [file dirname $flow_dir] constraints $view.sdc]
+  write_sdc -no_timestamp $handoff_dir/$top.$view.sdc
+  exit
+}
+
+# Liberty view of one corner in functional mode
+# write_timing_model would count the port driver's cell into every arc, so the driving cells of
+# the SDC are not applied here. One corner a session, since with several loaded the fast view
+# takes the slow corner's clock-to-output.
+if {$view ni {SS FF}} {
+  error "unknown view $view"
+}
+foreach file [concat [stdcell_liberty $view] [macro_liberty]] {
+  read_liberty $file
+}
+read_db $build_dir/6_final.odb
+read_spef $build_dir/6_final.spef
+set ::clock_tree_built 1
+rename set_driving_cell set_driving_cell_from_sdc
+proc set_driving_cell {args} {}
+read_sdc [file join [file dirname $flow_dir] constraints func.sdc]
+rename set_driving_cell {}
+rename set_driving_cell_from_sdc set_driving_cell
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${top}_[string tolower $view] $handoff_dir/${top}_[string tolower $view].lib

@@ -1,0 +1,86 @@
+# Utilization of the core by standard cells and macros, read from a database, and the outline
+# that the same cell and macro area needs at the specification's 54%
+# Run: DB=build/lbt_engine/6_final.odb openroad -no_init -exit scripts/utilization.tcl
+
+set target_pct 54.0
+set aspect_ratio 1.25
+set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/lbt_engine/6_final.odb"}]
+
+proc fail {message} {
+  puts "utilization: $message"
+  puts "UTILIZATION FAIL"
+  exit 1
+}
+
+if {![file exists $db_file]} {
+  fail "no database $db_file"
+}
+if {[catch {read_db $db_file} message]} {
+  fail "cannot read $db_file: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "$db_file holds no block"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# Areas in um2. Fillers and decaps take free room and are not counted; taps are.
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set macros 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macros
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+if {$cells == 0} {
+  fail "no standard cells in $db_file"
+}
+if {$unplaced > 0} {
+  fail "$unplaced instances are not placed"
+}
+
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set core_area [expr {$core_width * $core_height}]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set used_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# Outline at the target, with the die's margin around the core kept as it is
+set needed_core [expr {($cell_area + $macro_area) / ($target_pct / 100.0)}]
+set needed_width [expr {sqrt($needed_core / $aspect_ratio)}]
+set needed_height [expr {$needed_width * $aspect_ratio}]
+set margin_x [expr {$die_width - $core_width}]
+set margin_y [expr {$die_height - $core_height}]
+
+puts "utilization: $db_file"
+puts [format "  standard cells %7d  %10.1f um2" $cells $cell_area]
+puts [format "  macros         %7d  %10.1f um2" $macros $macro_area]
+puts [format "  core           %.3f x %.3f um  %10.1f um2" $core_width $core_height $core_area]
+puts [format "  die            %.3f x %.3f um  %10.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "  at %.0f%%: core %.1f x %.1f um (%.1f um2), die %.1f x %.1f um (%.1f um2)" $target_pct \
+  $needed_width $needed_height $needed_core [expr {$needed_width + $margin_x}] [expr {$needed_height + $margin_y}] \
+  [expr {($needed_width + $margin_x) * ($needed_height + $margin_y)}]]
+puts [format "utilization: %.1f%% of the core, target %.0f%%" $used_pct $target_pct]
+if {$used_pct > $target_pct} {
+  puts "UTILIZATION FAIL"
+  exit 1
+}
+puts "UTILIZATION PASS"
