@@ -40,7 +40,7 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/sy
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl
 REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flow/report.tcl \
-  flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl
+  flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl
 FINISH_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/report.tcl \
@@ -104,6 +104,7 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.md5
 
 $(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.md5
 	$(OPENROAD) -log $(LOGS)/4_repair.log flow/repair.tcl
+	$(OPENROAD) -log $(LOGS)/4_repair_shift.log flow/repair_shift.tcl
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
