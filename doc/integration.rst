@@ -6,7 +6,7 @@ These notes are for the chip team that places ``lbt_engine`` and for the test te
 Hand-off views
 --------------
 
-The views of the routed block will be collected in ``build/lbt_engine/handoff/`` by ``make handoff``, which is not written yet.
+``make handoff`` collects the views of the routed block in ``build/handoff/``. Each view is written from the final database in an OpenROAD session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -17,18 +17,20 @@ The views of the routed block will be collected in ``build/lbt_engine/handoff/``
      - ``lbt_engine.gds``
    * - abstract
      - ``lbt_engine.lef``
-   * - timing, slow and fast corners, one corner a session
-     - ``lbt_engine_SS.lib``, ``lbt_engine_FF.lib``
+   * - timing in functional mode, slow and fast corners
+     - ``lbt_engine_ss.lib``, ``lbt_engine_ff.lib``
    * - scan-inserted netlist
      - ``lbt_engine.v``
    * - parasitics
-     - ``lbt_engine_SS.spef``, ``lbt_engine_FF.spef``
+     - ``lbt_engine.spef``
    * - constraints by mode
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - ``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc``, ``lbt_engine.capture.sdc``
    * - scan chains
-     - ``scan_chains.txt``
+     - ``lbt_engine.scan_chains.txt``
 
-The timing views are written from constraints without a driving cell on the clock ports, because the view generator would otherwise count the port's driver into every arc.
+The timing views are written from the functional constraints without their driving cells, because the view generator would otherwise count the port's driver into every arc. Each corner is written in a session with only that corner loaded, so that the fast view keeps the fast clock-to-output delays. The kit's extraction rules have one corner, so one SPEF serves both.
+
+The mode SDCs are written out by the timer after each mode's constraints are read on the final netlist, so the port budgets appear as plain numbers counted from the block's mean clock arrival.
 
 Placement at the top
 --------------------
