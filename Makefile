@@ -133,7 +133,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/function
 
 ci-sims:
 	bash scripts/occ_sim.sh
