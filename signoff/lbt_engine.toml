@@ -122,3 +122,10 @@ workload = "test=workload"
 top = "lbt_engine_tb"
 files = ["tb/lbt_engine_tb.sv"]
 plusargs = ["+test=test_mode"]
+
+# The long run decides 2^18 one-vector windows (539 us), which gate simulation would take hours
+# to repeat, so it stands apart as well
+[[extra_bench]]
+top = "lbt_engine_tb"
+files = ["tb/lbt_engine_tb.sv"]
+plusargs = ["+test=long_run"]

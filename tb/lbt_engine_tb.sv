@@ -46,6 +46,11 @@ module lbt_engine_tb;
   localparam int TEST_WINDOW = 64;
   localparam logic [31:0] TEST_WEIGHT = 32'h0000_0040;
 
+  // long run: floor update length, read offsets after a window's end, one-vector windows
+  localparam int UPDATE_CYCLES = 32;
+  localparam int HOLDOFF_OFFSETS = 12;
+  localparam int FLOOD_WINDOWS = (1 << 18) + 3;
+
   // ports
   logic clk_core;
   logic clk_smp;
@@ -148,6 +153,7 @@ module lbt_engine_tb;
   int driven_line;
   int lines_presented;
   bit stream_released;
+  int flood_left;
 
   // expected decisions, in strobe order
   logic [511:0] expected_mask [MAX_DECISIONS];
@@ -160,6 +166,8 @@ module lbt_engine_tb;
   int strobes_seen;
   int well_formed_seen;
   real worst_latency;
+  bit flood_on;
+  int flood_strobes;
 
   // grant monitor state
   logic [511:0] previous_mask;
@@ -179,6 +187,7 @@ module lbt_engine_tb;
   bit request_error;
   logic [31:0] request_read_data;
   bit request_aborted;
+  int request_waits;
   int crossed_count;
   int expected_window_count;
   int expected_malformed_count;
@@ -301,6 +310,13 @@ module lbt_engine_tb;
         smp_iq = vectors[next_line][63:0];
         driven_line = next_line;
         next_line++;
+      end else if (flood_left > 0) begin
+        smp_valid = 1'b1;
+        smp_win_end = 1'b1;
+        smp_win_start = 1'b1;
+        smp_subband = 3'd0;
+        smp_iq = 64'd0;
+        flood_left--;
       end else if (!bus_on_tclk) begin
         smp_valid = 1'b0;
         smp_win_end = 1'b0;
@@ -357,7 +373,12 @@ module lbt_engine_tb;
         if (!rst_core_n && core_edges_in_reset >= 3) begin
           fail($sformatf("grant_strobe %0d core cycles into a core reset", core_edges_in_reset));
         end
-        check_decision(grant_mask, core_edge_time);
+        if (flood_on) begin
+          flood_strobes++;
+          check(grant_mask == '0, $sformatf("one-vector window strobed mask %h", grant_mask));
+        end else begin
+          check_decision(grant_mask, core_edge_time);
+        end
       end else if (grant_mask !== previous_mask) begin
         if (!(rst_core_n == 1'b0 && grant_mask == '0)) begin
           fail($sformatf("grant_mask changed without grant_strobe: %h", grant_mask));
@@ -493,6 +514,7 @@ module lbt_engine_tb;
             break;
           end
         end
+        request_waits = cycles;
         if (!request_aborted && !request_error && !request_through_reset) begin
           crossed_count++;
         end
@@ -1375,6 +1397,104 @@ module lbt_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // long_run: lone windows with a floor read in their update, then MALFORMED_COUNT past bit 17
+
+  // Entries 510 and 511 (codebook beam 63) lie in tables 0 and 1, and no update reaches them
+  // while every selection is zero.
+  function automatic logic [31:0] probe_word(input int entry);
+    return 32'h3C00_0000 + 32'(entry);
+  endfunction
+
+  task automatic timed_floor_read(input int entry, output int waits);
+    logic [31:0] data;
+    bit error;
+    ahb_read(MEM_FLOOR + 16'(4 * entry), data, error);
+    waits = request_waits;
+    check(!error && data == probe_word(entry), $sformatf("floor entry %0d = %h (%s), expected %h", entry, data,
+                                                         response_text(error), probe_word(entry)));
+  endtask
+
+  // A start flag requests a prefetch, so after a window with none behind it the floor update
+  // is the only table work. A floor read that meets it may wait the update's cycles longer
+  // than one with the decision unit idle, plus one hclk cycle for the phase of the crossing.
+  task automatic table_holdoff();
+    int first;
+    int last;
+    int waits;
+    int quiet_waits;
+    int worst_waits;
+    int limit;
+    for (int entry = 510; entry < 512; entry++) begin
+      write_check(MEM_FLOOR + 16'(4 * entry), probe_word(entry), 1'b0);
+    end
+
+    // decision unit idle
+    quiet_waits = 0;
+    for (int i = 0; i < 8; i++) begin
+      timed_floor_read(510 + i % 2, waits);
+      quiet_waits = (waits > quiet_waits) ? waits : quiet_waits;
+      bus_step();
+    end
+    limit = quiet_waits + int'($ceil(real'(UPDATE_CYCLES) * core_period / HCLK_PERIOD)) + 1;
+
+    // one lone window for each read offset after its end vector
+    worst_waits = 0;
+    for (int offset = 0; offset < HOLDOFF_OFFSETS; offset++) begin
+      push_window(TEST_WINDOW, 1'b1, first, last);
+      expect_decision(config_mask(1), 1'b0, '0, 1'b1, last);
+      expected_window_count++;
+      wait_line(last);
+      repeat (offset) begin
+        bus_step();
+      end
+      timed_floor_read(510 + offset % 2, waits);
+      worst_waits = (waits > worst_waits) ? waits : worst_waits;
+      check(waits <= limit, $sformatf("floor read %0d hclk cycles after a lone window: %0d wait states, limit %0d",
+                                      offset, waits, limit));
+      wait_decisions(decision_count, $sformatf("lone window %0d", offset));
+      repeat (25) begin
+        bus_step();
+      end
+    end
+    $display("floor read wait states: %0d idle, %0d at most after a lone window, limit %0d", quiet_waits,
+             worst_waits, limit);
+    check_counts();
+  endtask
+
+  // Every vector carries both flags, so each one is a malformed window of its own.
+  task automatic malformed_flood();
+    realtime deadline;
+    logic [31:0] drops;
+    bit error;
+    flood_strobes = 0;
+    flood_on = 1'b1;
+    flood_left = FLOOD_WINDOWS;
+    wait (flood_left == 0);
+    deadline = $realtime + 2000.0;
+    while (flood_strobes < FLOOD_WINDOWS && $realtime < deadline) begin
+      bus_step();
+    end
+    repeat (50) begin
+      bus_step();
+    end
+    flood_on = 1'b0;
+    check(flood_strobes == FLOOD_WINDOWS, $sformatf("%0d strobes for %0d one-vector windows", flood_strobes,
+                                                    FLOOD_WINDOWS));
+    expected_malformed_count += FLOOD_WINDOWS;
+    check_counts();
+    ahb_read(REG_DROP_COUNT, drops, error);
+    check(!error && drops[15:0] == 16'd0, $sformatf("DROP_COUNT %0d after the one-vector windows", drops[15:0]));
+  endtask
+
+  task automatic run_long_run();
+    initial_setup();
+    table_holdoff();
+    malformed_flood();
+    decide_window(1, "window after the one-vector windows");
+    check_counts();
+  endtask
+
+  // ------------------------------------------------------------------
   // test_mode: shift and capture on tclk, then back to functional mode
 
   localparam real TEST_DRIVE = 1.0;
@@ -1693,6 +1813,14 @@ module lbt_engine_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "long_run") begin
+      run_long_run();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "test_mode") begin
       run_test_mode();
       run_finished = 1'b1;
@@ -1738,6 +1866,9 @@ module lbt_engine_tb;
     driven_line = -1;
     lines_presented = 0;
     stream_released = 1'b0;
+    flood_left = 0;
+    flood_on = 1'b0;
+    flood_strobes = 0;
     decision_count = 0;
     strobes_seen = 0;
     well_formed_seen = 0;
@@ -1778,7 +1909,7 @@ module lbt_engine_tb;
         model_run = 1'b1;
         load_case();
       end
-      "reset_core", "reset_smp", "reset_ahb", "reset_all", "test_mode": begin
+      "reset_core", "reset_smp", "reset_ahb", "reset_all", "long_run", "test_mode": begin
         stream_released = 1'b1;
       end
       default: begin
@@ -1799,6 +1930,9 @@ module lbt_engine_tb;
           watchdog += real'(script[line][95:64]) * HCLK_PERIOD;
         end
       end
+    end
+    if (test_name == "long_run") begin
+      watchdog += real'(FLOOD_WINDOWS) * smp_period * 1.5;
     end
     fork
       begin
