@@ -52,6 +52,77 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Output gate, the cell merging the two legs in front of it, and the gates of both legs
+proc clock_path_cells {gate} {
+  set merge [[[$gate findITerm CLK] getNet] getFirstOutput]
+  set cells {}
+  foreach iterm [[$merge getInst] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        lappend cells $driver
+      }
+    }
+  }
+  return [concat $cells [list [$merge getInst] $gate]]
+}
+
+# Legalisation spreads a controller's cells over some 20 um around its centre, which adds a slow
+# wire between the merge and the output gate. The clock path cells are therefore abutted in the
+# nearest row segment with room between its fixed cells, and fixed before the rest is legalised.
+proc place_clock_path {cells x y} {
+  set block [ord::get_db_block]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y) \
+      + max([$box xMin] - $x, 0) + max($x - [$box xMax], 0)}]
+    lappend candidates [list $distance $row]
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set row [lindex $candidate 1]
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    set start [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set start [expr {$origin_x + (($start - $origin_x) / $site_width) * $site_width}]
+    set moved 1
+    while {$moved && $start + $width <= [$box xMax]} {
+      set moved 0
+      foreach inst_box $fixed {
+        if {[$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin]
+            && [$inst_box xMin] < $start + $width && [$inst_box xMax] > $start} {
+          set start [expr {$origin_x + (([$inst_box xMax] - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+          set moved 1
+        }
+      }
+    }
+    if {$start >= [$box xMin] && $start + $width <= [$box xMax]} {
+      foreach inst $cells {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $start [$box yMin]
+        $inst setPlacementStatus FIRM
+        incr start [[$inst getMaster] getWidth]
+      }
+      return
+    }
+  }
+  error "no room for the clock path of [[lindex $cells end] getName]"
+}
+
 # Each controller at the centre of its sinks, fed by a buffered trunk from its port: one buffer by
 # the pin and the rest evenly spaced on the way. The trunk nets have one sink each, which the tree
 # builder leaves alone.
@@ -85,6 +156,7 @@ proc place_controller {port_name output_gate} {
       $inst setPlacementStatus PLACED
     }
   }
+  place_clock_path [clock_path_cells $gate] $centre_x $centre_y
   detailed_placement
 
   set port [$block findBTerm $port_name]
@@ -107,20 +179,23 @@ proc place_controller {port_name output_gate} {
   detailed_placement
 }
 
+# The output gates are sized up from the RTL's cell, as they drive the first branches of the trees
 foreach {port_name output_gate} $clock_controllers {
+  [$block findInst $output_gate] swapMaster [[ord::get_db] findMaster $output_gate_cell]
   place_controller $port_name $output_gate
 }
 
-# The RTL's clock gates are a level of the tree, so they take the tree's flavour
+# The RTL's clock gates are a level of the tree, so they take the tree's flavour, and they are
+# sized to drive the first buffers of their branch
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(ICGx[0-9p]+(DC)?)_ASAP7_75t_(L|R)$} $name -> base]} {
-    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$cts_flavour]
+  if {[string match ICG* $name] && ![string match u_occ_* [$inst getName]] && $name ne $clock_gate_cell} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
     incr swapped
   }
 }
-puts "Clock gates moved to the tree's flavour: $swapped"
+puts "Clock gates resized to $clock_gate_cell: $swapped"
 
 # Macro clock pins leave the tree builder's view, which would give them a tree of their own
 set macro_clocks {}
@@ -143,7 +218,7 @@ puts "Macro clock pins held out of the tree: [llength $macro_clocks]"
 # register through the controllers, and the builder would balance all domains to one latency.
 set_case_analysis 0 [get_ports $test_mode_port]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -delay_buffer_derate $cts_delay_buffer_derate -repair_clock_nets
@@ -171,6 +246,77 @@ foreach clock $cts_unpadded_clocks {
   }
   puts "Delay buffers taken out of $clock: [llength $cells]"
 }
+
+# The builder also puts a root buffer in front of both trees below an output gate. On the clocks
+# without padding, the output gate drives the first branches of both trees itself.
+foreach {port_name output_gate} $clock_controllers {
+  if {$port_name ni $cts_unpadded_clocks} {
+    continue
+  }
+  set roots {}
+  foreach iterm [[output_net [$block findInst $output_gate]] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend roots [get_cells [[$iterm getInst] getName]]
+    }
+  }
+  if {[llength $roots] > 0} {
+    remove_buffers {*}$roots
+  }
+  puts "Root buffers taken out below $output_gate: [llength $roots]"
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# The builder starts every gated branch with a root buffer of its own. The late branches of each
+# clock lose it, so their gate drives the next level directly, while the earlier ones keep it to
+# hold the skew. Branches are compared by their latest sink on the tree as built.
+set_case_analysis 0 [get_ports $test_mode_port]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# Full timing update first, since a pin arrival read from a stale timer can crash it
+sta::worst_slack -max
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} {
+    continue
+  }
+  set loads [input_loads [output_net $inst]]
+  set root [lindex $loads 0]
+  if {[llength $loads] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
+    continue
+  }
+  set clock [get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+  set latest 0.0
+  foreach iterm [clock_sinks [output_net $inst]] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  dict lappend branches $clock [list $root $latest]
+}
+unset_case_analysis [get_ports $test_mode_port]
+
+set roots {}
+dict for {clock clock_branches} $branches {
+  set clock_latest [tcl::mathfunc::max {*}[lmap branch $clock_branches { lindex $branch 1 }]]
+  foreach branch $clock_branches {
+    lassign $branch root latest
+    if {$latest > $clock_latest - $gate_root_window} {
+      lappend roots [get_cells [$root getName]]
+    }
+  }
+}
+if {[llength $roots] > 0} {
+  remove_buffers {*}$roots
+}
+puts "Root buffers taken out below the clock gates: [llength $roots]"
 
 # Leaf nets below a macro's old net: the builder's buffers are followed down to the nets that
 # clock registers
@@ -237,8 +383,23 @@ foreach entry $macro_clocks {
     continue
   }
 
+  # A far macro's wire on the leaf's feed net slows that branch and the macro alike. The macro is
+  # fed instead from one level higher, by a buffer beside the branch buffer, which drives the wire
+  # to the buffer at the pin.
   set feed [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$index]
+  set branch_driver [[$feed getFirstOutput] getInst]
+  if {[string match BUF* [[$branch_driver getMaster] getName]]} {
+    set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_feed_$index]
+    set feed_net [odb::dbNet_create $block clknet_macro_feed_$index]
+    $feed_net setSigType CLOCK
+    [$feed_buffer findITerm A] connect [[$branch_driver findITerm A] getNet]
+    [$feed_buffer findITerm Y] connect $feed_net
+    lassign [$branch_driver getLocation] x y
+    $feed_buffer setLocation $x $y
+    $feed_buffer setPlacementStatus PLACED
+    set feed $feed_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_pin_buffer] clkbuf_macro_$index]
   set buffered [odb::dbNet_create $block clknet_macro_$index]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $feed

@@ -1,15 +1,18 @@
 # Clock tree
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_leaf_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 # The builder counts clock gates as macros and gives them a tree of their own, in clusters of
 # four by default. Larger clusters take levels out of that tree.
-set cts_gate_cluster_size 16
+set cts_gate_cluster_size 12
 set cts_gate_cluster_diameter 60
 set cts_delay_buffer_derate 1.0
 set cts_unpadded_clocks {clk_core}
 set cts_flavour SL
+set clock_gate_cell ICGx5_ASAP7_75t_$cts_flavour
+set gate_root_window 20.0
 set test_mode_port test_mode
 
 # Clock ports and the controllers' output gates, which drive the tree roots
@@ -17,7 +20,9 @@ set clock_controllers {
   clk_core u_occ_core/u_output_gate
   clk_smp  u_occ_smp/u_output_gate
 }
+set output_gate_cell ICGx8DC_ASAP7_75t_SL
 set trunk_buffer BUFx12_ASAP7_75t_SL
 set trunk_spacing 150.0
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
+set macro_pin_buffer BUFx12f_ASAP7_75t_SL
