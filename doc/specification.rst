@@ -187,6 +187,8 @@ Insertion delay and skew
 
 Insertion delay is at most 350 ps from the clock port to every register and macro clock pin of ``clk_core`` and ``clk_smp``, the controller included, and skew within each is at most 80 ps, in functional and capture modes at both corners. The budget is 25 ps for the port buffer and trunk, 80 ps for the controller and 245 ps for the tree with its gates. The core controller stands at the centre of its sinks and its output gate drives the root of the tree, and the RTL clock gates sit one level above their registers, so the controller and the gates replace tree levels instead of adding to them. The tree is SLVT on M5 and M6.
 
+The tree as built spends 53 ps in the port buffer and the 118 um trunk, 70 ps in the controller and 203 ps below it at SS (run record r07). The trunk's wire is what goes over the plan, and the tree stage makes up for it with stronger cells than the RTL names: the controllers' output gates become ``ICGx8DC`` and the RTL gates ``ICGx5``, each with the same function, and the output gate of ``clk_core`` drives the first branches without a root buffer.
+
 Resets
 ------
 
