@@ -14,6 +14,27 @@ check_placement -verbose
 report_cells $reports_dir/final_cells.txt
 exec cat $reports_dir/final_cells.txt >@ stdout
 
+# The tree stage's trunk buffers and their nets share names, and a Verilog reader rejects a
+# wire and a cell of one name, so such nets are renamed before the netlist is written
+set block [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 write_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
