@@ -39,6 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement, and the RTL ties scan_out low until then"
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and ignores IDLE and BUSY (interface document, AHB-Lite port), so only htrans[1] decides, and htrans[0] stays a port of the standard bus"
+
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
