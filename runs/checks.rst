@@ -24,6 +24,9 @@ Each check the project writes was run once on a bad input, in a scratch copy, an
    * - ``scripts/clock_report.tcl``
      - the trial trees of r03 and r04
      - ``CLOCK REPORT FAIL``
+   * - ``scripts/utilization.tcl``
+     - the r08 repair database with its core cut 15 um narrower
+     - ``utilization: 57.1% of the core, target 54%``, ``UTILIZATION FAIL``
    * - ``scripts/vt_share.tcl``
      - a test placement at 28.9% SLVT
      - ``VT SHARE`` fail, exit 1
@@ -36,6 +39,9 @@ Each check the project writes was run once on a bad input, in a scratch copy, an
    * - top-level testbench
      - eleven RTL mutations (acknowledge cleared on core reset, request cleared on ``hresetn``, gate not ORed with reset, uncounted drops, no ERROR at core reset, transfers taken in reset, staging not cleared, count not reset, flush ignored, held transfer dropped, two-cycle strobe)
      - at least one run fails for each
+   * - testbench run ``long_run``
+     - the table sequencer going on to a second prefetch instead of idling; bit 18 of the malformed-window count held at 0
+     - ``floor read 2 hclk cycles after a lone window: 17 wait states, limit 15``; ``read 0018 = 00000003 (OKAY), expected 00040003``
    * - every script
      - missing tool, file or ``FLOW_HOME``
      - fails, never passes
