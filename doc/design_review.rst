@@ -50,8 +50,8 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R8
      - The controller's mux and gate and an RTL gate level on top of a stock tree bring insertion to 380 to 440 ps against 350 ps.
      - serious
-     - The core controller stands at the centre of its sinks and its output gate drives the tree root. RTL gates count as a tree level. The tree is SLVT on M5 and M6. Budget 25 + 80 + 245 ps.
-     - trial tree and insertion script
+     - The core controller stands at the centre of its sinks and its output gate drives the tree root. RTL gates count as a tree level. The tree is SLVT on M5 and M6. Budget 25 + 80 + 245 ps. The controller's clock path is kept in one row, and the output and RTL gates are sized up in the tree stage (run record r07).
+     - trial trees r04 and r07, ``scripts/clock_report.tcl`` on the final layout
    * - R9
      - A multiply-accumulate cycle of about 950 ps in LVT before derates misses 941 ps, and the latency table hid the slot wait.
      - serious
