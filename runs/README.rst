@@ -76,3 +76,13 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      -
      - 62,637
      - 33,863, 51.9%
+   * - r07
+     - edb1974
+     - clock tree trials on the r04 placement; t10 kept
+     - +13.6
+     - 0
+     - not repaired
+     -
+     -
+     -
+     - 33,863
