@@ -43,14 +43,12 @@ REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flo
   flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl
-ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SETUP) flow/eco.tcl flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/eco.tcl \
-  flow/settings/detail_route.tcl
-FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/report.tcl \
+FINISH_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/finish.tcl flow/stream.py flow/layout_image.py
 CHECK_INPUTS := $(BUILD_DIR)/3_place.odb $(KIT) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   scripts/check_floorplan.tcl $(wildcard flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place cts repair route eco finish ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts repair route finish ci-flow check-floorplan clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -58,7 +56,6 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 repair: $(BUILD_DIR)/4_repair.odb
 route: $(BUILD_DIR)/5_route.odb
-eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 ci-flow: place check-floorplan
 check-floorplan: $(STAMPS)/check_floorplan.pass
@@ -76,8 +73,7 @@ $(STAMPS)/cts.md5: $(BUILD_DIR)/3_place.odb
 $(STAMPS)/check.md5: $(BUILD_DIR)/3_place.odb
 $(STAMPS)/repair.md5: $(BUILD_DIR)/4_cts.odb
 $(STAMPS)/route.md5: $(BUILD_DIR)/4_repair.odb
-$(STAMPS)/eco.md5: $(BUILD_DIR)/5_route.odb
-$(STAMPS)/finish.md5: $(BUILD_DIR)/5_eco.odb
+$(STAMPS)/finish.md5: $(BUILD_DIR)/5_route.odb
 
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
@@ -86,7 +82,6 @@ INPUTS_cts = $(CTS_INPUTS)
 INPUTS_check = $(CHECK_INPUTS)
 INPUTS_repair = $(REPAIR_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
-INPUTS_eco = $(ECO_INPUTS)
 INPUTS_finish = $(FINISH_INPUTS)
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.md5
@@ -113,9 +108,6 @@ $(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.md5
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
-
-$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
-	$(OPENROAD) -log $(LOGS)/5_eco.log flow/eco.tcl
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.md5
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl

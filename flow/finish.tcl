@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing_summary.tcl
 source $flow_dir/settings/finish.tcl
 
-load_design 5_eco.odb
+load_design 5_route.odb
 set ::clock_tree_built 1
 load_sdc $func_sdc
 set_propagated_clock [all_clocks]
