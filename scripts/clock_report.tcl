@@ -46,8 +46,13 @@ proc measure {corner mode} {
     }
   }
   if {$routed} {
+    # The extracted network reaches the timer only through a SPEF
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid].spef]
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
     puts "clock_report: $corner $mode, parasitics extracted from the routing"
   } else {
     estimate_parasitics -placement
