@@ -204,3 +204,10 @@ check-xprop:
 check-occ:
 	@mkdir -p $(CHECKS_DIR)
 	bash scripts/occ_sim.sh 2>&1 | tee $(CHECKS_DIR)/occ.log
+
+# Picture of the routed block for the README
+.PHONY: picture
+
+picture: $(BUILD_DIR)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD_DIR)/6_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/layout.png -rd width=640 -rd height=800

@@ -86,3 +86,13 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      -
      -
      - 33,863
+   * - r08
+     - 5660f6a
+     - routed, finished, whole sign-off
+     - +5.1
+     - 0
+     - -4.8
+     - 0
+     - 1 router marker; DRC 0
+     - 62,588
+     - 33,863, 52.0%
