@@ -4,31 +4,37 @@
 
 ![layout](runs/layout.png)
 
-The picture is the placement after hold repair (r06), drawn from the LEF abstracts: the history banks along the north edge from the west corner, the floor tables east of them, the weight banks in a column facing east, and the power grid over the logic. There is no routed layout yet.
+The picture is the routed block (r08) from its GDS, M3 to M7 only: M3 grey, M4 blue, M5 green, M6 orange, M7 purple, with the power grid's straps as the regular lines. The history banks stand along the north edge from the west corner with the floor tables east of them, and the weight banks in a column on the west side; the SRAM macros have no layout in the kit, so only the wires over them show.
 
-The design is **not signed off**. The table gives each target of the specification against the latest measured figure, the run that made it (records in `runs/`) and the commit.
+The design is **not signed off**. The whole `signoff` run r08 failed on three checks, all listed in `signoff/pending`: 69 pins over the slew limit on one constant net, hold misses of up to 4.8 ps at FF on 15 endpoints, and one M4 spacing marker. The table gives each target of the specification against the latest measured figure, the run that made it (records in `runs/`) and the commit.
 
 | target (specification) | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| clock period, setup at SS | 941 ps, slack >= 0 | +23.3 ps at placement, +30.4 ps after the tree | r04, 94b5f7c | met through the tree; not yet routed |
-| hold at FF | slack >= 0 | +9.1 ps after repair with 5,087 hold buffers, +7.2 ps at global route | r06, dfe0b35 | met at global route; not yet routed |
-| setup and hold uncertainty, 5% derates, 10% on macros | as specified | in all three SDCs, `signoff --early` sdc 32 of 32 | CI, 9d899bc | met |
-| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | `signoff --early` sdc and constrained pass in every mode | CI, 9d899bc | met in the constraints; slack not yet judged on a routed block |
-| insertion delay, clk_core and clk_smp | <= 350 ps | 382 ps and 265 ps at SS, clk_core 264 ps at FF | r04, 94b5f7c | open at SS for clk_core (signoff/pending) |
-| skew within clk_core and clk_smp | <= 80 ps | 65 ps and 25 ps at SS, 62 ps at FF | r04, 94b5f7c | met on the trial tree |
-| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | bench, 9d899bc | met |
-| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | bench workload, 9d899bc | met |
-| SLVT share | <= 28% of cells | 22.9% | r04, 94b5f7c | met so far |
-| utilization | 54% | 51.9% after the tree and hold repair | r06, dfe0b35 | open until routed |
-| outline | 1.25:1, west and east long | 164.6 x 205.7 um | r02, 76f5ad7 | met |
-| signal layers | M1 to M7 | flow settings, floorplan check | CI, 9d899bc | met in the settings |
-| static IR drop | <= 3% per rail | not run | | open |
-| capture pulses for the test team | exactly two, no runt | OCC PASS, 16 phases each way, both controllers | `scripts/occ_sim.sh`, 9d899bc | met in simulation |
-| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, 9d899bc | met |
-| scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the placed netlist | `scripts/scan_shift_sim.sh`, c6e46c0 | met at placement |
-| mutants | 85% and 70% | 29 of 30 and 18 of 20 (survivors in r04) | mutant check, 94b5f7c | met |
+| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +5.1 ps (signoff slack) | r08, 5660f6a | met |
+| hold at FF in every mode | slack >= 0 | -4.4 ps func, -4.3 ps shift, -4.8 ps capture, -0.6 ps at the AHB outputs in shift; 15 endpoints | r08, 5660f6a | open (signoff/pending) |
+| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r08, 5660f6a | met |
+| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained and clocks pass in every mode | r08, 5660f6a | met |
+| slew, capacitance | Liberty's limits | 69 pins over 0.32 ns at SS (0.518 ns) on one net driven from a constant | r08, 5660f6a | open (signoff/pending); RTL change in hand |
+| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 322.3 ps SS, 236.3 ps FF; clk_smp 222.6 ps SS, 145.6 ps FF | `scripts/clock_report.tcl` on r08, a322213 | met |
+| skew within clk_core and clk_smp | <= 80 ps | clk_core 72.7 ps SS, 71.1 ps FF; clk_smp 17.9 ps SS, 18.9 ps FF | `scripts/clock_report.tcl` on r08, a322213 | met |
+| clock-pin slew | only if the SDC limits it | no SDC sets a clock-path slew limit, so there is nothing to measure | | not applicable |
+| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r08 | met |
+| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r08 | met |
+| SLVT share | <= 28% of cells | 20.9% | `scripts/vt_share.tcl` on r08 | met |
+| utilization | 54% | 52.0% (9,837 um2 of cells and taps, 7,765 um2 of macros) | `scripts/utilization.tcl` and signoff placement, r08 | met; 54% needs a core of 161.5 x 201.9 um |
+| outline | 1.25:1, west and east long | core 164.6 x 205.7 um, die 166.8 x 207.9 um | r02, 76f5ad7 | met |
+| signal layers | M1 to M7 | signoff routing with top layer M7 | r08 | met |
+| static IR drop | <= 3% per rail | 1.04% (6.5 mV) on 63.9 mW of the sustained workload | signoff ir, r08 | met (macro power as the specification states it) |
+| routing, DRC, LVS | no marker | 1 router marker (M4 spacing at floor table 1); DRC 0 outside the stock classes on 72 of 357 windows; LVS passes | r08 | routing open (signoff/pending) |
+| capture pulses for the test team | exactly two, no runt | OCC PASS, 16 phases each way, both controllers | `scripts/occ_sim.sh`, r08 | met in simulation |
+| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r08 | met |
+| scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the final netlist | `scripts/scan_shift_sim.sh` on r08 | met |
+| coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r08 | met |
+| mutants | 85% and 70% | 29 of 30 and 20 of 20 (one survivor, below) | signoff mutants, r08 | met |
 
-Closed: the RTL and its bench, the reference model, the three mode constraints, the flow through placement with setup met at SS, scan swap and stitch. Open: clock insertion at SS, detailed routing, IR drop, DRC and LVS, and a whole sign-off run.
+Closed: the RTL and its bench, the reference model, the three mode constraints, the flow from synthesis to GDS with scan, the clock trees within their insertion and skew budgets, the power grid's drop, and every sign-off check but three. Open: the slew misses on the constant `weight_bank[2]` net, the hold misses at FF, and the one routing marker. The remaining mutant survivor (a core reset alone clearing the bridge's request toggle) changes nothing at the ports under the resets that the specification allows, so no test can catch it.
+
+The clock report passes on the routed layout only since commit a322213; before that the script read the routed block without its extracted wires (199 ps at SS).
 
 ## Layout of the repository
 
@@ -55,4 +61,13 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants`, the controller capture simulation, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. The routing and finishing stages exist (`make repair route finish`) but have not yet been run to the end, and `make signoff` (a rebuild from a clean checkout to GDS with the whole sign-off) and `make handoff` (the views for chip integration) are not written yet, so no GDS or whole sign-off run exists.
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
+
+## Sign-off and hand-off
+
+```
+make signoff            # RECORD=1 also writes runs/signoff.csv
+make handoff
+```
+
+`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree, repair in functional and shift modes, routing, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation and the controller capture simulation. Every step runs, and the target fails if any did. In r08 the stages from the tree to GDS took about 95 minutes on 12 cores, 57 of them in detailed routing, and the sign-off run 17 minutes on 8. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`). `make picture` draws the README's picture from the GDS.
