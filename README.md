@@ -70,4 +70,4 @@ make signoff            # RECORD=1 also writes runs/signoff.csv
 make handoff
 ```
 
-`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree, repair in functional and shift modes, routing, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation and the controller capture simulation. Every step runs, and the target fails if any did. In r08 the stages from the tree to GDS took about 95 minutes on 12 cores, 57 of them in detailed routing, and the sign-off run 17 minutes on 8. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`). `make picture` draws the README's picture from the GDS.
+`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree, repair in functional and shift modes, routing, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation and the controller capture simulation. Every step runs, and the target fails if any did. In r08 the stages from the tree to GDS took about 85 minutes on 12 cores, 57 of them in detailed routing, and the sign-off run 17 minutes on 8. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`). `make picture` draws the README's picture from the GDS.
