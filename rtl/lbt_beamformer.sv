@@ -28,7 +28,7 @@ module lbt_beamformer
   // AHB access to the weight banks
   input  logic                         weight_request,
   input  logic                         weight_write,
-  input  logic [2:0]                   weight_bank,
+  input  logic [1:0]                   weight_bank,
   input  logic [6:0]                   weight_address,
   input  logic [63:0]                  weight_write_data,
   output logic                         weight_done,

@@ -157,7 +157,7 @@ module lbt_engine
   logic                         window_close_ok;
   logic                         weight_request;
   logic                         weight_write;
-  logic [2:0]                   weight_bank;
+  logic [1:0]                   weight_bank;
   logic [6:0]                   weight_address;
   logic [63:0]                  weight_write_data;
   logic                         weight_done;

@@ -37,7 +37,7 @@ module lbt_regfile
   // weight banks, through the beamformer
   output logic                         weight_request,
   output logic                         weight_write,
-  output logic [2:0]                   weight_bank,
+  output logic [1:0]                   weight_bank,
   output logic [6:0]                   weight_address,
   output logic [63:0]                  weight_write_data,
   input  logic                         weight_done,
@@ -249,7 +249,7 @@ module lbt_regfile
 
   // memory ports, fields taken from the held access
   assign weight_write = access_write;
-  assign weight_bank = 3'(access_address[11:10]);
+  assign weight_bank = access_address[11:10];
   assign weight_address = access_address[9:3];
 
   assign memory_write = access_write;
