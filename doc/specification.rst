@@ -279,6 +279,8 @@ The core area is the placed cell area plus the macro area, divided by 0.54, in a
 
 18,292 / 0.54 = 33,874 um2, so the core is 164.6 um wide and 205.7 um tall (1.25 x 164.6), on the site and row grid. The history banks, tall and used once per window, take the north-west corner in mirrored pairs that face two channels holding their write registers. The floor tables, the bridge, the register file and the floor update share the north band east of them. The datapath band below holds, from west to east, the FIFO write side, the weight banks in a column with their pins facing east (each level with its beam unit), the beam units, the energy unit, the decision logic, and the grant merge and register along the east edge, where the 513 grant pins are spread over the whole height. Macros keep a halo of at least 5 um with channels for their pin registers and hold buffers. Signals route on M1 to M7.
 
+The RTL is frozen at commit 8647b70. Its routed build (run record r09) holds 9,894 um2 of standard cells and taps and 7,765 um2 of macros, 17,658 um2 in all, so 54% utilization needs a core of 32,701 um2: 161.7 um wide and 202.2 um tall, in a die of 163.9 x 204.3 um (33,492 um2) with the same 1.08 um margin. The builds so far keep the trial outline above, at 52.1%.
+
 Power
 -----
 

@@ -96,3 +96,18 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 1 router marker; DRC 0
      - 62,588
      - 33,863, 52.0%
+   * - r09
+     - 8647b70
+     - frozen RTL from an empty build folder, whole sign-off
+     - +9.8
+     - 0
+     - -35.5 (shift, SS)
+     - 0
+     - 1 router marker; DRC 0
+     - 62,996
+     - 33,863, 52.1%
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8647b70, the RTL of r09, whose last change came from r08's slew report. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the other function checks. At this RTL, 54% utilization needs a core of 161.7 x 202.2 um and a die of 163.9 x 204.3 um (specification, floorplan section).

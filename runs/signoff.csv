@@ -1,16 +1,16 @@
 name,figure,value
 lbt_engine,bench_grant_latency_cycles,17.13
 lbt_engine,bench_vectors_per_us,491.64
-lbt_engine,cell_area_um2,9699.93
+lbt_engine,cell_area_um2,9756.32
 lbt_engine,core_area_um2,33863.2
 lbt_engine,die_area_um2,34667.7
 lbt_engine,excepted_endpoints,1266
 lbt_engine,exceptions,99
-lbt_engine,hold_slack_ns,-0.004778
+lbt_engine,hold_slack_ns,-0.035507
 lbt_engine,max_delays_ns,16.9755
 lbt_engine,period_ns,0.941
-lbt_engine,power_mw,63.9309
-lbt_engine,setup_slack_ns,0.005065
-lbt_engine,synth_cells,55959
+lbt_engine,power_mw,64.0773
+lbt_engine,setup_slack_ns,0.009787
+lbt_engine,synth_cells,55941
 lbt_engine,timed_endpoints,67604
-lbt_engine,wire_length_um,424932
+lbt_engine,wire_length_um,425963

@@ -4,37 +4,37 @@
 
 ![layout](runs/layout.png)
 
-The picture is the routed block (r08) from its GDS, M3 to M7 only: M3 grey, M4 blue, M5 green, M6 orange, M7 purple, with the power grid's straps as the regular lines. The history banks stand along the north edge from the west corner with the floor tables east of them, and the weight banks in a column on the west side; the SRAM macros have no layout in the kit, so only the wires over them show.
+The picture is the routed block (r09) from its GDS, M3 to M7 only: M3 grey, M4 blue, M5 green, M6 orange, M7 purple, with the power grid's straps as the regular lines. The history banks stand along the north edge from the west corner with the floor tables east of them, and the weight banks in a column on the west side; the SRAM macros have no layout in the kit, so only the wires over them show.
 
-The design is **not signed off**. The whole `signoff` run r08 failed on three checks, all listed in `signoff/pending`: 69 pins over the slew limit on one constant net, hold misses of up to 4.8 ps at FF on 15 endpoints, and one M4 spacing marker. The table gives each target of the specification against the latest measured figure, the run that made it (records in `runs/`) and the commit.
+The RTL is frozen at commit 8647b70; from here on an RTL change needs a reason from a report, a review or a failing test. At the frozen RTL the block needs a core of 161.7 x 202.2 um (32,701 um2) and a die of 163.9 x 204.3 um (33,492 um2) for 54% utilization, from the 9,894 um2 of standard cells and taps and 7,765 um2 of macros that r09 measured; the block is still built on the trial outline (core 164.6 x 205.7 um, 52.1%).
+
+The design is **not signed off**. `make signoff` on the frozen RTL from an empty build folder (r09) failed on hold (up to 35.5 ps at the scan inputs, on at most 10 endpoints in any one mode and corner), one clock pin's slew at TT, and one M4 spacing marker, and the project's clock report fails on its tree (clk_core 396 ps and 142 ps of skew at SS). All of these stand in `signoff/pending`. The run before the last RTL change (r08) met the clock budgets and missed hold by at most 4.8 ps; the RTL change removed its slew misses. The table gives each target of the specification against the latest measured figure, the run that made it (records in `runs/`) and the commit.
 
 | target (specification) | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +5.1 ps (signoff slack) | r08, 5660f6a | met |
-| hold at FF in every mode | slack >= 0 | -4.4 ps func, -4.3 ps shift, -4.8 ps capture, -0.6 ps at the AHB outputs in shift; 15 endpoints | r08, 5660f6a | open (signoff/pending) |
-| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r08, 5660f6a | met |
-| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained and clocks pass in every mode | r08, 5660f6a | met |
-| slew, capacitance | Liberty's limits | 69 pins over 0.32 ns at SS (0.518 ns) on one net driven from a constant | r08, 5660f6a | open (signoff/pending); RTL change in hand |
-| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 322.3 ps SS, 236.3 ps FF; clk_smp 222.6 ps SS, 145.6 ps FF | `scripts/clock_report.tcl` on r08, a322213 | met |
-| skew within clk_core and clk_smp | <= 80 ps | clk_core 72.7 ps SS, 71.1 ps FF; clk_smp 17.9 ps SS, 18.9 ps FF | `scripts/clock_report.tcl` on r08, a322213 | met |
-| clock-pin slew | only if the SDC limits it | no SDC sets a clock-path slew limit, so there is nothing to measure | | not applicable |
-| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r08 | met |
-| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r08 | met |
-| SLVT share | <= 28% of cells | 20.9% | `scripts/vt_share.tcl` on r08 | met |
-| utilization | 54% | 52.0% (9,837 um2 of cells and taps, 7,765 um2 of macros) | `scripts/utilization.tcl` and signoff placement, r08 | met; 54% needs a core of 161.5 x 201.9 um |
+| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +9.8 ps (signoff slack) | r09, 8647b70 | met |
+| hold in every mode and corner | slack >= 0 | -35.5 ps shift SS, -17.4 ps func SS, -19.3 ps func FF, -8.6 ps capture FF; scan inputs into chain heads, a few scan paths | r09, 8647b70 | open (signoff/pending) |
+| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r09, 8647b70 | met |
+| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc and constrained pass in every mode | r09, 8647b70 | met |
+| slew, capacitance | Liberty's limits | every data pin within; one register clock pin at 84.6 ps against 60 at TT | r09, 8647b70 | clock pin open (signoff/pending) |
+| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 396.0 ps SS, 296.5 ps FF; clk_smp 228.3 ps SS, 149.6 ps FF (r08: clk_core 322.3 ps SS) | `scripts/clock_report.tcl`, r09 | open for clk_core (signoff/pending) |
+| skew within clk_core and clk_smp | <= 80 ps | clk_core 141.8 ps SS, 134.3 ps FF; clk_smp 20.5 ps SS (r08: clk_core 72.7 ps SS) | `scripts/clock_report.tcl`, r09 | open for clk_core (signoff/pending) |
+| clock-pin slew | only if the SDC limits it | no SDC sets a clock-path slew limit, so the own script has nothing to measure; signoff's own clock slew item is the one open above | | not applicable |
+| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r09 | met |
+| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r09 | met |
+| SLVT share | <= 28% of cells | 22.0% | `scripts/vt_share.tcl`, r09 | met |
+| utilization | 54% | 52.1% (9,894 um2 of cells and taps, 7,765 um2 of macros) | `scripts/utilization.tcl`, r09 | met; outline for 54% above |
 | outline | 1.25:1, west and east long | core 164.6 x 205.7 um, die 166.8 x 207.9 um | r02, 76f5ad7 | met |
-| signal layers | M1 to M7 | signoff routing with top layer M7 | r08 | met |
-| static IR drop | <= 3% per rail | 1.04% (6.5 mV) on 63.9 mW of the sustained workload | signoff ir, r08 | met (macro power as the specification states it) |
-| routing, DRC, LVS | no marker | 1 router marker (M4 spacing at floor table 1); DRC 0 outside the stock classes on 72 of 357 windows; LVS passes | r08 | routing open (signoff/pending) |
-| capture pulses for the test team | exactly two, no runt | OCC PASS, 16 phases each way, both controllers | `scripts/occ_sim.sh`, r08 | met in simulation |
-| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r08 | met |
-| scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the final netlist | `scripts/scan_shift_sim.sh` on r08 | met |
-| coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r08 | met |
-| mutants | 85% and 70% | 29 of 30 and 20 of 20 (one survivor, below) | signoff mutants, r08 | met |
+| signal layers | M1 to M7 | signoff routing with top layer M7 | r09 | met |
+| static IR drop | <= 3% per rail | 1.21% (7.6 mV) on 64.1 mW of the sustained workload | signoff ir, r09 | met (macro power as the specification states it) |
+| routing, DRC, LVS | no marker | 1 router marker (M4 spacing at floor table 1, the same in r08); DRC 0 outside the stock classes on 72 of 357 windows; LVS passes | r09 | routing open (signoff/pending) |
+| capture pulses for the test team | exactly two, no runt | OCC PASS, 16 phases each way, both controllers | `scripts/occ_sim.sh`, r09 | met in simulation |
+| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r09 | met |
+| scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r09 | met |
+| coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r09 | met |
+| mutants | 85% and 70% | 29 of 30 and 20 of 20 (one survivor, below) | signoff mutants, r09 | met |
 
-Closed: the RTL and its bench, the reference model, the three mode constraints, the flow from synthesis to GDS with scan, the clock trees within their insertion and skew budgets, the power grid's drop, and every sign-off check but three. Open: the slew misses on the constant `weight_bank[2]` net, the hold misses at FF, and the one routing marker. The remaining mutant survivor (a core reset alone clearing the bridge's request toggle) changes nothing at the ports under the resets that the specification allows, so no test can catch it.
-
-The clock report passes on the routed layout only since commit a322213; before that the script read the routed block without its extracted wires (199 ps at SS).
+Closed: the RTL (frozen) and its bench, the reference model, the three mode constraints, the flow from synthesis to GDS with scan, the power grid's drop, data-pin slew and capacitance, DRC and LVS, and every other sign-off check. Open: hold at the scan inputs and on a few scan paths, the clk_core tree on the frozen RTL's placement, one clock pin's slew at TT, and the one routing marker. The remaining mutant survivor (a core reset alone clearing the bridge's request toggle) changes nothing at the ports under the resets that the specification allows, so no test can catch it.
 
 ## Layout of the repository
 
@@ -70,4 +70,4 @@ make signoff            # RECORD=1 also writes runs/signoff.csv
 make handoff
 ```
 
-`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree, repair in functional and shift modes, routing, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation and the controller capture simulation. Every step runs, and the target fails if any did. In r08 the stages from the tree to GDS took about 85 minutes on 12 cores, 57 of them in detailed routing, and the sign-off run 17 minutes on 8. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`). `make picture` draws the README's picture from the GDS.
+`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree, repair in functional and shift modes, routing, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation and the controller capture simulation. Every step runs, and the target fails if any did. In r09 it took about 92 minutes from synthesis to GDS (6 threads, 12 for the detailed route), 65 of them in the route stage, and the sign-off run 13 minutes on 10 cores. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`). `make picture` draws the README's picture from the GDS.
