@@ -205,9 +205,11 @@ check-occ:
 	@mkdir -p $(CHECKS_DIR)
 	bash scripts/occ_sim.sh 2>&1 | tee $(CHECKS_DIR)/occ.log
 
-# Picture of the routed block for the README
+# Picture of the routed block for the README: M3 to M7 (GDS layers 30 to 70), one colour each
+README_LAYERS := 30:C8C8C8,40:4A7FD0,50:3AA655,60:E08A2E,70:B0308F
 .PHONY: picture
 
 picture: $(BUILD_DIR)/6_final.odb
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD_DIR)/6_final.gds \
-	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/layout.png -rd width=640 -rd height=800
+	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD_DIR)/6_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/layout.png -rd width=640 -rd height=800 \
+	  -rd colours=$(README_LAYERS)

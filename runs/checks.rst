@@ -42,6 +42,9 @@ Each check the project writes was run once on a bad input, in a scratch copy, an
    * - testbench run ``long_run``
      - the table sequencer going on to a second prefetch instead of idling; bit 18 of the malformed-window count held at 0
      - ``floor read 2 hclk cycles after a lone window: 17 wait states, limit 15``; ``read 0018 = 00000003 (OKAY), expected 00040003``
+   * - ``flow/layout_image.py`` with a layer list
+     - a layer list naming only GDS layer 999
+     - ``RuntimeError: layout_image: none of layers [999] in the layer properties``, exit 1
    * - every script
      - missing tool, file or ``FLOW_HOME``
      - fails, never passes
