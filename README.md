@@ -17,22 +17,22 @@ The design is **not signed off**. `make signoff` on the frozen RTL from an empty
 | setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r09, 8647b70 | met |
 | port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc and constrained pass in every mode | r09, 8647b70 | met |
 | slew, capacitance | Liberty's limits | every data pin within; one register clock pin at 84.6 ps against 60 at TT | r09, 8647b70 | clock pin open (signoff/pending) |
-| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 396.0 ps SS, 296.5 ps FF; clk_smp 228.3 ps SS, 149.6 ps FF (r08: clk_core 322.3 ps SS) | `scripts/clock_report.tcl`, r09 | open for clk_core (signoff/pending) |
-| skew within clk_core and clk_smp | <= 80 ps | clk_core 141.8 ps SS, 134.3 ps FF; clk_smp 20.5 ps SS (r08: clk_core 72.7 ps SS) | `scripts/clock_report.tcl`, r09 | open for clk_core (signoff/pending) |
+| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 396.0 ps SS, 296.5 ps FF; clk_smp 228.3 ps SS, 149.6 ps FF (r08: clk_core 322.3 ps SS) | `scripts/clock_report.tcl`, r09, 8647b70 | open for clk_core (signoff/pending) |
+| skew within clk_core and clk_smp | <= 80 ps | clk_core 141.8 ps SS, 134.3 ps FF; clk_smp 20.5 ps SS (r08: clk_core 72.7 ps SS) | `scripts/clock_report.tcl`, r09, 8647b70 | open for clk_core (signoff/pending) |
 | clock-pin slew | only if the SDC limits it | no SDC sets a clock-path slew limit, so the own script has nothing to measure; signoff's own clock slew item is the one open above | | not applicable |
-| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r09 | met |
-| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r09 | met |
-| SLVT share | <= 28% of cells | 22.0% | `scripts/vt_share.tcl`, r09 | met |
-| utilization | 54% | 52.1% (9,894 um2 of cells and taps, 7,765 um2 of macros) | `scripts/utilization.tcl`, r09 | met; outline for 54% above |
+| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r09, 8647b70 | met |
+| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r09, 8647b70 | met |
+| SLVT share | <= 28% of cells | 22.0% | `scripts/vt_share.tcl`, r09, 8647b70 | met |
+| utilization | 54% | 52.1% (9,894 um2 of cells and taps, 7,765 um2 of macros) | `scripts/utilization.tcl`, r09, 8647b70 | met; outline for 54% above |
 | outline | 1.25:1, west and east long | core 164.6 x 205.7 um, die 166.8 x 207.9 um | r02, 76f5ad7 | met |
-| signal layers | M1 to M7 | signoff routing with top layer M7 | r09 | met |
-| static IR drop | <= 3% per rail | 1.21% (7.6 mV) on 64.1 mW of the sustained workload | signoff ir, r09 | met (macro power as the specification states it) |
-| routing, DRC, LVS | no marker | 1 router marker (M4 spacing at floor table 1, the same in r08); DRC 0 outside the stock classes on 72 of 357 windows; LVS passes | r09 | routing open (signoff/pending) |
-| capture pulses for the test team | exactly two, no runt | OCC PASS, 16 phases each way, both controllers | `scripts/occ_sim.sh`, r09 | met in simulation |
-| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r09 | met |
-| scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r09 | met |
-| coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r09 | met |
-| mutants | 85% and 70% | 29 of 30 and 20 of 20 (one survivor, below) | signoff mutants, r09 | met |
+| signal layers | M1 to M7 | signoff routing with top layer M7 | r09, 8647b70 | met |
+| static IR drop | <= 3% per rail | 1.21% (7.6 mV) on 64.1 mW of the sustained workload | signoff ir, r09, 8647b70 | met (macro power as the specification states it) |
+| routing, DRC, LVS | no marker | 1 router marker (M4 spacing at floor table 1, the same in r08); DRC 0 outside the stock classes on 72 of 357 windows; LVS passes | r09, 8647b70 | routing open (signoff/pending) |
+| capture pulses for the test team | exactly two, no runt | OCC PASS, 16 phases each way, both controllers | `scripts/occ_sim.sh`, r09, 8647b70 | met in simulation |
+| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r09, 8647b70 | met |
+| scan chains shift | every chain | SCAN PASS, 24 chains, 10,424 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r09, 8647b70 | met |
+| coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r09, 8647b70 | met |
+| mutants | 85% and 70% | 29 of 30 and 20 of 20 (one survivor, below) | signoff mutants, r09, 8647b70 | met |
 
 Closed: the RTL (frozen) and its bench, the reference model, the three mode constraints, the flow from synthesis to GDS with scan, the power grid's drop, data-pin slew and capacitance, DRC and LVS, and every other sign-off check. Open: hold at the scan inputs and on a few scan paths, the clk_core tree on the frozen RTL's placement, one clock pin's slew at TT, and the one routing marker. The remaining mutant survivor (a core reset alone clearing the bridge's request toggle) changes nothing at the ports under the resets that the specification allows, so no test can catch it.
 
