@@ -87,3 +87,8 @@ min = 491.52
 [[goal]]
 figure = "bench_max_grant_latency_cycles"
 max = 20
+
+# outline at 54% utilization for the frozen RTL: die 163.9 x 204.3 um, with room for the site and row grid
+[[goal]]
+figure = "die_area_um2"
+max = 33550
