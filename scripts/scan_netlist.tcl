@@ -45,6 +45,16 @@ while {[gets $chain_file line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
+  # The hand-off list also names each chain's ports, which must be its own
+  set ports_ok 1
+  if {[regexp {^chain\s+(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)\s+(\S+)\s+([01])\s*$} $line -> \
+      chain in_port out_port length domain parity]} {
+    set ports_ok [expr {$in_port == $chain && $out_port == $chain}]
+    set line "chain $chain $domain $length $parity"
+  }
+  if {!$ports_ok} {
+    utl::error FLW 939 "chain list line $line_number: chain $chain is listed on other ports"
+  }
   if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)\s+([01])\s*$} $line -> chain domain length parity]} {
     if {[dict exists $chains $chain]} {
       utl::error FLW 931 "chain list line $line_number: chain $chain listed twice"

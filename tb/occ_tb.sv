@@ -1,6 +1,13 @@
 `timescale 1ps/1fs
 
 // Capture simulation of both clock controllers, checked pulse by pulse
+`ifndef OCC_CORE_MODULE
+`define OCC_CORE_MODULE lbt_occ
+`endif
+`ifndef OCC_SMP_MODULE
+`define OCC_SMP_MODULE lbt_occ
+`endif
+
 module occ_tb;
 
   localparam int CONTROLLERS = 2;
@@ -10,6 +17,12 @@ module occ_tb;
   localparam int PHASE_BINS = 16;
   localparam int TRIALS = 256;
   localparam int SCRAMBLES = 32;
+  localparam int SYNCS = 8;
+
+  // A synchronizer's first stage that sees its input change this close to its clock edge goes
+  // unknown and settles to either value within 1.5 clock periods. The second stage takes what
+  // the first gave at its edge and settles at once.
+  localparam real APERTURE = 25.0;
 
   // Pulses are only judged in a checking mode, and from check_from_edge PLL edges on in functional mode.
   localparam int MODE_NONE = 0;
@@ -61,13 +74,38 @@ module occ_tb;
   int errors;
   int stopped_trials;
   int running_trials;
+  int random_starts;
+
+  // Delays of the netlist run. A clk_out edge belongs to the source edge at most latency_limit
+  // before it, and widths are judged within width_tolerance.
+  real latency_limit;
+  real width_tolerance;
+  string corner;
+
+  // measured figures
+  real latency_min [CONTROLLERS][3];
+  real latency_max [CONTROLLERS][3];
+  real capture_width_min [CONTROLLERS];
+  real capture_width_max [CONTROLLERS];
+  real capture_period_min [CONTROLLERS];
+  real capture_period_max [CONTROLLERS];
+  real switch_in_min [CONTROLLERS];
+  real switch_out_min [CONTROLLERS];
+  realtime first_capture_rise [CONTROLLERS];
+  logic after_capture [CONTROLLERS];
+
+  // metastability model
+  realtime sync_change [SYNCS];
+  realtime sync_edge [SYNCS];
+  int sync_upsets [SYNCS];
+  int sync_late [SYNCS];
 
   int unsigned random_state;
   real pll_start [CONTROLLERS];
   logic clocks_ready = 1'b0;
 
   // controllers under test
-  lbt_occ u_occ_core (
+  `OCC_CORE_MODULE u_occ_core (
     .pll_clk   (pll_clk[0]),
     .tclk      (tclk),
     .test_mode (test_mode),
@@ -75,7 +113,7 @@ module occ_tb;
     .clk_out   (clk_out[0])
   );
 
-  lbt_occ u_occ_smp (
+  `OCC_SMP_MODULE u_occ_smp (
     .pll_clk   (pll_clk[1]),
     .tclk      (tclk),
     .test_mode (test_mode),
@@ -92,13 +130,37 @@ module occ_tb;
     return (value > target - TOLERANCE) && (value < target + TOLERANCE);
   endfunction
 
+  function automatic logic near_width(input real value, input real target);
+    return (value > target - width_tolerance) && (value < target + width_tolerance);
+  endfunction
+
+  // source 0 PLL clock, 1 tclk in shift, 2 PLL clock in capture
+  function automatic logic follows(input int i, input int source, input realtime output_edge, input realtime source_edge);
+    real latency;
+    latency = output_edge - source_edge;
+    if (latency < 0.0 || latency > latency_limit) begin
+      return 1'b0;
+    end
+    if (latency < latency_min[i][source]) begin
+      latency_min[i][source] = latency;
+    end
+    if (latency > latency_max[i][source]) begin
+      latency_max[i][source] = latency;
+    end
+    return 1'b1;
+  endfunction
+
   // PLL clocks, free running from their own start phases
   initial begin
     pll_half[0] = 470.5;
     pll_half[1] = 1017.25;
+    latency_limit = 0.0;
+    width_tolerance = TOLERANCE;
+    void'($value$plusargs("latency_limit=%f", latency_limit));
+    void'($value$plusargs("width_tolerance=%f", width_tolerance));
     for (int i = 0; i < CONTROLLERS; i++) begin
       pll_period[i] = 2.0 * pll_half[i];
-      runt_limit[i] = (pll_half[i] < TCLK_HIGH ? pll_half[i] : TCLK_HIGH) - TOLERANCE;
+      runt_limit[i] = (pll_half[i] < TCLK_HIGH ? pll_half[i] : TCLK_HIGH) - width_tolerance;
       pll_edges[i] = 0;
     end
   end
@@ -153,6 +215,13 @@ module occ_tb;
       errors++;
       $display("ERROR %0.3f ns controller %0d low phase of %0.3f ps", $realtime / 1000.0, i, gap);
     end
+    // low phase at the switch from the PLL clock back to tclk
+    if (after_capture[i] && follows(i, 1, $realtime, tclk_rise)) begin
+      after_capture[i] = 1'b0;
+      if (judged(i) && judged_fall[i] && check_mode == MODE_TEST && gap < switch_out_min[i]) begin
+        switch_out_min[i] = gap;
+      end
+    end
     output_high[i] = 1'b1;
     last_rise[i] = $realtime;
   endtask
@@ -172,16 +241,16 @@ module occ_tb;
     end
     if (judged(i) && check_mode == MODE_FUNCTIONAL) begin
       functional_pulses[i]++;
-      if (last_rise[i] != last_pll_rise[i] || !near(width, pll_half[i])) begin
+      if (!follows(i, 0, last_rise[i], last_pll_rise[i]) || !near_width(width, pll_half[i])) begin
         width_errors[i]++;
         errors++;
         $display("ERROR %0.3f ns controller %0d functional pulse of %0.3f ps", $realtime / 1000.0, i, width);
       end
     end
     if (judged(i) && check_mode == MODE_TEST) begin
-      if (last_rise[i] == tclk_rise && expect_shift_now) begin
+      if (expect_shift_now && follows(i, 1, last_rise[i], tclk_rise)) begin
         shift_pulses[i]++;
-        if (!near(width, TCLK_HIGH)) begin
+        if (!near_width(width, TCLK_HIGH)) begin
           width_errors[i]++;
           errors++;
           $display("ERROR %0.3f ns controller %0d shift pulse of %0.3f ps", $realtime / 1000.0, i, width);
@@ -193,15 +262,38 @@ module occ_tb;
       end else begin
         capture_pulses[i]++;
         total_capture_pulses[i]++;
-        if (!near(width, pll_half[i])) begin
+        if (!follows(i, 2, last_rise[i], last_pll_rise[i])) begin
+          stray_pulses[i]++;
+          errors++;
+          $display("ERROR %0.3f ns controller %0d capture pulse %0.3f ps after the PLL edge", $realtime / 1000.0, i,
+                   last_rise[i] - last_pll_rise[i]);
+        end
+        if (!near_width(width, pll_half[i])) begin
           width_errors[i]++;
           errors++;
           $display("ERROR %0.3f ns controller %0d capture pulse of %0.3f ps", $realtime / 1000.0, i, width);
         end
-        if (capture_pulses[i] == 2 && !near(gap, pll_half[i])) begin
-          width_errors[i]++;
-          errors++;
-          $display("ERROR %0.3f ns controller %0d capture pulses %0.3f ps apart", $realtime / 1000.0, i, gap);
+        capture_width_min[i] = width < capture_width_min[i] ? width : capture_width_min[i];
+        capture_width_max[i] = width > capture_width_max[i] ? width : capture_width_max[i];
+        if (capture_pulses[i] == 1) begin
+          first_capture_rise[i] = last_rise[i];
+          if (gap < switch_in_min[i]) begin
+            switch_in_min[i] = gap;
+          end
+        end
+        // the two pulses come one PLL period apart, rising edge to rising edge
+        if (capture_pulses[i] == 2) begin
+          real period;
+          period = last_rise[i] - first_capture_rise[i];
+          capture_period_min[i] = period < capture_period_min[i] ? period : capture_period_min[i];
+          capture_period_max[i] = period > capture_period_max[i] ? period : capture_period_max[i];
+          after_capture[i] = 1'b1;
+          if (!near(period, pll_period[i]) || !near_width(gap, pll_half[i])) begin
+            width_errors[i]++;
+            errors++;
+            $display("ERROR %0.3f ns controller %0d capture pulses %0.3f ps apart, period %0.3f ps", $realtime / 1000.0,
+                     i, gap, period);
+          end
         end
       end
     end
@@ -244,7 +336,7 @@ module occ_tb;
 
   // every expected edge must have reached clk_out
   task automatic expect_pulse(input int i, input realtime edge_time);
-    if (last_rise[i] != edge_time || clk_out[i] !== 1'b1) begin
+    if (last_rise[i] < edge_time || last_rise[i] > edge_time + latency_limit || clk_out[i] !== 1'b1) begin
       missing_pulses[i]++;
       errors++;
       $display("ERROR %0.3f ns controller %0d missed the edge at %0.3f ns", $realtime / 1000.0, i, edge_time / 1000.0);
@@ -253,23 +345,29 @@ module occ_tb;
 
   always @(posedge pll_clk[0]) begin
     if (check_mode == MODE_FUNCTIONAL && pll_edges[0] >= check_from_edge[0]) begin
-      #1.0;
-      expect_pulse(0, last_pll_rise[0]);
+      realtime edge_time;
+      edge_time = last_pll_rise[0];
+      #(latency_limit + 1.0);
+      expect_pulse(0, edge_time);
     end
   end
 
   always @(posedge pll_clk[1]) begin
     if (check_mode == MODE_FUNCTIONAL && pll_edges[1] >= check_from_edge[1]) begin
-      #1.0;
-      expect_pulse(1, last_pll_rise[1]);
+      realtime edge_time;
+      edge_time = last_pll_rise[1];
+      #(latency_limit + 1.0);
+      expect_pulse(1, edge_time);
     end
   end
 
   always @(posedge tclk) begin
     if (check_mode == MODE_TEST && expect_shift_now) begin
-      #1.0;
-      expect_pulse(0, tclk_rise);
-      expect_pulse(1, tclk_rise);
+      realtime edge_time;
+      edge_time = tclk_rise;
+      #(latency_limit + 1.0);
+      expect_pulse(0, edge_time);
+      expect_pulse(1, edge_time);
     end
   end
 
@@ -327,6 +425,8 @@ module occ_tb;
 
   // random register contents in both controllers, to show that they settle without a reset
   task automatic scramble();
+`ifndef OCC_NETLIST
+    random_starts++;
     u_occ_core.state = 5'(next_random());
     u_occ_core.tclk_enable = 1'(next_random());
     u_occ_core.u_grant_sync.stage1 = 1'(next_random());
@@ -335,6 +435,8 @@ module occ_tb;
     u_occ_core.u_test_mode_sync.stage_last = 1'(next_random());
     u_occ_core.u_tclk_open_sync.stage1 = 1'(next_random());
     u_occ_core.u_tclk_open_sync.stage_last = 1'(next_random());
+    u_occ_core.u_scan_en_sync.stage1 = 1'(next_random());
+    u_occ_core.u_scan_en_sync.stage_last = 1'(next_random());
     u_occ_smp.state = 5'(next_random());
     u_occ_smp.tclk_enable = 1'(next_random());
     u_occ_smp.u_grant_sync.stage1 = 1'(next_random());
@@ -343,7 +445,74 @@ module occ_tb;
     u_occ_smp.u_test_mode_sync.stage_last = 1'(next_random());
     u_occ_smp.u_tclk_open_sync.stage1 = 1'(next_random());
     u_occ_smp.u_tclk_open_sync.stage_last = 1'(next_random());
+    u_occ_smp.u_scan_en_sync.stage1 = 1'(next_random());
+    u_occ_smp.u_scan_en_sync.stage_last = 1'(next_random());
+`endif
   endtask
+
+  // Metastability of the synchronizers' first stages, in Icarus only, which has the unknown value
+`ifndef OCC_NETLIST
+`ifndef VERILATOR
+  logic metastability = 1'b1;
+
+  `define OCC_METASTABLE(index, sync, period) \
+  always @(sync.data_in) begin \
+    sync_change[index] = $realtime; \
+    if (metastability && $realtime - sync_edge[index] < APERTURE) begin \
+      upset_``index(); \
+    end \
+  end \
+  always @(posedge sync.clk) begin \
+    sync_edge[index] = $realtime; \
+    if (metastability && $realtime - sync_change[index] < APERTURE) begin \
+      upset_``index(); \
+    end \
+  end \
+  task automatic upset_``index(); \
+    real settle; \
+    settle = 1.5 * (period) * real'(next_random() % 1000) / 1000.0; \
+    sync_upsets[index]++; \
+    fork \
+      begin \
+        #0.001; \
+        force sync.stage1 = 1'bx; \
+        if (settle < (period)) begin \
+          #(sync_edge[index] + settle > $realtime ? sync_edge[index] + settle - $realtime : 0.001); \
+          force sync.stage1 = 1'(next_random()); \
+          release sync.stage1; \
+        end else begin \
+          sync_late[index]++; \
+          @(posedge sync.clk); \
+          #0.001; \
+          force sync.stage1 = sync.data_in; \
+          release sync.stage1; \
+          force sync.stage_last = 1'(next_random()); \
+          release sync.stage_last; \
+        end \
+      end \
+    join_none \
+  endtask
+
+  `OCC_METASTABLE(0, u_occ_core.u_grant_sync, TCLK_PERIOD)
+  `OCC_METASTABLE(1, u_occ_core.u_test_mode_sync, pll_period[0])
+  `OCC_METASTABLE(2, u_occ_core.u_tclk_open_sync, pll_period[0])
+  `OCC_METASTABLE(3, u_occ_core.u_scan_en_sync, pll_period[0])
+  `OCC_METASTABLE(4, u_occ_smp.u_grant_sync, TCLK_PERIOD)
+  `OCC_METASTABLE(5, u_occ_smp.u_test_mode_sync, pll_period[1])
+  `OCC_METASTABLE(6, u_occ_smp.u_tclk_open_sync, pll_period[1])
+  `OCC_METASTABLE(7, u_occ_smp.u_scan_en_sync, pll_period[1])
+`endif
+`endif
+
+  // layout delays of the controllers' cells
+`ifdef OCC_NETLIST
+`ifdef OCC_SDF_CORE
+  initial begin
+    $sdf_annotate(`OCC_SDF_CORE, u_occ_core);
+    $sdf_annotate(`OCC_SDF_SMP, u_occ_smp);
+  end
+`endif
+`endif
 
   // functional mode for a number of tclk periods, tclk and scan_en toggling or not
   task automatic functional_run(input int periods, input logic tclk_running);
@@ -383,6 +552,15 @@ module occ_tb;
     errors = 0;
     stopped_trials = 0;
     running_trials = 0;
+    random_starts = 0;
+    corner = "none";
+    void'($value$plusargs("corner=%s", corner));
+    for (int k = 0; k < SYNCS; k++) begin
+      sync_change[k] = -1.0e9;
+      sync_edge[k] = -1.0e9;
+      sync_upsets[k] = 0;
+      sync_late[k] = 0;
+    end
     check_mode = MODE_NONE;
     capture_window = 1'b0;
     expect_shift_next = 1'b0;
@@ -406,6 +584,18 @@ module occ_tb;
       glitches[i] = 0;
       output_high[i] = 1'b0;
       check_from_edge[i] = 0;
+      for (int source = 0; source < 3; source++) begin
+        latency_min[i][source] = 1.0e9;
+        latency_max[i][source] = -1.0e9;
+      end
+      capture_width_min[i] = 1.0e9;
+      capture_width_max[i] = -1.0e9;
+      capture_period_min[i] = 1.0e9;
+      capture_period_max[i] = -1.0e9;
+      switch_in_min[i] = 1.0e9;
+      switch_out_min[i] = 1.0e9;
+      first_capture_rise[i] = 0.0;
+      after_capture[i] = 1'b0;
       for (int b = 0; b < PHASE_BINS; b++) begin
         fall_bins[i][b] = 0;
         rise_bins[i][b] = 0;
@@ -524,12 +714,27 @@ module occ_tb;
     check_mode = MODE_NONE;
 
     // report
-    $display("trials %0d with tclk running, %0d with tclk stopped, %0d random starts", running_trials, stopped_trials, SCRAMBLES + TRIALS / 8);
+    $display("trials %0d with tclk running, %0d with tclk stopped, %0d random starts", running_trials, stopped_trials, random_starts);
+    $display("delays: corner %s, latency limit %0.1f ps, width tolerance %0.1f ps", corner, latency_limit, width_tolerance);
+`ifdef OCC_METASTABLE
+    $write("metastable first stages, of them late:");
+    for (int k = 0; k < SYNCS; k++) begin
+      $write(" %0d/%0d", sync_upsets[k], sync_late[k]);
+    end
+    $write("\n");
+`else
+    $display("metastable first stages: not modelled");
+`endif
     for (int i = 0; i < CONTROLLERS; i++) begin
       $display("controller %0d (PLL %0.4f ns): functional pulses %0d, shift pulses %0d, captures %0d of %0d with 2 pulses, capture pulses %0d",
                i, pll_period[i] / 1000.0, functional_pulses[i], shift_pulses[i], good_captures[i], capture_windows[i], total_capture_pulses[i]);
       $display("controller %0d errors: width %0d, runt %0d, glitch %0d, missing %0d, stray %0d, unknown %0d",
                i, width_errors[i], runt_errors[i], glitches[i], missing_pulses[i], stray_pulses[i], unknown_levels[i]);
+      $display("controller %0d capture pulse width %0.3f to %0.3f ps, period %0.3f to %0.3f ps, low phase at least %0.3f ps into and %0.3f ps out of capture",
+               i, capture_width_min[i], capture_width_max[i], capture_period_min[i], capture_period_max[i], switch_in_min[i],
+               switch_out_min[i]);
+      $display("controller %0d latency to clk_out: PLL %0.3f to %0.3f ps, tclk %0.3f to %0.3f ps, capture %0.3f to %0.3f ps",
+               i, latency_min[i][0], latency_max[i][0], latency_min[i][1], latency_max[i][1], latency_min[i][2], latency_max[i][2]);
       $write("controller %0d scan_en fall phase bins:", i);
       for (int b = 0; b < PHASE_BINS; b++) begin
         $write(" %0d", fall_bins[i][b]);
@@ -542,6 +747,10 @@ module occ_tb;
       if (!bins_full(0, i) || !bins_full(1, i)) begin
         errors++;
         $display("ERROR controller %0d: a phase bin against its PLL clock was not hit", i);
+      end
+      if (latency_limit > 0.0 && (latency_min[i][0] <= 0.0 || latency_min[i][1] <= 0.0)) begin
+        errors++;
+        $display("ERROR controller %0d: clk_out follows its sources without delay, so no delays were applied", i);
       end
       if (functional_pulses[i] == 0 || shift_pulses[i] == 0 || capture_windows[i] != TRIALS) begin
         errors++;
