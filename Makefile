@@ -38,9 +38,9 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETUP) $(SETTINGS)/synt
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   $(SETTINGS)/placement.tcl flow/place_global.tcl flow/place_repair.tcl flow/report.tcl scripts/region_density.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
-  $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl
+  $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl scripts/clock_report.tcl constraints/capture.sdc
 REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flow/report.tcl \
-  flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl constraints/shift.sdc
+  flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl flow/repair_ports.tcl constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl
 FINISH_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/report.tcl \
@@ -105,6 +105,8 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.md5
 $(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.md5
 	$(OPENROAD) -log $(LOGS)/4_repair.log flow/repair.tcl
 	$(OPENROAD) -log $(LOGS)/4_repair_shift.log flow/repair_shift.tcl
+	PORT_REPAIR_SDC=$(FUNC_SDC) $(OPENROAD) -log $(LOGS)/4_repair_ports_func.log flow/repair_ports.tcl
+	PORT_REPAIR_SDC=constraints/shift.sdc $(OPENROAD) -log $(LOGS)/4_repair_ports_shift.log flow/repair_ports.tcl
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
@@ -137,6 +139,7 @@ ci-function:
 
 ci-sims:
 	bash scripts/occ_sim.sh
+	$(MAKE) --no-print-directory check-occ-faults
 	bash scripts/xprop_sim.sh
 
 ci-early: $(BUILD_DIR)/3_place.odb
@@ -149,12 +152,16 @@ export HANDOFF_DIR
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%.done)
+handoff: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%.done) $(HANDOFF_DIR)/$(TOP).scan_chains.txt
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP).scan_chains.txt
 	@ls -l $(HANDOFF_DIR)
+
+# Chains traced in the final database, and held against the list written at stitching
+$(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt scripts/scan_chains.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	DB=$(BUILD_DIR)/6_final.odb SCAN_CHAIN_LIST=$@ $(OPENROAD) -log $(LOGS)/handoff_scan_chains.log scripts/scan_chains.tcl
 
 $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
@@ -201,9 +208,27 @@ check-xprop:
 	@mkdir -p $(CHECKS_DIR)
 	bash scripts/xprop_sim.sh 2>&1 | tee $(CHECKS_DIR)/xprop.log
 
-check-occ:
+# The controllers on RTL, then their cells in the final netlist with its delays. Both run, and
+# the target fails if either did.
+check-occ: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)
-	bash scripts/occ_sim.sh 2>&1 | tee $(CHECKS_DIR)/occ.log
+	@status=0; \
+	bash scripts/occ_sim.sh 2>&1 | tee $(CHECKS_DIR)/occ.log || status=1; \
+	bash scripts/occ_sim.sh --netlist $(BUILD_DIR)/6_final.v 2>&1 | tee $(CHECKS_DIR)/occ_netlist.log || status=1; \
+	exit $$status
+
+# Planted faults in copies of the controller's RTL, each of which must give OCC FAIL
+OCC_FAULTS := sync_stage enable_high output_and_gate
+.PHONY: check-occ-faults
+
+check-occ-faults:
+	@mkdir -p $(CHECKS_DIR)
+	@missed=""; \
+	for fault in $(OCC_FAULTS); do \
+	  bash scripts/occ_sim.sh --fault $$fault > $(CHECKS_DIR)/occ_fault_$$fault.log 2>&1 || missed="$$missed $$fault"; \
+	  tail -n 1 $(CHECKS_DIR)/occ_fault_$$fault.log; \
+	done; \
+	if [ -n "$$missed" ]; then echo "check-occ-faults: missed:$$missed"; exit 1; fi
 
 # Picture of the routed block for the README: M3 to M7 (GDS layers 30 to 70), one colour each
 README_LAYERS := 30:C8C8C8,40:4A7FD0,50:3AA655,60:E08A2E,70:B0308F

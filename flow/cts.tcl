@@ -265,58 +265,10 @@ foreach {port_name output_gate} $clock_controllers {
   puts "Root buffers taken out below $output_gate: [llength $roots]"
 }
 
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return $loads
-}
-
-# The builder starts every gated branch with a root buffer of its own. The late branches of each
-# clock lose it, so their gate drives the next level directly, while the earlier ones keep it to
-# hold the skew. Branches are compared by their latest sink on the tree as built.
-set_case_analysis 0 [get_ports $test_mode_port]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-# Full timing update first, since a pin arrival read from a stale timer can crash it
-sta::worst_slack -max
-set branches {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} {
-    continue
-  }
-  set loads [input_loads [output_net $inst]]
-  set root [lindex $loads 0]
-  if {[llength $loads] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
-    continue
-  }
-  set clock [get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
-  set latest 0.0
-  foreach iterm [clock_sinks [output_net $inst]] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  dict lappend branches $clock [list $root $latest]
-}
-unset_case_analysis [get_ports $test_mode_port]
-
-set roots {}
-dict for {clock clock_branches} $branches {
-  set clock_latest [tcl::mathfunc::max {*}[lmap branch $clock_branches { lindex $branch 1 }]]
-  foreach branch $clock_branches {
-    lassign $branch root latest
-    if {$latest > $clock_latest - $gate_root_window} {
-      lappend roots [get_cells [$root getName]]
-    }
-  }
-}
-if {[llength $roots] > 0} {
-  remove_buffers {*}$roots
-}
-puts "Root buffers taken out below the clock gates: [llength $roots]"
+# Every gated branch keeps the root buffer that the builder gives it, so that each register stands
+# the same number of levels below the output gate whether or not an RTL gate is one of them. An
+# earlier version took the root buffer out of the latest gated branches, which depended on the
+# placement: on one it spread clk_core by 101 ps before repair.
 
 # Leaf nets below a macro's old net: the builder's buffers are followed down to the nets that
 # clock registers
@@ -411,6 +363,67 @@ foreach entry $macro_clocks {
   incr index
 }
 
+# Leaf buffers and their latest register or macro clock pin, for each clock
+proc leaf_arrivals {clock_names} {
+  set leaves [dict create]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    if {[string match u_occ_* [get_full_name $pin]]} {
+      continue
+    }
+    if {![regexp {^(DFF|SDF|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    if {$clock ni $clock_names} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set leaf [[$driver getInst] getName]
+    if {![dict exists $leaves $leaf] || [lindex [dict get $leaves $leaf] 1] < $arrival} {
+      dict set leaves $leaf [list $clock $arrival]
+    }
+  }
+  return $leaves
+}
+
+# Leaves that end more than the window before their clock's latest get one small buffer in front.
+# One such buffer adds at most about 20 ps at SS, so a padded leaf never passes the latest, and
+# the tree's insertion delay stays where it was.
+set_case_analysis 0 [get_ports $test_mode_port]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack -max
+set leaves [leaf_arrivals {clk_core clk_smp}]
+set latest [dict create]
+dict for {leaf entry} $leaves {
+  lassign $entry clock arrival
+  if {![dict exists $latest $clock] || [dict get $latest $clock] < $arrival} {
+    dict set latest $clock $arrival
+  }
+}
+set padded 0
+dict for {leaf entry} $leaves {
+  lassign $entry clock arrival
+  if {$arrival >= [dict get $latest $clock] - $skew_pad_window} {
+    continue
+  }
+  set inst [$block findInst $leaf]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  # insert_buffer appends a number to the names that it is given
+  set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $skew_pad_cell -load_pins [get_pins $leaf/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkpad_$padded -net_name clkpad_net_$padded]]
+  [[$pad findITerm Y] getNet] setSigType CLOCK
+  incr padded
+}
+unset_case_analysis [get_ports $test_mode_port]
+puts "Leaves padded toward the latest: $padded of [dict size $leaves]"
+
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 check_placement -verbose
@@ -429,3 +442,15 @@ report_setup_paths $reports_dir/cts_setup.txt
 report_cells $reports_dir/cts_cells.txt
 exec cat $reports_dir/cts_arrivals.txt >@ stdout
 exec cat $reports_dir/cts_cells.txt >@ stdout
+
+# The tree is measured before any repair, at SS and FF in functional and capture modes, and a
+# tree over the specification's insertion or skew budget stops the build here
+set ::env(DB) $build_dir/4_cts.odb
+set failed [catch {exec openroad -no_init -no_splash -exit [file dirname $flow_dir]/scripts/clock_report.tcl 2>@1} report]
+puts $report
+set channel [open $reports_dir/cts_clock_report.txt w]
+puts $channel $report
+close $channel
+if {$failed} {
+  error "the clock tree misses its budget before repair (reports/cts_clock_report.txt)"
+}

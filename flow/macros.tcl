@@ -78,12 +78,15 @@ foreach bank $history index {0 1 2 3} {
 set history_right $x
 
 # Floor tables: one column against the back of the last history bank, mirrored so that
-# their pins face east into the band that holds the floor update and the decision logic
+# their pins face east into the band that holds the floor update and the decision logic.
+# Stacked one track apart, the end pins of the two tables broke the M4 spacing rule between
+# them, which the router cannot repair, so the tables stand a halo apart.
 puts "Floor tables"
 lassign [macro_size [lindex $floors 0]] floor_width floor_height
 set y $core_y1
 foreach table $floors {
-  lassign [put_macro $table $history_right [expr {$y - $floor_height}] MY] - y
+  lassign [put_macro $table $history_right [expr {$y - $floor_height}] MY] - bottom
+  set y [expr {$bottom - $macro_halo}]
 }
 
 # Weight banks: one column west of the beam units, mirrored so that their pins face east.

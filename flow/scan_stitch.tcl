@@ -13,6 +13,7 @@ set ::scan_domain_ports {
   clk_core {3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23}
 }
 set ::scan_chain_limit 600
+set ::scan_head_window 48
 set ::scan_sync_first_stage {*[./]stage1*}
 
 proc scan_plain_name {object} {
@@ -53,6 +54,13 @@ proc scan_port_centre {bterm} {
 
 proc scan_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A flop whose clock net comes straight from its domain's root
+proc scan_on_root {inst domain} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "" : [scan_driver $net]}]
+  return [expr {$driver ne "" && [string match [dict get $::scan_domain_roots $domain] [scan_plain_name [$driver getInst]]]}]
 }
 
 # Walk a clock net up through buffers and clock gates to its domain root
@@ -170,6 +178,20 @@ proc scan_plan_chains {} {
       if {[llength $pin_xy] && [scan_distance $pin_xy [scan_centre [lindex $chain end]]] \
           < [scan_distance $pin_xy [scan_centre [lindex $chain 0]]]} {
         set chain [lreverse $chain]
+      }
+
+      # The head is the first flop among the chain's first few that the domain's root clocks
+      # directly. A flop behind an RTL clock gate sits on a branch that can reach it well after
+      # the mean arrival that the port's input delay counts from, and the port path holds only
+      # the port buffer.
+      set window [expr {min($::scan_head_window, $length)}]
+      for {set position 0} {$position < $window} {incr position} {
+        if {[scan_on_root [lindex $chain $position] $domain]} {
+          break
+        }
+      }
+      if {$position > 0 && $position < $window} {
+        set chain [concat [lrange $chain $position $position] [lreplace $chain $position $position]]
       }
 
       # A synchronizer's first stage must not drive scan_out, so the last other flop moves to the end
@@ -316,7 +338,9 @@ proc scan_stitch {} {
     foreach inst $chain {
       puts $out "  [scan_plain_name $inst]"
     }
-    utl::report [format "scan stitch: chain %2d %-8s %4d flops" $port $domain $length]
+    set head [lindex $chain 0]
+    utl::report [format "scan stitch: chain %2d %-8s %4d flops, head %s%s" $port $domain $length \
+      [scan_plain_name $head] [expr {[scan_on_root $head $domain] ? "" : " (behind a clock gate)"}]]
   }
   close $out
   utl::report [format "scan stitch: %d chains, %.0f um of chain wiring by Manhattan distance, list in %s" \

@@ -29,7 +29,7 @@ set purposes {
   {repair_design}      {(^|/)wire[0-9]+$ (^|/)load_slew[0-9]+$ (^|/)fanout[0-9]+$ (^|/)max_cap[0-9]+$}
   {setup repair}       {(^|/)rebuffer[0-9]+$ (^|/)split[0-9]+$ (^|/)clone[0-9]+$}
   {hold repair}        {(^|/)hold[0-9]+$}
-  {clock tree}         {(^|/)clkbuf_ (^|/)clkload[0-9]+$ (^|/)delaybuf_ (^|/)clk_[a-z]+_trunk_[0-9]+$}
+  {clock tree}         {(^|/)clkbuf_ (^|/)clkload[0-9]+$ (^|/)delaybuf_ (^|/)clkpad_[0-9]+$ (^|/)clk_[a-z]+_trunk_[0-9]+$}
   {synthesis}          {(^|/)_[0-9]+_$}
 }
 

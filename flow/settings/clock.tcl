@@ -12,8 +12,10 @@ set cts_delay_buffer_derate 1.0
 set cts_unpadded_clocks {clk_core}
 set cts_flavour SL
 set clock_gate_cell ICGx5_ASAP7_75t_$cts_flavour
-set gate_root_window 20.0
 set test_mode_port test_mode
+# Early leaves get one pad buffer when they end this long before their clock's latest
+set skew_pad_cell BUFx2_ASAP7_75t_$cts_flavour
+set skew_pad_window 45.0
 
 # Clock ports and the controllers' output gates, which drive the tree roots
 set clock_controllers {

@@ -1,9 +1,10 @@
 # Floorplan
-# Core outline as the floorplan log derives it, to be locked at RTL freeze
+# Core outline for the frozen RTL at the specification's 54%: 2,999 sites by 749 rows, the widest
+# grid outline whose die stays within the locked area (33,541.6 of 33,550 um2)
 set target_utilization 0.54
 set aspect_ratio 1.25
-set core_width 164.592
-set core_height 205.74
+set core_width 161.946
+set core_height 202.23
 set core_margin 1.08
 
 # Regions of the plan reported after global placement: the grant column along the east

@@ -5,6 +5,12 @@
 # the clock tree's M5 and M6 wire model, so hold is repaired 10 ps past the SDC's 8 ps of
 # uncertainty to leave room for the routed clock skew.
 set hold_margin_ps 10
+# Paths from the scan inputs into their chains' first flops lost up to 62 ps of hold slack between
+# repair and the final layout, against at most 37 ps on any register-to-register path that repair
+# had left under 30 ps, because the routed clock moved late branches more than early ones and
+# the port side has no clock to move with it. These paths are therefore repaired to 65 ps.
+set port_hold_ports {scan_in[*]}
+set port_hold_margin_ps 65
 set setup_margin_ps 0
 set hold_max_buffer_percent 20
 
