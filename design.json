@@ -44,6 +44,7 @@
       "+test=framing",
       "+test=commit",
       "+test=floor",
+      "+test=history",
       "+test=rmw",
       "+test=weights",
       "+test=errors",

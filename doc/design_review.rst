@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, and rows R18 and R19 from a run and a netlist of the frozen RTL. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R7
      - A reset of one side clears its toggle, so a held request runs again or the next read completes at once with stale data.
      - serious
-     - The core side loads its acknowledge toggle from the synchronized request toggle during its reset. Both toggles clear only under both resets. An access outstanding at a core reset ends with ERROR.
+     - The core reset clears both toggles, each on its own side (R18), and ``hresetn`` leaves them alone. An access outstanding at a core reset ends with ERROR.
      - ``reset_core``, ``reset_ahb``, ``reset_all``
    * - R8
      - The controller's mux and gate and an RTL gate level on top of a stock tree bring insertion to 380 to 440 ps against 350 ps.
@@ -97,3 +97,13 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - A malformed window takes no snapshot and leaves the decision set alone. The window length is at least 64 vectors, which covers the update and the prefetch.
      - ``framing``
+   * - R18
+     - With ``rst_core_n`` first and ``hresetn`` asserted within 9 ns before it ends, the core side sees both resets and clears its acknowledge toggle, but the ``hclk`` side never sees both and keeps its request toggle set, so the core runs the last held write again after the reset (5 of 852 cases of ``reset_stagger``, seed 1). Integration could not keep to the rule that forbade this order, because a chip's reset sequencer releases resets in any order.
+     - serious
+     - The core reset alone clears both toggles, each on its own side, and ``hresetn`` no longer reaches the core side. The rule between resets is dropped, and the specification gives what each overlap does. The FIFO passed every case and is unchanged.
+     - ``reset_stagger``, ``reset_core``, ``reset_ahb``, ``reset_all``
+   * - R19
+     - Sum bits 17 and 18 and carry bits 0 to 2 and 18 of each beam unit's carry-save halves are the same for every operand. Synthesis kept flops for two of them with a tied D input (``g_round[*].first_sum[18]_reg`` and ``half_sum[17]_reg`` in each beam unit of r09's netlist), which serve no function.
+     - minor
+     - Only sum bits 16:0 and carry bits 17:3 are registered, and the rounding stage supplies the constant bits. The output is unchanged, and the synthesized netlist has no flop with a tied D input.
+     - ``workload`` and every other model-based run (bit-exact), synthesis

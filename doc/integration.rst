@@ -40,7 +40,7 @@ The sample bus and ``clk_smp`` enter on the west edge, the grant mask and strobe
 Clocks and resets
 -----------------
 
-``clk_core``, ``clk_smp`` and ``hclk`` are asynchronous to each other and to ``tclk``. Each reset is asynchronous, asserted low, and must last at least 64 ns with every clock running. Resets asserted together must overlap for at least that long, and one domain's reset must not begin within 64 ns before another's ends. The block's own clock insertion delay, from each clock port to its registers, is at most 350 ps including the clock controller, with at most 80 ps of skew.
+``clk_core``, ``clk_smp`` and ``hclk`` are asynchronous to each other and to ``tclk``. Each reset is asynchronous, asserted low, and must last at least 64 ns with every clock running. The chip's reset sequencer may assert and release the three resets in any order and at any offset to each other. What each overlap does is given in the specification (Resets, Order and overlap). The block's own clock insertion delay, from each clock port to its registers, is at most 350 ps including the clock controller, with at most 80 ps of skew.
 
 Test
 ----

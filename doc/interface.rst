@@ -267,7 +267,7 @@ Requests that meet
    * - access in the first three ``hclk`` cycles after ``rst_core_n`` rises
      - ERROR with no effect, or a normal response, depending on when the bridge sees the reset end.
    * - access outstanding when ``hresetn`` asserts
-     - Completes in the core once. Its response is discarded, and the next access waits until it has completed.
+     - Completes in the core once, unless a core reset reaches the core first and drops it. Its response is discarded, and the next access waits until it has completed.
    * - valid vector during ``rst_smp_n`` or in the two ``clk_smp`` cycles after it rises
      - dropped and counted in ``DROP_COUNT``
    * - valid vector while the core is in reset

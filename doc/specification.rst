@@ -202,7 +202,7 @@ Each domain has its own reset input, asserted low. Every reset is synchronized i
      - effect elsewhere
    * - ``rst_core_n``
      - every core register, the FIFO read side, the bridge core side; grant mask zero, no strobe
-     - FIFO write side flushed and vectors dropped uncounted; drop count cleared; AHB accesses answered with ERROR
+     - FIFO write side flushed and vectors dropped uncounted; drop count cleared; the bridge's request toggle cleared and AHB accesses answered with ERROR
    * - ``rst_smp_n``
      - input control and FIFO write side
      - FIFO read side flushed, an open window closed as malformed; vectors taken meanwhile are dropped and counted
@@ -213,23 +213,36 @@ Each domain has its own reset input, asserted low. Every reset is synchronized i
 Sample side
 ~~~~~~~~~~~
 
-A reset of either side flushes the FIFO on both sides. The write side holds its pointer at zero while ``rst_smp_n`` or the observed ``rst_core_n`` is asserted, and the read side holds its pointer at zero while ``rst_core_n`` or the observed ``rst_smp_n`` is asserted. Each side clears its pointer one cycle after it sees the reset, and the other side sees the same reset within three of its own cycles, which is sooner, so neither side reads a pointer that is jumping. The sample side leaves reset at the second ``clk_smp`` edge after ``rst_smp_n`` rises. Valid vectors captured before then are dropped and counted, and the first vector taken after it is written normally. The drop count counts valid vectors that were not written while the core was out of reset, because the FIFO was full or the sample side was in reset. It lives in the ``clk_smp`` domain as a Gray code, is cleared only by the observed ``rst_core_n``, and saturates at 65,535.
+A reset of either side flushes the FIFO on both sides. The write side holds its pointer at zero while ``rst_smp_n`` or the observed ``rst_core_n`` is asserted, and the read side holds its pointer at zero while ``rst_core_n`` or the observed ``rst_smp_n`` is asserted, so both sides hold for as long as either reset lasts. The core side sees either reset within three core cycles, sooner than the sample side does, so it clears its pointer first and leaves its hold first. By then the write pointer has been zero for most of the reset, and the read pointer is zero before the write side leaves its hold. In the cycles before the sample side sees a reset, it can read the read pointer while it jumps to zero, which at worst turns a vector of those cycles into a drop instead of a write that the flush discards. The sample side leaves reset at the second ``clk_smp`` edge after ``rst_smp_n`` rises. Valid vectors captured before then are dropped and counted, and the first vector taken after it is written normally. The drop count counts valid vectors that were not written while the core was out of reset, because the FIFO was full or the sample side was in reset. It lives in the ``clk_smp`` domain as a Gray code, is cleared only by the observed ``rst_core_n``, and saturates at 65,535.
 
 AHB bridge
 ~~~~~~~~~~
 
 The bridge passes each access with a request toggle (``hclk`` side) and an acknowledge toggle (core side), with the access's address, direction and write data held stable on the ``hclk`` side while the toggles differ.
 
-- ``hresetn`` alone resets the AHB response logic but not the request toggle or the held access. If an access is outstanding, its late response is discarded, and a new access waits until the acknowledge equals the request, so no access runs twice.
-- ``rst_core_n`` alone loads the acknowledge toggle from the synchronized request toggle in every cycle of the reset, so an access outstanding at the reset is dropped, never replayed. The ``hclk`` side sees the core reset through its own synchronizer and answers an outstanding access, and every new access, with ERROR until it sees the reset end.
-- Both toggles clear only when both resets are asserted and each side sees the other's reset.
+- ``hresetn`` resets the AHB response logic but not the request toggle or the held access. If an access is outstanding, its late response is discarded, and a new access waits until the acknowledge equals the request, so no access runs twice.
+- ``rst_core_n`` clears both toggles, each on its own side: the acknowledge in every cycle of the core reset, and the request in every ``hclk`` cycle in which the ``hclk`` side sees the core reset. An access outstanding at the reset is dropped, never replayed. The ``hclk`` side answers it, and every new access, with ERROR until it sees the reset end. The request clears within three ``hclk`` cycles of the reset's start and reaches the core side three core cycles later, well inside the reset, so the toggles agree when the core leaves it.
 
-``hreadyout`` is high while the bridge is in reset and idle. A transfer whose address phase falls in the two ``hclk`` cycles in which the bridge is still in reset after ``hresetn`` rises is captured, held with ``hreadyout`` low, and carried out when the bridge leaves reset. The bridge sees a core reset end two or three ``hclk`` edges after ``rst_core_n`` rises, so an access in that window gets either ERROR with no effect or a normal response.
+Only the core reset touches the toggles, so ``hresetn`` can start and end at any time against it. ``hreadyout`` is high while the bridge is in reset and idle. A transfer whose address phase falls in the two ``hclk`` cycles in which the bridge is still in reset after ``hresetn`` rises is captured, held with ``hreadyout`` low, and carried out when the bridge leaves reset. The bridge sees a core reset end two or three ``hclk`` edges after ``rst_core_n`` rises, so an access in that window gets either ERROR with no effect or a normal response.
 
-Minimum length
-~~~~~~~~~~~~~~
+Order and overlap
+~~~~~~~~~~~~~~~~~
 
-Every reset must be asserted for at least 64 ns (16 ``hclk`` cycles). Resets asserted together must overlap for at least that long, and a reset of one domain must not begin within 64 ns before another domain's reset ends, because the bridge clears its toggles only when each side has seen both resets. The longest thing a reset must clear is the toggle pair of the bridge, which needs both resets seen on both sides at once: three ``hclk`` cycles for the core reset to reach the ``hclk`` side plus three core cycles the other way, about 15 ns of overlap. The FIFO flush needs about 9 ns (three ``clk_smp`` cycles to clear the write pointer and three core cycles for the cleared pointer to cross), and the core pipeline clears in two core cycles once the synchronized reset arrives. 64 ns covers each of these with a margin of four.
+The resets can be asserted and released in any order and at any offset to each other. Each must be asserted for at least 64 ns (16 ``hclk`` cycles). The longest thing a reset must clear is the bridge's request toggle under ``rst_core_n``: three ``hclk`` cycles for the core reset to reach the ``hclk`` side plus three core cycles for the cleared toggle to cross back, about 15 ns. The FIFO flush needs about 9 ns (three ``clk_smp`` cycles to clear the write pointer and three core cycles for the cleared pointer to cross), and the core pipeline clears in two core cycles once the synchronized reset arrives. 64 ns covers each of these with a margin of four.
+
+Two resets that do not overlap act as if each came alone. When they overlap, or one begins as the other ends, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resets
+     - outcome
+   * - ``rst_core_n`` and ``hresetn``
+     - The core reset clears both toggles, whatever ``hresetn`` does. An access outstanding at ``hresetn`` completes in the core once, or is dropped by a core reset that reaches the core first, and its response is discarded. An access outstanding at the core reset while ``hresetn`` is high ends with ERROR. An access right after the later release is held and carried out if ``hresetn`` was the later. It gets ERROR with no effect instead, or a normal response, while the bridge may still see the core reset end, which is the case if ``rst_core_n`` was the later or rose less than three ``hclk`` cycles earlier.
+   * - ``rst_core_n`` and ``rst_smp_n``
+     - Both FIFO sides hold from the first reset's start until the later release is seen. A window open when ``rst_smp_n`` reaches a core that is out of reset is closed as malformed at once. The drop count holds the vectors dropped while the sample side was in reset after the core reset ended. A vector in the first ``clk_smp`` cycle after the later release is dropped, and counted only if ``rst_smp_n`` was the later.
+   * - ``rst_smp_n`` and ``hresetn``
+     - independent, since the two domains share no state
 
 Error cases
 -----------

@@ -350,6 +350,18 @@ class Run:
                 for j in range(4):
                     self.read(m.history_address(k, row, j))
 
+    def read_history_bursts(self, *rows):
+        """Reads every word of the rows, each bank's row as one burst: a read, then SEQ reads of the next words."""
+        for row in rows:
+            for k in range(m.N_BEAMS):
+                for j in range(4):
+                    address = m.history_address(k, row, j)
+                    status, value = self.engine.read(address)
+                    if status != m.OKAY or isinstance(value, frozenset) or value is None:
+                        raise RuntimeError(f"{self.name}: history read {address:04X} has no single value")
+                    self.timed(False, address, text=f"read {address:04X}")
+                    self.op(0x03 if j == 0 else 0x0D, address, value, WORD)
+
     def history_word(self, k, row, j):
         logs = self.engine.history.get((k, row))
         return None if logs is None else logs[2 * j] | (logs[2 * j + 1] << 16)
@@ -456,7 +468,7 @@ class Run:
         for name, (values, digits) in files.items():
             (folder / name).write_text("".join(f"{v:0{digits}x}\n" for v in values))
 
-        before = sum(1 for op in self.script[:self.release_index()] if op[0] in (1, 2, 3, 4, 0x0A, 0x0B, 0x0C))
+        before = sum(1 for op in self.script[:self.release_index()] if op[0] in (1, 2, 3, 4, 0x0A, 0x0B, 0x0C, 0x0D))
         stream_end = self.time(len(self.lines))
         after = max(stream_end, self.clock[1] if self.clock else 0.0)
         return {
@@ -997,6 +1009,47 @@ def build_floor():
     return run
 
 
+def build_history():
+    run = Run("history", seed=53)
+    select = (3, 7, 12, 0)
+    coverage = tuple(band_mask(16 * k, 16 * k + 15) for k in range(m.N_BEAMS))
+    windows = 136
+
+    def codebook(k, sel, s):
+        return dft_word((s + k) % 4, 64)
+
+    # levels that change from window to window, so that rows differ in every bank
+    def scene_for(w):
+        def scene(s):
+            return [((s + w) % 4, 10 + (7 * w + 3 * s) % 40)], 3 + (w + s) % 5
+        return scene
+
+    run.write(m.WINDOW_LENGTH, 64)
+    run.load_words(codebook, [select])
+    for k in range(m.N_BEAMS):
+        for s in range(m.SUBBANDS):
+            run.write(m.floor_address(m.BANK_BEAMS * k + select[k], s), entry_word(40 << 10, 64))
+    run.configure(select, coverage)
+    run.write(m.COMMIT, 1)
+    run.release()
+
+    for w in range(windows):
+        run.window(64, scene_for(w))
+    run.wait_strobes(windows)
+    run.wait_hclk(50)
+    run.read_status()
+    run.read_floors(select)
+    run.read_history_bursts(windows - 1, 128)
+    bits = run.read_history_spread([*range(16), 16, 32, 64, 128, 129, 130, 131, 132, 133, 134])
+    run.idle_until_script()
+
+    rows = sorted({row for _, row in run.engine.history})
+    if rows[-1] != windows - 1 or bits != 8:
+        raise RuntimeError(f"history: rows up to {rows[-1]}, {bits} row address bits")
+    run.notes.append(f"{windows} windows, history rows 0 to {rows[-1]}, row address bit 7 used both ways in every bank")
+    return run
+
+
 def build_rmw():
     run = Run("rmw", seed=51)
     select = (5, 10, 14, 7)
@@ -1285,6 +1338,7 @@ BUILDERS = {
     "framing": build_framing,
     "commit": build_commit,
     "floor": build_floor,
+    "history": build_history,
     "rmw": build_rmw,
     "weights": build_weights,
     "errors": build_errors,
@@ -1323,6 +1377,7 @@ PURPOSE = {
     "framing": "short, long, unterminated and unopened windows, stray flags, FIFO overflow",
     "commit": "a commit before every window, paired complementary coverage, holding set, ERROR while a commit is pending",
     "floor": "tone that stays busy, 7 dB steps at k = 3, rising occupant against the ceiling, history rows on row address bits 0 to 6",
+    "history": "136 windows of 64 vectors, so that rows 128 and up are written, history read back with row address bit 7 both ways and as bursts (NONSEQ, then SEQ)",
     "rmw": "floor writes racing the floor update",
     "weights": "weight words rewritten between windows, shared staging register",
     "errors": "every ERROR case, each followed by a read",

@@ -616,7 +616,7 @@ def replay(folder):
             expected = OKAY if op == 0x01 else ERROR
             if status != expected:
                 problems.append(f"{where}: write answered {status}, script expects {expected}")
-        elif op in (0x03, 0x04, 0x0A):
+        elif op in (0x03, 0x04, 0x0A, 0x0D):
             status, value = engine.read(address)
             if op == 0x04:
                 if status != ERROR:
@@ -628,7 +628,7 @@ def replay(folder):
             values = value if isinstance(value, frozenset) else frozenset([value])
             if None in values:
                 problems.append(f"{where}: read of an unknown location")
-            elif op == 0x03 and any((v & mask) != (data & mask) for v in values):
+            elif op in (0x03, 0x0D) and any((v & mask) != (data & mask) for v in values):
                 problems.append(f"{where}: model reads {sorted(values)}, script expects {data:08X} under {mask:08X}")
             elif op == 0x0A and not values <= {data, mask}:
                 problems.append(f"{where}: model reads {sorted(values)}, script accepts {data:08X} or {mask:08X}")

@@ -22,7 +22,6 @@ module lbt_ahb_bridge (
   // core side
   input  logic        clk,
   input  logic        reset,
-  input  logic        core_ahb_reset,
   output logic        access_request,
   output logic        access_write,
   output logic [15:0] access_address,
@@ -159,10 +158,11 @@ module lbt_ahb_bridge (
   end
 
   // request toggle and payload, held while the toggles differ
-  // Both toggles clear only while both resets are seen on both sides, which needs the two
-  // resets to overlap by about 15 ns.
+  // The core reset alone clears both toggles, each on its own side, so hresetn may start or end
+  // at any time against it. The request clears within three hclk cycles of the core reset and
+  // crosses in at most three core cycles, well inside the reset, so the toggles agree at its end.
   always_ff @(posedge hclk) begin
-    if (ahb_reset && ahb_core_reset) begin
+    if (ahb_core_reset) begin
       request_toggle <= 1'b0;
     end else if (launch && !ahb_reset) begin
       request_toggle <= !request_toggle;
@@ -179,18 +179,14 @@ module lbt_ahb_bridge (
   end
 
   // core side
-  // A core reset loads the acknowledge from the synchronized request, so an outstanding
-  // access is dropped. The acknowledge that this produces reaches the hclk side no earlier
-  // than the synchronized core reset, which takes priority there and answers with ERROR.
+  // A core reset clears the acknowledge, so an outstanding access is dropped. The cleared
+  // acknowledge reaches the hclk side no earlier than the synchronized core reset, which takes
+  // priority there and answers with ERROR.
   logic core_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      if (core_ahb_reset) begin
-        acknowledge_toggle <= 1'b0;
-      end else begin
-        acknowledge_toggle <= request_synchronized;
-      end
+      acknowledge_toggle <= 1'b0;
       core_busy <= 1'b0;
       access_request <= 1'b0;
     end else begin

@@ -205,14 +205,17 @@ module lbt_beam_unit
   end
 
   // Carry-save halves
-  logic [1:0][SUM_BITS-1:0] half_sum;
-  logic [1:0][SUM_BITS-1:0] half_carry;
-  logic [1:0][SUM_BITS-1:0] previous_sum;
-  logic [1:0][SUM_BITS-1:0] previous_carry;
+  // For every operand, sum bits 18 and 17 of a half are 1 and carry bits 18, 2, 1 and 0 are 0 (a SAT
+  // proof on the tree shows it), so only sum bits 16:0 and carry bits 17:3 are registered and the
+  // rounding stage puts the constants back.
+  logic [1:0][16:0] half_sum;
+  logic [1:0][17:3] half_carry;
+  logic [1:0][16:0] previous_sum;
+  logic [1:0][17:3] previous_carry;
 
   always_ff @(posedge clk) begin
-    half_sum <= array_sum;
-    half_carry <= array_carry;
+    half_sum <= {array_sum[1][16:0], array_sum[0][16:0]};
+    half_carry <= {array_carry[1][17:3], array_carry[0][17:3]};
     previous_sum <= half_sum;
     previous_carry <= half_carry;
   end
@@ -222,6 +225,10 @@ module lbt_beam_unit
   logic [1:0][BEAM_BITS-1:0] rounded;
 
   for (genvar part = 0; part < 2; part++) begin : g_round
+    logic [SUM_BITS-1:0] sum_now;
+    logic [SUM_BITS-1:0] carry_now;
+    logic [SUM_BITS-1:0] sum_before;
+    logic [SUM_BITS-1:0] carry_before;
     logic [SUM_BITS-1:0] first_sum;
     logic [SUM_BITS-2:0] first_majority;
     logic [SUM_BITS-1:0] first_carry;
@@ -230,15 +237,20 @@ module lbt_beam_unit
     logic [SUM_BITS-1:0] second_carry;
     logic [2:0] unused_fraction;
 
-    assign first_sum = half_sum[part] ^ half_carry[part] ^ previous_sum[part];
-    assign first_majority = (half_sum[part][SUM_BITS-2:0] & half_carry[part][SUM_BITS-2:0])
-                          | (half_sum[part][SUM_BITS-2:0] & previous_sum[part][SUM_BITS-2:0])
-                          | (half_carry[part][SUM_BITS-2:0] & previous_sum[part][SUM_BITS-2:0]);
+    assign sum_now = {2'b11, half_sum[part]};
+    assign carry_now = {1'b0, half_carry[part], 3'b000};
+    assign sum_before = {2'b11, previous_sum[part]};
+    assign carry_before = {1'b0, previous_carry[part], 3'b000};
+
+    assign first_sum = sum_now ^ carry_now ^ sum_before;
+    assign first_majority = (sum_now[SUM_BITS-2:0] & carry_now[SUM_BITS-2:0])
+                          | (sum_now[SUM_BITS-2:0] & sum_before[SUM_BITS-2:0])
+                          | (carry_now[SUM_BITS-2:0] & sum_before[SUM_BITS-2:0]);
     assign first_carry = {first_majority, 1'b0};
-    assign second_sum = first_sum ^ first_carry ^ previous_carry[part];
+    assign second_sum = first_sum ^ first_carry ^ carry_before;
     assign second_majority = (first_sum[SUM_BITS-2:0] & first_carry[SUM_BITS-2:0])
-                           | (first_sum[SUM_BITS-2:0] & previous_carry[part][SUM_BITS-2:0])
-                           | (first_carry[SUM_BITS-2:0] & previous_carry[part][SUM_BITS-2:0]);
+                           | (first_sum[SUM_BITS-2:0] & carry_before[SUM_BITS-2:0])
+                           | (first_carry[SUM_BITS-2:0] & carry_before[SUM_BITS-2:0]);
     assign second_carry = {second_majority, 1'b0};
     assign {rounded[part], unused_fraction} = second_sum + second_carry;
   end

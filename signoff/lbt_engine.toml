@@ -96,9 +96,9 @@ reason = "asynchronous resets, each into a reset synchronizer in every domain th
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_reset_ahb.reset_n_stage1_reg", "u_reset_ahb_in_core.reset_n_stage1_reg"]
+to = ["u_reset_ahb.reset_n_stage1_reg"]
 modes = ["func"]
-reason = "asynchronous AHB reset into the reset synchronizers on hclk and clk_core"
+reason = "asynchronous AHB reset into its reset synchronizer on hclk; no other domain observes it, because only the core reset clears the bridge's toggles"
 
 [[crossing]]
 scheme = "reset"
@@ -109,9 +109,9 @@ reason = "the same reset synchronizers, clocked by tclk or the capture pulses, s
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_reset_ahb.reset_n_stage1_reg", "u_reset_ahb_in_core.reset_n_stage1_reg"]
+to = ["u_reset_ahb.reset_n_stage1_reg"]
 modes = ["shift", "capture"]
-reason = "the same reset synchronizers, clocked by tclk or the capture pulses, since no reset is bypassed in test"
+reason = "the same reset synchronizer, clocked by tclk, since no reset is bypassed in test"
 
 [[crossing]]
 scheme = "other"
@@ -135,3 +135,10 @@ plusargs = ["+test=test_mode"]
 top = "lbt_engine_tb"
 files = ["tb/lbt_engine_tb.sv"]
 plusargs = ["+test=long_run"]
+
+# The staggered-reset run places hresetn and rst_smp_n against rst_core_n at 213 offsets each way
+# (852 reset pairs, 657 us), which gate simulation would take hours to repeat
+[[extra_bench]]
+top = "lbt_engine_tb"
+files = ["tb/lbt_engine_tb.sv"]
+plusargs = ["+test=reset_stagger"]

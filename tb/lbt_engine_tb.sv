@@ -168,6 +168,10 @@ module lbt_engine_tb;
   real worst_latency;
   bit flood_on;
   int flood_strobes;
+  bit stagger_on;
+  int stagger_strobes;
+  realtime stagger_core_rise;
+  realtime stagger_first_strobe;
 
   // grant monitor state
   logic [511:0] previous_mask;
@@ -188,6 +192,9 @@ module lbt_engine_tb;
   logic [31:0] request_read_data;
   bit request_aborted;
   int request_waits;
+  int request_beats = 1;
+  logic [31:0] beat_read_data [4];
+  bit beat_error [4];
   int crossed_count;
   int expected_window_count;
   int expected_malformed_count;
@@ -376,6 +383,14 @@ module lbt_engine_tb;
         if (flood_on) begin
           flood_strobes++;
           check(grant_mask == '0, $sformatf("one-vector window strobed mask %h", grant_mask));
+        end else if (stagger_on) begin
+          check(grant_mask == '0, $sformatf("window cut by the resets strobed mask %h", grant_mask));
+          if (stagger_first_strobe == 0.0) begin
+            stagger_first_strobe = $realtime;
+          end
+          if ($realtime > stagger_core_rise) begin
+            stagger_strobes++;
+          end
         end else begin
           check_decision(grant_mask, core_edge_time);
         end
@@ -400,7 +415,7 @@ module lbt_engine_tb;
   end
 
   // ------------------------------------------------------------------
-  // AHB-Lite master: single NONSEQ transfers, hready = hreadyout
+  // AHB-Lite master: single NONSEQ transfers and incrementing read bursts, hready = hreadyout
 
   // Start an address phase only in the first half of a bus clock cycle, so the
   // negedge sample below always belongs to the edge that takes the address.
@@ -474,9 +489,15 @@ module lbt_engine_tb;
         end
       end
 
-      // data phase, with the two-cycle ERROR response
-      if (!request_aborted) begin
-        bus_idle();
+      // data phase, with the two-cycle ERROR response; in a burst the next beat's address
+      // phase (SEQ) runs alongside it
+      for (int beat = 0; beat < request_beats && !request_aborted; beat++) begin
+        if (beat + 1 < request_beats) begin
+          htrans = 2'b11;
+          haddr = request_address + 16'(4 * (beat + 1));
+        end else begin
+          bus_idle();
+        end
         if (request_write) begin
           hwdata = request_data;
         end
@@ -489,6 +510,7 @@ module lbt_engine_tb;
           request_read_data = hrdata;
           if (!hresetn && !request_through_reset) begin
             request_aborted = 1'b1;
+            bus_idle();
             bus_step();
             break;
           end
@@ -510,10 +532,13 @@ module lbt_engine_tb;
           cycles++;
           if (cycles > AHB_WAIT_LIMIT) begin
             fail($sformatf("data phase at %h held for %0d bus cycles", request_address, cycles));
+            bus_idle();
             request_aborted = 1'b1;
             break;
           end
         end
+        beat_read_data[beat] = request_read_data;
+        beat_error[beat] = request_error;
         request_waits = cycles;
         if (!request_aborted && !request_error && !request_through_reset) begin
           crossed_count++;
@@ -553,6 +578,22 @@ module lbt_engine_tb;
     if (aborted) begin
       fail($sformatf("read %h ended without response", address));
     end
+  endtask
+
+  // Reads of consecutive words as one burst, NONSEQ then SEQ
+  task automatic ahb_read_burst(input logic [15:0] address, input int beats, output logic [31:0] data [4],
+                                output bit error [4]);
+    logic [31:0] unused;
+    bit single_error;
+    bit aborted;
+    request_beats = beats;
+    ahb_transfer(1'b0, address, 3'd2, 32'd0, 1'b0, single_error, unused, aborted);
+    request_beats = 1;
+    if (aborted) begin
+      fail($sformatf("burst at %h ended without response", address));
+    end
+    data = beat_read_data;
+    error = beat_error;
   endtask
 
   task automatic write_check(input logic [15:0] address, input logic [31:0] data, input bit expect_error);
@@ -654,6 +695,9 @@ module lbt_engine_tb;
     bit aborted;
     bit ended;
     int polls;
+    int beats;
+    logic [31:0] burst_data [4];
+    bit burst_error [4];
     ended = 1'b0;
     for (int line = 0; line < int'(meta[2]) && !ended; line++) begin
       op = script[line][103:96];
@@ -672,11 +716,35 @@ module lbt_engine_tb;
           end
         end
         8'h03: begin
-          ahb_read(argument[15:0], read_data, error);
-          if (error || (read_data & mask) != (data & mask)) begin
-            fail($sformatf("ahb.hex line %0d: read %h = %h (%s), expected %h under mask %h", line, argument[15:0],
-                           read_data, response_text(error), data, mask));
+          // SEQ lines after a read extend it into a burst of consecutive words
+          beats = 1;
+          while (beats < 4 && line + beats < int'(meta[2]) && script[line + beats][103:96] == 8'h0D) begin
+            beats++;
           end
+          if (beats == 1) begin
+            ahb_read(argument[15:0], read_data, error);
+            if (error || (read_data & mask) != (data & mask)) begin
+              fail($sformatf("ahb.hex line %0d: read %h = %h (%s), expected %h under mask %h", line, argument[15:0],
+                             read_data, response_text(error), data, mask));
+            end
+          end else begin
+            ahb_read_burst(argument[15:0], beats, burst_data, burst_error);
+            for (int beat = 0; beat < beats; beat++) begin
+              if (script[line + beat][95:64] != argument + 32'(4 * beat)) begin
+                fail($sformatf("ahb.hex line %0d: SEQ beat not at the next word", line + beat));
+              end
+              if (burst_error[beat] || (burst_data[beat] & script[line + beat][31:0])
+                                       != (script[line + beat][63:32] & script[line + beat][31:0])) begin
+                fail($sformatf("ahb.hex line %0d: burst read %h = %h (%s), expected %h under mask %h", line + beat,
+                               script[line + beat][79:64], burst_data[beat], response_text(burst_error[beat]),
+                               script[line + beat][63:32], script[line + beat][31:0]));
+              end
+            end
+            line += beats - 1;
+          end
+        end
+        8'h0D: begin
+          fail($sformatf("ahb.hex line %0d: SEQ read without the read it continues", line));
         end
         8'h04: begin
           ahb_read(argument[15:0], read_data, error);
@@ -1397,6 +1465,263 @@ module lbt_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // reset_stagger: hresetn and rst_smp_n each against rst_core_n, the second reset asserted
+  // from 100 ns before to 100 ns after the first one's release, in core-cycle steps, in both
+  // orders. Vectors and AHB writes and reads run through the resets. The vector in the first
+  // clk_smp cycle after the later release is a one-vector window, and an AHB read follows that
+  // release at once.
+
+  localparam real STAGGER_SPAN = 100.0;
+  localparam int STAGGER_STEPS = 213;
+  localparam int STAGGER_WRITES = 64;
+  localparam real STAGGER_CLOSE = 20.0;
+
+  // FLOOR_CONTROL values of the writes through the resets, each with its own ceiling
+  function automatic logic [31:0] stagger_value(input int n);
+    return {5'd0, 11'(12'h100 + n), 12'd0, 4'd7};
+  endfunction
+
+  int stagger_failed_cases;
+
+  // valid vectors that DROP_COUNT must hold after the resets: those captured while the sample side
+  // was in reset and the core out of it, one clk_smp cycle left open at every reset edge
+  task automatic stagger_drop_bounds(input int from_line, input realtime smp_fall, input realtime smp_rise,
+                                     input realtime core_rise, output int certain, output int possible);
+    realtime sampled;
+    certain = 0;
+    possible = 0;
+    for (int line = from_line; line < lines_presented; line++) begin
+      if (vectors[line][69]) begin
+        sampled = capture_time[line] - smp_period;
+        if (sampled > smp_fall + smp_period && sampled < smp_rise - smp_period
+            && sampled > core_rise + smp_period) begin
+          certain++;
+        end
+        if (sampled > smp_fall - smp_period && sampled < smp_rise + smp_period
+            && sampled > core_rise - smp_period) begin
+          possible++;
+        end
+      end
+    end
+  endtask
+
+  task automatic stagger_case(input bit sample_pair, input bit core_first, input int step);
+    string other;
+    string what;
+    real offset;
+    real core_fall;
+    real other_fall;
+    real jitter;
+    realtime origin;
+    realtime later_rise;
+    realtime stop_time;
+    int first;
+    int last;
+    int flagged;
+    int errors_before;
+    int certain;
+    int possible;
+    int tries;
+    int writes;
+    int last_okay;
+    int found;
+    bit allowed [STAGGER_WRITES];
+    realtime issued;
+    bit error;
+    bit error_allowed;
+    bit aborted;
+    logic [31:0] data;
+    logic [31:0] drops;
+
+    other = sample_pair ? "rst_smp_n" : "hresetn";
+    offset = -STAGGER_SPAN + real'(step) * core_period;
+    what = $sformatf("%s against rst_core_n, %s first, second asserted %0.3f ns after the first's release",
+                     other, core_first ? "rst_core_n" : other, offset);
+    errors_before = error_count;
+    last_okay = -1;
+    foreach (allowed[n]) begin
+      allowed[n] = 1'b0;
+    end
+
+    // the second reset asserts offset ns after the first one's release
+    if (core_first) begin
+      core_fall = 0.0;
+      other_fall = RESET_LENGTH + offset;
+    end else begin
+      other_fall = 0.0;
+      core_fall = RESET_LENGTH + offset;
+    end
+    if (core_fall < 0.0) begin
+      other_fall -= core_fall;
+      core_fall = 0.0;
+    end
+    if (other_fall < 0.0) begin
+      core_fall -= other_fall;
+      other_fall = 0.0;
+    end
+    jitter = 0.5 + 0.5 * real'(step % 8);
+
+    // every case starts the stream buffer again
+    wait_stream_done();
+    vector_count = 0;
+    next_line = 0;
+    lines_presented = 0;
+
+    // Every other case takes one access more, so the bridge's toggles meet the resets in either state.
+    if (step % 2 == 1) begin
+      read_check(REG_ID, ID_VALUE, '1);
+    end
+
+    // a window cut by the resets, then plain vectors until well after the later release
+    push_window(24, 1'b0, first, last);
+    push_filler(int'((RESET_LENGTH + (core_fall > other_fall ? core_fall : other_fall) + 120.0) / smp_period));
+    wait_line(first + 8);
+
+    ahb_align();
+    origin = $realtime + jitter;
+    later_rise = origin + RESET_LENGTH + (core_fall > other_fall ? core_fall : other_fall);
+    stop_time = later_rise - 12.0 * HCLK_PERIOD;
+    stagger_core_rise = origin + core_fall + RESET_LENGTH;
+    stagger_first_strobe = 0.0;
+    stagger_on = 1'b1;
+
+    // the one-vector window in the first clk_smp cycle after the later release
+    flagged = first + 8 + int'($ceil((later_rise - capture_time[first + 8]) / smp_period));
+    vectors[flagged][68:67] = 2'b11;
+
+    fork
+      begin
+        // Writes of FLOOR_CONTROL, each with its own value, and reads of ID, the first in flight at
+        // the first reset. A write that the core may execute after the core reset is recorded.
+        writes = 0;
+        while (writes == 0 || $realtime < stop_time) begin
+          issued = $realtime;
+          if (writes % 2 == 0) begin
+            ahb_transfer(1'b1, REG_FLOOR_CONTROL, 3'd2, stagger_value(writes / 2), 1'b0, error, data, aborted);
+            if (issued > stagger_core_rise && !error) begin
+              allowed[writes / 2] = 1'b1;
+              if (!aborted) begin
+                last_okay = writes / 2;
+              end
+            end
+          end else begin
+            ahb_transfer(1'b0, REG_ID, 3'd2, 32'd0, 1'b0, error, data, aborted);
+            check(aborted || error || data == ID_VALUE,
+                  $sformatf("%s: read of ID during the resets got OKAY with %h", what, data));
+          end
+          if (writes == 0 && core_fall == 0.0 && jitter <= 2.0) begin
+            check(aborted || error, {what, ": access in flight at the core reset got OKAY"});
+          end
+          writes++;
+          bus_step();
+        end
+      end
+      begin
+        #(origin + core_fall - $realtime);
+        rst_core_n = 1'b0;
+        #(RESET_LENGTH);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(origin + other_fall - $realtime);
+        if (sample_pair) begin
+          rst_smp_n = 1'b0;
+        end else begin
+          hresetn = 1'b0;
+        end
+        #(RESET_LENGTH);
+        if (sample_pair) begin
+          rst_smp_n = 1'b1;
+        end else begin
+          hresetn = 1'b1;
+        end
+      end
+    join
+
+    // A sample reset well ahead of the core reset flushes the FIFO and closes the open window at once.
+    if (sample_pair && other_fall + 2.0 * STAGGER_CLOSE < core_fall) begin
+      check(stagger_first_strobe > origin + other_fall && stagger_first_strobe < origin + other_fall + STAGGER_CLOSE,
+            $sformatf("%s: window open at rst_smp_n closed %0.3f ns after it, expected within %0.0f ns", what,
+                      stagger_first_strobe - origin - other_fall, STAGGER_CLOSE));
+    end
+
+    // At once, a read of FLOOR_CONTROL. It holds the reset value or a write that the core took after
+    // the core reset, the last that got OKAY or one after it, so a replayed earlier write shows.
+    // ERROR is allowed only while the bridge may still see the core reset.
+    tries = 0;
+    do begin
+      error_allowed = $realtime < stagger_core_rise + 4.0 * HCLK_PERIOD;
+      ahb_read(REG_FLOOR_CONTROL, data, error);
+      check(!error || error_allowed, {what, ": read after the resets got ERROR"});
+      tries++;
+    end while (error && tries < 4);
+    found = -1;
+    for (int n = 0; n < STAGGER_WRITES; n++) begin
+      if (data == stagger_value(n)) begin
+        found = n;
+      end
+    end
+    if (last_okay >= 0) begin
+      check(!error && found >= last_okay && allowed[found],
+            $sformatf("%s: FLOOR_CONTROL = %h after the resets, expected write %0d or a later one", what, data,
+                      last_okay));
+    end else begin
+      check(!error && (data == FLOOR_CONTROL_RESET || (found >= 0 && allowed[found])),
+            $sformatf("%s: FLOOR_CONTROL = %h after the resets, expected %h or a write taken after the core reset",
+                      what, data, FLOOR_CONTROL_RESET));
+    end
+    probe_after_reset(1'b0, data, 32'h0555_0009, 1'b0, what);
+
+    // the stream drains, and every strobe of the cut windows has come
+    wait_stream_done();
+    repeat (12) begin
+      bus_step();
+    end
+    stagger_on = 1'b0;
+
+    ahb_read(REG_DROP_COUNT, drops, error);
+    if (sample_pair) begin
+      stagger_drop_bounds(first, origin + other_fall, origin + other_fall + RESET_LENGTH, stagger_core_rise,
+                          certain, possible);
+    end else begin
+      certain = 0;
+      possible = 0;
+    end
+    check(!error && drops[15:0] >= 16'(certain) && drops[15:0] <= 16'(possible),
+          $sformatf("%s: DROP_COUNT %0d (%s), expected %0d to %0d", what, drops[15:0], response_text(error),
+                    certain, possible));
+
+    // back in service, counting the cut windows decided after the core reset
+    expected_window_count = 0;
+    expected_malformed_count = stagger_strobes;
+    stagger_strobes = 0;
+    configure(1, 1'b0);
+    decide_window(1, {what, ": window after the resets"});
+    check_counts();
+
+    if (error_count > errors_before) begin
+      stagger_failed_cases++;
+      $display("stagger case failed: %s", what);
+    end
+  endtask
+
+  task automatic run_reset_stagger();
+    int cases;
+    initial_setup();
+    stagger_failed_cases = 0;
+    cases = 0;
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int order = 0; order < 2; order++) begin
+        for (int step = 0; step < STAGGER_STEPS; step++) begin
+          stagger_case(pair == 1, order == 0, step);
+          cases++;
+        end
+      end
+    end
+    $display("reset_stagger: %0d cases, %0d failed", cases, stagger_failed_cases);
+  endtask
+
+  // ------------------------------------------------------------------
   // long_run: lone windows with a floor read in their update, then MALFORMED_COUNT past bit 17
 
   // Entries 510 and 511 (codebook beam 63) lie in tables 0 and 1, and no update reaches them
@@ -1813,6 +2138,14 @@ module lbt_engine_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "reset_stagger") begin
+      run_reset_stagger();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "long_run") begin
       run_long_run();
       run_finished = 1'b1;
@@ -1869,6 +2202,10 @@ module lbt_engine_tb;
     flood_left = 0;
     flood_on = 1'b0;
     flood_strobes = 0;
+    stagger_on = 1'b0;
+    stagger_strobes = 0;
+    stagger_core_rise = 0.0;
+    stagger_first_strobe = 0.0;
     decision_count = 0;
     strobes_seen = 0;
     well_formed_seen = 0;
@@ -1881,6 +2218,7 @@ module lbt_engine_tb;
     core_edges_in_reset = 0;
     hclk_edges_in_reset = 0;
     request_pending = 1'b0;
+    request_beats = 1;
     crossed_count = 0;
     expected_window_count = 0;
     expected_malformed_count = 0;
@@ -1905,11 +2243,11 @@ module lbt_engine_tb;
 
     model_run = 1'b0;
     case (test_name)
-      "workload", "framing", "commit", "floor", "rmw", "weights", "errors": begin
+      "workload", "framing", "commit", "floor", "history", "rmw", "weights", "errors": begin
         model_run = 1'b1;
         load_case();
       end
-      "reset_core", "reset_smp", "reset_ahb", "reset_all", "long_run", "test_mode": begin
+      "reset_core", "reset_smp", "reset_ahb", "reset_all", "reset_stagger", "long_run", "test_mode": begin
         stream_released = 1'b1;
       end
       default: begin
@@ -1933,6 +2271,9 @@ module lbt_engine_tb;
     end
     if (test_name == "long_run") begin
       watchdog += real'(FLOOD_WINDOWS) * smp_period * 1.5;
+    end
+    if (test_name == "reset_stagger") begin
+      watchdog += real'(4 * STAGGER_STEPS) * 2000.0;
     end
     fork
       begin
