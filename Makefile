@@ -146,15 +146,15 @@ ci-early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early
 
 # Hand-off views for chip integration and test
+# The extraction rules of the kit have one corner, so one SPEF serves every corner.
 HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS := abstract func shift capture SS FF
+HANDOFF_VIEWS := abstract netlist func shift capture SS TT FF
 export HANDOFF_DIR
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 handoff: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%.done) $(HANDOFF_DIR)/$(TOP).scan_chains.txt
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
 	@ls -l $(HANDOFF_DIR)
 
@@ -167,6 +167,10 @@ $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
 	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
 	@touch $@
+
+# Each view read back once in the tool that uses it
+handoff-check: handoff scripts/handoff_check.sh scripts/handoff_check.tcl
+	bash scripts/handoff_check.sh $(HANDOFF_DIR) 2>&1 | tee $(LOGS)/handoff_check.log
 
 # Sign-off: the block rebuilt to GDS from the committed files, the signoff command, and the
 # project's own checks on the final layout. Every step runs, and the target fails if any did.
@@ -230,11 +234,9 @@ check-occ-faults:
 	done; \
 	if [ -n "$$missed" ]; then echo "check-occ-faults: missed:$$missed"; exit 1; fi
 
-# Picture of the routed block for the README: M3 to M7 (GDS layers 30 to 70), one colour each
-README_LAYERS := 30:C8C8C8,40:4A7FD0,50:3AA655,60:E08A2E,70:B0308F
+# Floorplan picture of the routed block for the README: macros, cells by unit, pins by interface
 .PHONY: picture
 
 picture: $(BUILD_DIR)/6_final.odb
-	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD_DIR)/6_final.gds \
-	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/layout.png -rd width=640 -rd height=800 \
-	  -rd colours=$(README_LAYERS)
+	klayout -zz -r flow/floorplan_image.py -rd def_file=$(BUILD_DIR)/6_final.def -rd technology=$(BUILD_DIR)/asap7.lyt \
+	  -rd out=runs/layout.png -rd width=600 -rd height=750

@@ -1,46 +1,185 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``lbt_engine`` and for the test team. The block is one flat hard macro per antenna panel. Its ports and registers are in the interface document and its behaviour in the specification.
+``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 166.752 um wide and 207.900 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r09, the frozen RTL built from an empty build folder.
+
+Ports
+-----
+
+Every signal pin is 0.2 um deep at the die edge, on a routing track. West and east pins are on the horizontal layers, north and south pins on the vertical ones. A budget is the time that the chip may take outside the block, counted from the block's mean clock arrival at its registers, at the slow corner. Minimum input and output delays are 0 in every group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge, span
+     - layers
+     - clock
+     - budget
+     - while the own reset is asserted
+   * - sample bus
+     - ``smp_iq[63:0]``, ``smp_subband[2:0]``, ``smp_win_start``, ``smp_win_end``, ``smp_valid``
+     - west, 4% to 45% from the south corner
+     - M4
+     - ``clk_smp``
+     - input 0.9 ns
+     - valid vectors dropped and counted in ``DROP_COUNT``
+   * - sample clock and reset
+     - ``clk_smp`` (middle of the group), ``rst_smp_n``
+     - west
+     - M4
+     -
+     -
+     -
+   * - grant mask
+     - ``grant_mask[511:0]``, ``grant_strobe``
+     - east, 1% to 99%
+     - M4 and M6, alternating
+     - ``clk_core``
+     - output 0.47 ns
+     - ``grant_mask`` all zero, ``grant_strobe`` low
+   * - AHB-Lite
+     - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in; ``hrdata[31:0]``, ``hreadyout``, ``hresp`` out; ``hclk`` (middle of the group), ``hresetn``
+     - north, 76% to 99% from the west corner
+     - M5 and M7, alternating
+     - ``hclk``
+     - input and output 1.6 ns
+     - no transfer taken, ``hreadyout`` high, ``hresp`` low
+   * - core clock and reset, test
+     - ``clk_core`` (centre of the edge), ``rst_core_n``, ``tclk``, ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - south, 30% to 70%
+     - M5 and M7, alternating
+     - ``scan_in`` and ``scan_out`` of chain 0 on ``hclk``, 1 and 2 on ``clk_smp``, 3 to 23 on ``clk_core``; ``test_mode`` and ``scan_en`` on ``tclk``
+     - scan ports 40% of their chain clock's period (1.6, 0.8138 and 0.3764 ns), ``test_mode`` and ``scan_en`` 4.0 ns
+     - ``scan_out`` gives the QN of its chain's last flop
+
+In functional mode ``test_mode`` and ``scan_en`` must be tied low. ``htrans[0]`` is a port of the standard bus that the block does not read, since it treats NONSEQ and SEQ alike. Signals use M1 to M7 only, and the abstract blocks M1 to M7 over the whole die, so the chip routes over the block on M8 and above.
+
+Clocks
+------
+
+The four clocks are asynchronous to each other. Every crossing inside the block is synchronized, so the chip needs no phase or frequency relation between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - insertion delay, SS / FF
+     - skew, SS / FF
+   * - ``clk_core``
+     - core PLL, through the clock controller ``u_occ_core``
+     - 0.941 ns
+     - 396.0 / 296.5 ps
+     - 141.8 / 134.3 ps
+   * - ``clk_smp``
+     - converter PLL, through ``u_occ_smp``
+     - 2.0345 ns
+     - 228.3 / 149.6 ps
+     - 20.5 ps at SS
+   * - ``hclk``
+     - fabric, through the ``hclk`` test mux
+     - 4.0 ns
+     - 103 to 137 ps at SS
+     -
+   * - ``tclk``
+     - test controller
+     - 10 ns
+     - 97 to 111 ps at SS
+     -
+
+The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r09 (functional and capture modes). The specification allows 350 ps and 80 ps, so the ``clk_core`` tree is still over its budget. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r09 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
+
+Resets
+------
+
+Each reset is asynchronous, asserted low, and synchronized inside the block in every domain that reacts to it. Every clock must run while a reset is asserted, and each reset must last at least 64 ns. The chip's reset sequencer may assert and release the three resets in any order and at any offset to each other, and the specification (Resets, Order and overlap) gives what each overlap does. No reset clears the weight banks, floor tables or history banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted alone
+   * - ``rst_core_n``
+     - Every core register, the FIFO read side and the bridge's core side are reset, and every register returns to its reset value. The grant mask goes to zero with no strobe. The FIFO write side is flushed and vectors are dropped without being counted, ``DROP_COUNT`` is cleared, and AHB accesses get ERROR.
+   * - ``rst_smp_n``
+     - The input control and the FIFO write side are reset. The FIFO read side is flushed and an open window is closed as malformed, which clears the grant mask with a strobe. Valid vectors taken meanwhile and in the two ``clk_smp`` cycles after the release are dropped and counted.
+   * - ``hresetn``
+     - The AHB response logic is reset. An access already passed to the core completes there once, and its response is discarded. Nothing else changes.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - supply pins
+     - ``VDD`` and ``VSS``, 15 straps each on M7, 0.544 um wide, running south to north from y = 1.071 um to 206.8 um (``VDD``) and 206.9 um (``VSS``)
+   * - strap positions
+     - each net every 10.8 um, ``VSS`` first at x = 3.508 um, ``VDD`` 5.4 um east of each ``VSS`` strap
+   * - grid inside the block
+     - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch, twice as dense over the weight banks), M6 straps (0.288 um, 5.4 um pitch), M6 to M7 vias
+   * - power on the sustained workload
+     - 64.1 mW (sign-off power, r09)
+   * - static IR drop
+     - 1.21% (7.6 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r09)
+
+The chip's M8 straps must cross the M7 straps and drop onto every one of them with V7 vias. The drop figure counts the macros at the power that the specification states (3 mW a weight bank, 1 mW a history bank or floor table). Any drop of the chip's own grid comes on top of it.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the routed block in ``build/handoff/``. Each view is written from the final database in an OpenROAD session of its own.
+``make handoff`` writes the views of the routed block into ``build/handoff/``, each from the final database in an OpenROAD session of its own, and ``make handoff-check`` reads each one back in the tool that uses it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - read back in
    * - layout
      - ``lbt_engine.gds``
+     -
    * - abstract
      - ``lbt_engine.lef``
-   * - timing in functional mode, slow and fast corners
-     - ``lbt_engine_ss.lib``, ``lbt_engine_ff.lib``
+     - OpenROAD, with the kit's technology LEF
+   * - timing in functional mode, SS, TT and FF
+     - ``lbt_engine_ss.lib``, ``lbt_engine_tt.lib``, ``lbt_engine_ff.lib``
+     - OpenROAD, on a top that holds the block alone
    * - scan-inserted netlist
      - ``lbt_engine.v``
-   * - parasitics
+     - Yosys, with the kit's Liberty as black boxes
+   * - parasitics, every corner
      - ``lbt_engine.spef``
+     - OpenROAD, on the netlist
    * - constraints by mode
      - ``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc``, ``lbt_engine.capture.sdc``
+     - OpenROAD, on the netlist with the parasitics
    * - scan chains
      - ``lbt_engine.scan_chains.txt``
+     -
 
-The timing views are written from the functional constraints without their driving cells, because the view generator would otherwise count the port's driver into every arc. Each corner is written in a session with only that corner loaded, so that the fast view keeps the fast clock-to-output delays. The kit's extraction rules have one corner, so one SPEF serves both.
+The abstract has the pins, the supply straps, and one obstruction over the whole die on each of M1 to M7. The netlist leaves out the taps and fill cells, which have no Liberty or model. The GDS holds them.
 
-The mode SDCs are written out by the timer after each mode's constraints are read on the final netlist, so the port budgets appear as plain numbers counted from the block's mean clock arrival.
+The timing views are written from the functional constraints without their driving cells, because the view generator would otherwise count the port's driver into every arc. Each corner is written in a session with only that corner loaded, so that the fast view keeps the fast clock-to-output delays. The SRAM macros have typical views only, so every corner's view is built on their typical timing. In the views ``test_mode``, ``scan_en``, ``htrans[0]`` and ``tclk`` have no arc, because functional mode ties the first two, never reads the third, and clocks only the controllers' own registers with ``tclk``.
 
-Placement at the top
---------------------
+The kit has one set of extraction rules, so the one SPEF serves every corner, and a timer reads the same file for each. The mode SDCs are written by the timer after each mode's constraints are read on the final database. The port budgets appear in them as plain numbers, each referred to one register clock pin near the mean arrival (``-reference_pin``), so they apply to the block's own netlist. The writer prints some values slightly low (941 ps as 940.9999 ps, 2034.5 ps as 2034.4999 ps).
 
-The sample bus and ``clk_smp`` enter on the west edge, the grant mask and strobe leave on the east edge, the AHB port is on the north edge, and the core clock, resets and test pins are on the south edge. The block's supply pins are M7 straps. The chip's M8 and M9 mesh drops onto them, and the static drop inside the block is held within 3% of 0.63 V with the macros' own draw (3 mW a weight bank, 1 mW a history bank or floor table). The drop of the chip's mesh adds to this, so the top's share of the budget must allow for it. Signals use M1 to M7 only.
+Open items
+----------
 
-Clocks and resets
------------------
+These points of r09 and of its hand-off views still stand:
 
-``clk_core``, ``clk_smp`` and ``hclk`` are asynchronous to each other and to ``tclk``. Each reset is asynchronous, asserted low, and must last at least 64 ns with every clock running. The chip's reset sequencer may assert and release the three resets in any order and at any offset to each other. What each overlap does is given in the specification (Resets, Order and overlap). The block's own clock insertion delay, from each clock port to its registers, is at most 350 ps including the clock controller, with at most 80 ps of skew.
+- The ``clk_core`` tree is over its insertion and skew budgets, hold misses by up to 35.5 ps at the scan inputs and on a few scan paths, one register clock pin has a slew of 84.6 ps against 60 ps at TT, and the router leaves one M4 spacing marker at floor table 1. Each is on the sign-off's pending list.
+- In shift mode ``check_setup`` finds 11,676 unconstrained endpoints (8,093 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 20 ``scan_out`` ports), and the same with the shift constraints read on the final database. With ``scan_en`` held at 1, the timer takes the conditional clock arcs of the kit's ``ICGx5`` view, which are falling edges only, in place of its default arc, so the rising ``tclk`` edge stops at the RTL clock gates (the output of ``u_mask/g_grant[1].u_gate/u_icg`` shows only the falling edge), and the registers behind them have no active edge in shift. The sign-off's constrained check counts no such endpoint, and the difference is not yet understood.
+- The Liberty views cover functional mode only. Shift and capture are timed at the chip level only through the netlist, the SPEF and the mode SDCs.
+- The Liberty views list ``VDD`` and ``VSS`` as plain input pins, with no ``pg_pin`` group.
+- The SRAM macros have no slow or fast timing view.
+- The scan chain list is the one written when the chains were stitched after global placement.
 
 Test
 ----

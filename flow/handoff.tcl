@@ -1,5 +1,5 @@
 # Hand-off views from the final database, one view a session
-# Run: HANDOFF_VIEW=abstract|func|shift|capture|SS|FF openroad -exit flow/handoff.tcl
+# Run: HANDOFF_VIEW=abstract|netlist|func|shift|capture|SS|TT|FF openroad -exit flow/handoff.tcl
 
 source [file dirname [info script]]/settings.tcl
 set flow_dir [file dirname [file normalize [info script]]]
@@ -13,12 +13,36 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 # Abstract
+# With -bloat_occupied_layers every layer that the block uses, M1 to M7, is one obstruction
+# over the whole outline, so the top routes nothing across the block.
 if {$view eq "abstract"} {
   foreach file [concat [stdcell_liberty SS] [macro_liberty]] {
     read_liberty $file
   }
   read_db $build_dir/6_final.odb
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
+  exit
+}
+
+# Netlist
+# Taps and fill have neither Liberty nor model, so they are left out. The GDS holds them.
+if {$view eq "netlist"} {
+  read_db $build_dir/6_final.odb
+  set physical_only {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          set signal 1
+        }
+      }
+      if {!$signal} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $handoff_dir/$top.v
   exit
 }
 
@@ -41,7 +65,7 @@ if {$view in {func shift capture}} {
 # write_timing_model would count the port driver's cell into every arc, so the driving cells of
 # the SDC are not applied here. One corner a session, since with several loaded the fast view
 # takes the slow corner's clock-to-output.
-if {$view ni {SS FF}} {
+if {$view ni {SS TT FF}} {
   error "unknown view $view"
 }
 foreach file [concat [stdcell_liberty $view] [macro_liberty]] {

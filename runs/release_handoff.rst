@@ -1,0 +1,76 @@
+Hand-off views of r09 and their read-back
+=========================================
+
+The hand-off views were written from the r09 build (commit 8647b70, the frozen RTL) with ``make handoff`` and then read back with ``make handoff-check``, 3 threads. The finish stage's input hash had changed since r09 with the later edit of its picture script, so both targets were run with ``make -o build/lbt_engine/6_final.odb`` to keep the r09 database instead of finishing it again. The two took 6 minutes 23 seconds, of which the read-back about a minute and a half.
+
+Against the hand-off of r09's commit, the views now include a TT Liberty view, the netlist is written without taps and fill, and each view is read back in the tool that uses it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - before
+     - now
+   * - Liberty
+     - SS and FF
+     - SS, TT and FF, each read with the LEF on a top that holds the block alone
+   * - netlist
+     - copy of the final netlist, with 4,709 taps and 428,245 fill cells that have no Liberty or model
+     - written from the final database without them, 63,006 cells
+   * - parasitics
+     - one SPEF
+     - one SPEF for every corner, since the kit has one set of extraction rules
+   * - read-back
+     - none
+     - abstract and Liberty in OpenROAD, netlist in Yosys, each mode's SDC with the SPEF on the netlist in OpenROAD
+
+The read-back passed for the abstract, the three Liberty views, the netlist and the func and capture constraints:
+
+.. code-block:: text
+
+   abstract_ss: PASS
+   handoff check: LEF lbt_engine 166.752 x 207.900 um, 730 signal pins, VDD and VSS on M7, obstructions over M1 to M7
+   handoff check: Liberty lbt_engine_ss.lib, 876 timing arcs, every port in one but test_mode scan_en htrans[0] tclk
+   (the same for lbt_engine_tt.lib and lbt_engine_ff.lib)
+   netlist: PASS
+   handoff check: lbt_engine.v in Yosys, hierarchy -check clean on 18 Liberty files as black boxes
+       63006 cells
+   mode_func: PASS
+   handoff check: lbt_engine.func.sdc on lbt_engine.v with lbt_engine.spef, 63006 cells linked, check_setup clean, report_checks 9 paths
+   mode_capture: PASS
+   handoff check: lbt_engine.capture.sdc on lbt_engine.v with lbt_engine.spef, 63006 cells linked, check_setup clean, report_checks 11 paths
+
+The shift constraints fail it:
+
+.. code-block:: text
+
+   mode_shift: FAIL (exit 1, log build/handoff/check/mode_shift.log)
+   Warning: There are 11676 unconstrained endpoints.
+   HANDOFF CHECK FAIL
+
+The same count comes with ``constraints/shift.sdc`` read on ``6_final.odb`` (without the SPEF), so the written SDC is not the cause. With ``scan_en`` at 1 by case analysis the timer uses the conditional ``CLK`` to ``GCLK`` arcs of the kit's ``ICGx5`` view, which hold falling edges only, in place of its default arc. At the RTL gate ``u_mask/g_grant[1].u_gate/u_icg`` the output shows only the falling ``tclk`` edge, while the controller's output gate before it passes both:
+
+.. code-block:: text
+
+   u_occ_core/u_output_gate/GCLK   (tclk ^) r 94.57:116.36    (tclk v) f 5102.93:5125.59
+   u_mask/g_grant[1].u_gate/u_icg/GCLK                        (tclk v) f 5171.74:5209.25
+
+The registers behind such gates have no active edge in shift, and 8,093 ``SI`` pins are among the unconstrained endpoints. The sign-off's constrained check counts none in shift. The difference is not traced, and the failure stands.
+
+Each read-back was seen to fail on a bad input, written outside the project into ``/tmp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - LEF cut at 60,000 bytes
+     - ``[ERROR ODB-0292] LEF data from .../lbt_engine.lef is discarded due to errors``, abstract checks FAIL at every corner
+   * - LEF without its M3 obstruction
+     - ``LEF obstructions leave part of the block open on M3``, exit 1
+   * - SS Liberty with the timing groups of ``hsel`` removed
+     - ``1 ports without a timing arc in .../lbt_engine_ss.lib: hsel``, exit 1
+   * - the final netlist with taps and fill in place of the hand-off netlist
+     - Yosys ``ERROR: Module `\TAPCELL_ASAP7_75t_L' referenced in module `\lbt_engine' ... is not part of the design``, and every mode check FAIL on ``[WARNING ORD-2011] LEF master FILLER_ASAP7_75t_L has no liberty cell`` although OpenROAD exited 0
+
+Not checked: the GDS and the scan chain list are only required to exist, and the SPEF is read for the slow corner alone. ``report_lib_cell`` crashes OpenROAD (signal 11) on the generated Liberty view, so the arcs are counted from the linked instance's timing edges instead.

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Read-back of the hand-off views, each in the tool that uses it
+# Usage: scripts/handoff_check.sh [hand-off folder, default build/handoff]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+handoff=$(realpath -m "${1:-$root/build/handoff}")
+top=${TOP:-lbt_engine}
+work=$handoff/check
+corners=(SS TT FF)
+modes=(func shift capture)
+
+fail() {
+  echo "$1"
+  echo "HANDOFF CHECK FAIL"
+  exit 1
+}
+
+for tool in openroad yosys tclsh timeout; do
+  command -v "$tool" >/dev/null || fail "missing tool: $tool"
+done
+[[ -n "${FLOW_HOME:-}" ]] || fail "FLOW_HOME is not set"
+[[ -d $handoff ]] || fail "missing hand-off folder: $handoff"
+
+views=("$top.gds" "$top.lef" "$top.v" "$top.spef" "$top.scan_chains.txt")
+for corner in "${corners[@]}"; do
+  views+=("${top}_${corner,,}.lib")
+done
+for mode in "${modes[@]}"; do
+  views+=("$top.$mode.sdc")
+done
+for view in "${views[@]}"; do
+  [[ -s $handoff/$view ]] || fail "missing or empty view: $handoff/$view"
+done
+rm -rf "$work"
+mkdir -p "$work" || fail "cannot create $work"
+echo "hand-off folder: $handoff"
+
+# A read-back passes when the tool exits 0, prints no error or warning, and gives its summary line
+failed=()
+run() {
+  local name=$1
+  shift
+  local log=$work/$name.log
+  timeout 900 "$@" > "$log" 2>&1
+  local status=$?
+  local problems
+  problems=$(grep -E '^\[(ERROR|WARNING)|^(Error|ERROR|Warning)[: ]' "$log" | head -n 5)
+  local summary
+  summary=$(grep -E '^handoff check: ' "$log")
+  if [[ $status -ne 0 || -n $problems || -z $summary ]]; then
+    echo "$name: FAIL (exit $status, log $log)"
+    [[ -n $problems ]] && echo "$problems"
+    tail -n 3 "$log"
+    failed+=("$name")
+  else
+    echo "$name: PASS"
+    echo "$summary"
+  fi
+}
+
+export HANDOFF_DIR=$handoff HANDOFF_WORK=$work TOP=$top
+openroad_check=(openroad -no_init -no_splash -threads 1 -exit "$root/scripts/handoff_check.tcl")
+
+for corner in "${corners[@]}"; do
+  HANDOFF_CHECK=abstract HANDOFF_CORNER=$corner run "abstract_${corner,,}" "${openroad_check[@]}"
+done
+
+# Netlist in Yosys, with the kit's cells and the macros as black boxes from their Liberty
+liberty=$(echo 'source flow/settings.tcl; puts [join [concat [stdcell_liberty SS] [macro_liberty]] \n]' | (cd "$root" && tclsh))
+[[ -n $liberty ]] || fail "no Liberty listed by flow/settings.tcl"
+script=$work/netlist.ys
+{
+  for file in $liberty; do
+    echo "read_liberty -lib $file"
+  done
+  echo "read_verilog $handoff/$top.v"
+  echo "hierarchy -check -top $top"
+  echo "select -assert-min 1 $top/c:*"
+  echo "log handoff check: $top.v in Yosys, hierarchy -check clean on $(wc -l <<< "$liberty") Liberty files as black boxes"
+  echo "stat -top $top"
+} > "$script"
+run netlist yosys -s "$script"
+grep -E '^ +[0-9]+ cells$' "$work/netlist.log" | tail -n 1
+
+for mode in "${modes[@]}"; do
+  HANDOFF_CHECK=mode HANDOFF_MODE=$mode run "mode_$mode" "${openroad_check[@]}"
+done
+
+if [[ ${#failed[@]} -gt 0 ]]; then
+  fail "failed: ${failed[*]}"
+fi
+echo "HANDOFF CHECK PASS"

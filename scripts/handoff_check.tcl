@@ -1,0 +1,165 @@
+# Read-back of the hand-off views in OpenROAD, one check a session
+# Run: HANDOFF_CHECK=abstract HANDOFF_CORNER=SS|TT|FF or HANDOFF_CHECK=mode HANDOFF_MODE=func|shift|capture,
+#      with HANDOFF_DIR, HANDOFF_WORK, TOP and FLOW_HOME set
+
+source [file dirname [file normalize [info script]]]/../flow/settings.tcl
+set handoff_dir $::env(HANDOFF_DIR)
+set work $::env(HANDOFF_WORK)
+set top $::env(TOP)
+set check $::env(HANDOFF_CHECK)
+file mkdir $work
+
+# Abstract and one corner's Liberty, on a top that holds the block alone
+if {$check eq "abstract"} {
+  set corner $::env(HANDOFF_CORNER)
+  read_lef $tech_lef
+  read_lef $handoff_dir/$top.lef
+  set master [[ord::get_db] findMaster $top]
+  if {$master eq "NULL"} {
+    error "no macro $top in $handoff_dir/$top.lef"
+  }
+  if {[$master getType] ne "BLOCK"} {
+    error "$top is of class [$master getType] in the LEF, not BLOCK"
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+
+  # Obstructions over the whole outline on every routing layer of the block
+  set covered {}
+  foreach box [$master getObstructions] {
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+      lappend covered [[$box getTechLayer] getName]
+    }
+  }
+  set open_layers [lmap layer {M1 M2 M3 M4 M5 M6 M7} { expr {$layer in $covered ? [continue] : $layer} }]
+  if {[llength $open_layers] > 0} {
+    error "LEF obstructions leave part of the block open on $open_layers"
+  }
+
+  # Pins: every signal pin drawn, the supplies on M7
+  set signal_pins {}
+  set supply_pins {}
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    set shapes [concat {*}[lmap mpin [$mterm getMPins] { $mpin getGeometry }]]
+    if {[llength $shapes] == 0} {
+      error "LEF pin $name has no shape"
+    }
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supply_pins "$name [$mterm getSigType]"
+      foreach shape $shapes {
+        if {[[$shape getTechLayer] getName] ne "M7"} {
+          error "supply pin $name has a shape on [[$shape getTechLayer] getName]"
+        }
+      }
+    } else {
+      lappend signal_pins $name
+    }
+  }
+  if {[lsort $supply_pins] ne {{VDD POWER} {VSS GROUND}}} {
+    error "LEF supply pins are {$supply_pins}, expected VDD and VSS"
+  }
+  puts [format "handoff check: LEF %s %.3f x %.3f um, %d signal pins, VDD and VSS on M7, obstructions over M1 to M7" \
+    $top [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $signal_pins]]
+
+  # Wrapper with one top port for each block port, buses whole
+  set widths [dict create]
+  set directions [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$mterm getName]
+    set base $name
+    set size 0
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+      set size [expr {$index + 1}]
+    }
+    if {[dict exists $widths $base]} {
+      set size [expr {max($size, [dict get $widths $base])}]
+    }
+    dict set widths $base $size
+    dict set directions $base [string tolower [$mterm getIoType]]
+  }
+  set wrapper $work/${top}_wrapper.v
+  set channel [open $wrapper w]
+  puts $channel "module ${top}_wrapper ([join [dict keys $widths] {, }]);"
+  dict for {base size} $widths {
+    set range [expr {$size > 0 ? "\[[expr {$size - 1}]:0\] " : ""}]
+    puts $channel "  [dict get $directions $base] $range$base;"
+  }
+  puts $channel "  $top u_block ([join [lmap base [dict keys $widths] { string cat . $base ( $base ) }] {, }]);"
+  puts $channel "endmodule"
+  close $channel
+
+  set liberty $handoff_dir/${top}_[string tolower $corner].lib
+  read_liberty $liberty
+  read_verilog $wrapper
+  link_design ${top}_wrapper
+
+  # Every LEF pin is a Liberty pin
+  set block_pins [lmap pin [get_pins u_block/*] { get_property $pin lib_pin_name }]
+  set missing [lmap name $signal_pins { expr {$name in $block_pins ? [continue] : $name} }]
+  if {[llength $missing] > 0} {
+    error "LEF pins without a Liberty pin in $liberty: [lrange $missing 0 9]"
+  }
+
+  # Every port in a timing arc, but those that functional mode leaves without one:
+  # test_mode and scan_en are held at 0 by case analysis, htrans[0] is not read (the slave
+  # treats NONSEQ and SEQ alike), and tclk clocks only the controllers' tclk registers.
+  set without_arcs {test_mode scan_en htrans[0] tclk}
+  set touched [dict create]
+  set edges [concat {*}[get_timing_edges -of_objects [get_cells u_block]]]
+  foreach edge $edges {
+    dict set touched [get_property [get_property $edge from_pin] lib_pin_name] 1
+    dict set touched [get_property [get_property $edge to_pin] lib_pin_name] 1
+  }
+  set no_arc {}
+  foreach name $signal_pins {
+    if {![dict exists $touched $name] && $name ni $without_arcs} {
+      lappend no_arc $name
+    }
+  }
+  if {[llength $no_arc] > 0} {
+    error "[llength $no_arc] ports without a timing arc in $liberty: [lrange $no_arc 0 9]"
+  }
+  puts [format "handoff check: Liberty %s, %d timing arcs, every port in one but %s" \
+    [file tail $liberty] [llength $edges] $without_arcs]
+  exit
+}
+
+# One mode's SDC on the netlist with its parasitics
+if {$check ne "mode"} {
+  error "unknown check $check"
+}
+set mode $::env(HANDOFF_MODE)
+source $platform_dir/liberty_suppressions.tcl
+foreach file [concat [stdcell_liberty SS] [macro_liberty]] {
+  read_liberty $file
+}
+read_lef $tech_lef
+foreach lef [concat [stdcell_lefs] [macro_lefs]] {
+  read_lef $lef
+}
+read_verilog $handoff_dir/$top.v
+link_design $top
+read_spef $handoff_dir/$top.spef
+read_sdc $handoff_dir/$top.$mode.sdc
+
+set setup_report $work/check_setup_$mode.txt
+check_setup -verbose > $setup_report
+if {[file size $setup_report] > 0} {
+  puts [exec head -n 20 $setup_report]
+  error "check_setup found problems in mode $mode ($setup_report)"
+}
+
+set path_report $work/report_checks_$mode.txt
+report_checks -path_delay min_max -fields {slew cap} > $path_report
+set channel [open $path_report]
+set paths [regexp -all -line {^\s*\S+\s+slack \((MET|VIOLATED)\)} [read $channel]]
+close $channel
+if {$paths < 2} {
+  error "report_checks gave $paths paths in mode $mode ($path_report)"
+}
+puts [format "handoff check: %s.%s.sdc on %s.v with %s.spef, %d cells linked, check_setup clean, report_checks %d paths" \
+  $top $mode $top $top [llength [get_cells *]] $paths]

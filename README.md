@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-The picture is the routed block (r09) from its GDS, M3 to M7 only: M3 grey, M4 blue, M5 green, M6 orange, M7 purple, with the power grid's straps as the regular lines. The history banks stand along the north edge from the west corner with the floor tables east of them, and the weight banks in a column on the west side; the SRAM macros have no layout in the kit, so only the wires over them show.
+The picture is the floorplan of the routed block (r09), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers and the reset synchronizers in light grey. The pins stand as marks on their edges, coloured by interface.
 
 The RTL is frozen at commit 8647b70; from here on an RTL change needs a reason from a report, a review or a failing test. At the frozen RTL the block needs a core of 161.7 x 202.2 um (32,701 um2) and a die of 163.9 x 204.3 um (33,492 um2) for 54% utilization, from the 9,894 um2 of standard cells and taps and 7,765 um2 of macros that r09 measured; the block is still built on the trial outline (core 164.6 x 205.7 um, 52.1%).
 
@@ -68,6 +68,7 @@ runs what CI runs: the reference model's self-tests and the case check, `signoff
 ```
 make signoff            # RECORD=1 also writes runs/signoff.csv
 make handoff
+make handoff-check
 ```
 
-`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree, repair in functional and shift modes, routing, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation and the controller capture simulation. Every step runs, and the target fails if any did. In r09 it took about 92 minutes from synthesis to GDS (6 threads, 12 for the detailed route), 65 of them in the route stage, and the sign-off run 13 minutes on 10 cores. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`). `make picture` draws the README's picture from the GDS.
+`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree, repair in functional and shift modes, routing, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation and the controller capture simulation. Every step runs, and the target fails if any did. In r09 it took about 92 minutes from synthesis to GDS (6 threads, 12 for the detailed route), 65 of them in the route stage, and the sign-off run 13 minutes on 10 cores. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`), and `make handoff-check` reads each of them back in the tool that uses it. `make picture` draws the README's picture from the final DEF.
