@@ -11,8 +11,7 @@ set sdc_file $::env(PORT_REPAIR_SDC)
 if {[file tail $sdc_file] eq [file tail $func_sdc]} {
   load_sdc $sdc_file
 } else {
-  read_sdc_strict $sdc_file
-  set_layer_parasitics
+  load_shift_sdc $sdc_file
 }
 set_propagated_clock [all_clocks]
 set_flow_layers

@@ -65,6 +65,28 @@ proc set_flow_layers {} {
   set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 }
 
+# Shift constraints with every chain timed. With scan_en held at 1 the kit's clock gates pass only
+# falling edges in OpenSTA, so the registers behind them go untimed. Here the scan flops' SE pins
+# are held at 1 instead and the gates' SE left free. The scan flops' D hold checks stay active in
+# this view, which showed 1,711 hold misses on one repaired placement, so only the scan input pass
+# uses it.
+proc load_shift_sdc {file} {
+  global mode_pin_max_delay_ps
+  read_sdc_strict $file
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_max_delay $mode_pin_max_delay_ps -from $port
+  set_false_path -hold -from $port
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/SE]
+    }
+  }
+  set_case_analysis 1 $pins
+  set_layer_parasitics
+}
+
 # New cells get their supply pins before each save
 proc write_stage {name} {
   global build_dir
