@@ -221,7 +221,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
-  -delay_buffer_derate $cts_delay_buffer_derate -repair_clock_nets
+  -delay_buffer_derate $cts_delay_buffer_derate -apply_ndr $cts_apply_ndr -repair_clock_nets
 unset_case_analysis [get_ports $test_mode_port]
 
 # The builder pads branches with delay buffers to match its own latency estimates. Measured on this

@@ -9,6 +9,10 @@ set cts_cluster_diameter 40
 set cts_gate_cluster_size 12
 set cts_gate_cluster_diameter 60
 set cts_delay_buffer_derate 1.0
+# The builder's double-spacing rule on the branch nets, with clocks kept to M5 to M7, sent the
+# global router around the power straps: on one repaired placement clk_core reached 453 ps with
+# 170 ps of skew at global route, and 344 ps with 61 ps once the rule was dropped
+set cts_apply_ndr none
 set cts_unpadded_clocks {clk_core}
 set cts_flavour SL
 set clock_gate_cell ICGx5_ASAP7_75t_$cts_flavour
