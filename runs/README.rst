@@ -14,11 +14,15 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - hold WNS
      - overflow
      - DRC
+     - hold buffers
+     - wire length, um
      - cells
      - core um2, utilization
    * - r01
      - 76f5ad7
      - synthesis, 4 and 3 beams
+     -
+     -
      -
      -
      -
@@ -34,6 +38,8 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - not repaired
      -
      -
+     -
+     -
      - 55,175
      - 33,863, 49.2%
    * - r03
@@ -42,6 +48,8 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - -22.7
      - -220.8
      - not repaired
+     -
+     -
      -
      -
      - 56,708
@@ -55,6 +63,8 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      -
      -
      -
+     -
+     -
      - 33,863
    * - r05
      - 1d75fd2
@@ -64,6 +74,8 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - +9.8
      - 0
      - 13,866 after the first pass
+     -
+     -
      - 61,559
      - 33,863
    * - r06
@@ -73,6 +85,8 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 0
      - +7.2
      - 0 (1 before the re-route)
+     -
+     -
      -
      - 62,637
      - 33,863, 51.9%
@@ -85,6 +99,8 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      -
      -
      -
+     -
+     -
      - 33,863
    * - r08
      - 5660f6a
@@ -94,6 +110,8 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - -4.8
      - 0
      - 1 router marker; DRC 0
+     - 4,910
+     - 424,932
      - 62,588
      - 33,863, 52.0%
    * - r09
@@ -104,8 +122,22 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - -35.5 (shift, SS)
      - 0
      - 1 router marker; DRC 0
+     - 4,783
+     - 425,963
      - 62,996
      - 33,863, 52.1%
+   * - r10
+     - 8647b70 (RTL), afbd185 (flow)
+     - 54% outline, tree trials, repair; detailed route stopped in its third pass
+     - +63.1 (repair)
+     - 0
+     - +10.1 (repair)
+     - 0
+     - 907 markers when stopped
+     - 4,832 + 100 at the scan inputs
+     -
+     - 62,608
+     - 32,750, 53.8% after repair
 
 RTL freeze
 ----------
