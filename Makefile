@@ -43,12 +43,15 @@ REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flo
   flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl flow/repair_ports.tcl constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl
-FINISH_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/report.tcl \
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc $(SETUP) \
+  flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/rename_nets.tcl flow/report.tcl \
+  flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl flow/settings/eco.tcl
+FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/rename_nets.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/finish.tcl flow/stream.py flow/layout_image.py
 CHECK_INPUTS := $(BUILD_DIR)/3_place.odb $(KIT) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   scripts/check_floorplan.tcl $(wildcard flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place cts repair route finish ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts repair route eco finish ci-flow check-floorplan eco-null clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -56,6 +59,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 repair: $(BUILD_DIR)/4_repair.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 ci-flow: place check-floorplan
 check-floorplan: $(STAMPS)/check_floorplan.pass
@@ -73,7 +77,8 @@ $(STAMPS)/cts.md5: $(BUILD_DIR)/3_place.odb
 $(STAMPS)/check.md5: $(BUILD_DIR)/3_place.odb
 $(STAMPS)/repair.md5: $(BUILD_DIR)/4_cts.odb
 $(STAMPS)/route.md5: $(BUILD_DIR)/4_repair.odb
-$(STAMPS)/finish.md5: $(BUILD_DIR)/5_route.odb
+$(STAMPS)/eco.md5: $(BUILD_DIR)/5_route.odb
+$(STAMPS)/finish.md5: $(BUILD_DIR)/5_eco.odb
 
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
@@ -82,6 +87,7 @@ INPUTS_cts = $(CTS_INPUTS)
 INPUTS_check = $(CHECK_INPUTS)
 INPUTS_repair = $(REPAIR_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_eco = $(ECO_INPUTS)
 INPUTS_finish = $(FINISH_INPUTS)
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.md5
@@ -111,12 +117,23 @@ $(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.md5
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
+# One session a mode, each a whole round of repair, routing and extraction on the last one's result
+$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
+	ECO_MODE=func $(OPENROAD) -log $(LOGS)/5_eco_func.log flow/eco.tcl
+	ECO_MODE=shift $(OPENROAD) -log $(LOGS)/5_eco_shift.log flow/eco.tcl
+	ECO_MODE=capture $(OPENROAD) -log $(LOGS)/5_eco_capture.log flow/eco.tcl
+
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.md5
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl
 
 $(STAMPS)/check_floorplan.pass: $(STAMPS)/check.md5
 	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 	@touch $@
+
+# The ECO stage's incremental route on the routed database, with no edit, must change nothing
+eco-null: $(BUILD_DIR)/5_route.odb
+	@mkdir -p $(LOGS)
+	DB=$< WORK_DIR=$(BUILD_DIR)/eco_null $(OPENROAD) -log $(LOGS)/eco_null.log scripts/eco_null.tcl
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -3,8 +3,9 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing_summary.tcl
 source $flow_dir/settings/finish.tcl
+source $flow_dir/rename_nets.tcl
 
-load_design 5_route.odb
+load_design 5_eco.odb
 set ::clock_tree_built 1
 load_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -14,26 +15,7 @@ check_placement -verbose
 report_cells $reports_dir/final_cells.txt
 exec cat $reports_dir/final_cells.txt >@ stdout
 
-# The tree stage's trunk buffers and their nets share names, and a Verilog reader rejects a
-# wire and a cell of one name, so such nets are renamed before the netlist is written
-set block [ord::get_db_block]
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $instance_names $name]} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    $net rename $new_name
-    incr renamed
-  }
-}
-puts "Nets renamed apart from instances: $renamed"
+rename_nets_apart
 
 write_stage 6_final
 write_def $build_dir/6_final.def

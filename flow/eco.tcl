@@ -1,0 +1,167 @@
+# Timing repair on the routed block, one mode a round, with only the changed nets routed again
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/timing_summary.tcl
+source $flow_dir/settings/routing.tcl
+source $flow_dir/settings/eco.tcl
+source $flow_dir/eco_hold.tcl
+source $flow_dir/rename_nets.tcl
+
+set stage_start [clock seconds]
+set mode $::env(ECO_MODE)
+if {$mode ni $eco_modes} {
+  error "ECO_MODE $mode is none of $eco_modes"
+}
+set stage_input [expr {$mode eq [lindex $eco_modes 0] ? "5_route.odb" : "5_eco.odb"}]
+set logs_dir [file join $build_dir logs]
+
+# Extraction, and the detailed route further down, run in sessions of their own
+proc run_session {script log args} {
+  global flow_dir
+  exec env {*}$args openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit -log $log \
+    $flow_dir/$script >@ stdout 2>@ stderr
+}
+
+proc read_extracted {database spef log} {
+  run_session eco_extract.tcl $log ECO_DB=$database ECO_SPEF=$spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The route stage's markers set the limit of the route session, so a missing report stops the
+# stage before any work
+puts "Markers of the route stage: [count_markers $reports_dir/route_drc.rpt]"
+
+load_design $stage_input
+set block [ord::get_db_block]
+rename_nets_apart
+
+# Extracted timing before
+read_extracted $build_dir/$stage_input $build_dir/5_eco_${mode}_before.spef \
+  $logs_dir/5_eco_${mode}_extract_before.log
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  load_sdc $func_sdc
+} else {
+  read_sdc_strict [file join [file dirname $flow_dir] constraints $mode.sdc]
+  set_layer_parasitics
+}
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+report_stage_slacks $reports_dir/eco_${mode}_before.txt
+exec cat $reports_dir/eco_${mode}_before.txt >@ stdout
+set length_before [routed_length]
+
+# Cells and connections before the repair
+proc net_terms {net} {
+  set terms [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set terms_before [dict create]
+foreach net [$block getNets] {
+  dict set terms_before [$net getName] [net_terms $net]
+}
+
+# Repair
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set slow [sta::find_scene slow]
+if {$mode eq "func" && [sta::worst_slack_scene $slow max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+}
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_max_buffer_percent -verbose
+
+# Legalize the new and resized cells around the others, which stay put
+set locked {}
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added "$name ([[$inst getMaster] getName])"
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized "$name ([lindex [dict get $cells_before $name] 0] to [[$inst getMaster] getName])"
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "New cells: [llength $added]"
+foreach line $added {
+  puts "  $line"
+}
+puts "Resized cells: [llength $resized]"
+foreach line $resized {
+  puts "  $line"
+}
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+set failed [catch {detailed_placement} message]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$failed} {
+  error "detailed placement: $message"
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires. The resizer has already taken the wires off
+# the nets that it cut.
+set moved_nets 0
+foreach net [lindex [routable_nets] 1] {
+  set name [$net getName]
+  set moved [expr {![dict exists $terms_before $name] || [dict get $terms_before $name] ne [net_terms $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$moved || ![dict exists $cells_before [$inst getName]]
+        || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+      set moved 1
+      break
+    }
+  }
+  if {$moved} {
+    odb::dbWire_destroy [$net getWire]
+    incr moved_nets
+  }
+}
+global_route -end_incremental -allow_congestion -verbose
+set unwired [llength [lindex [routable_nets] 0]]
+puts "Nets to route again: $unwired, of them $moved_nets with wires before the legalization"
+
+# Detailed route in a session of its own, after the access points of every pin, the new cells'
+# included, are stored in the database
+if {$unwired > 0} {
+  pin_access -verbose 1
+  write_db $build_dir/5_eco_placed.odb
+  run_session eco_route.tcl $logs_dir/5_eco_${mode}_route.log ECO_MODE=$mode
+} else {
+  file copy -force $build_dir/$stage_input $build_dir/5_eco.odb
+}
+if {$mode eq [lindex $eco_modes 0]} {
+  write_sdc -no_timestamp $build_dir/5_eco.sdc
+}
+
+# Extracted timing after
+read_extracted $build_dir/5_eco.odb $build_dir/5_eco_${mode}_after.spef \
+  $logs_dir/5_eco_${mode}_extract_after.log
+report_stage_slacks $reports_dir/eco_${mode}_after.txt
+exec cat $reports_dir/eco_${mode}_after.txt >@ stdout
+report_cells $reports_dir/eco_${mode}_cells.txt
+puts [format "ECO %s: %.1f min" $mode [expr {([clock seconds] - $stage_start) / 60.0}]]

@@ -1,0 +1,15 @@
+# Timing repair on the routed block
+
+# Hold is repaired on extracted parasitics here, so the margin only has to cover the new cells'
+# own wiring and the typical corner between SS and FF, which sign-off also reads
+set eco_hold_margin_ps 5
+
+# A round that needs more than 1% of the cells as new buffers belongs to the repair stage
+set eco_max_buffer_percent 1
+
+# Modes in the order of their rounds, one session each. The first reads the routed database and
+# the others the last round's result.
+set eco_modes {func shift capture}
+
+# The route session keeps to 8 threads, so that the stage fits beside another session
+set eco_route_threads 8
