@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, and rows R18 and R19 from a run and a netlist of the frozen RTL. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, and rows R20 to R24 from the layouts of r08 to r11. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,28 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - Only sum bits 16:0 and carry bits 17:3 are registered, and the rounding stage supplies the constant bits. The output is unchanged, and the synthesized netlist has no flop with a tied D input.
      - ``workload`` and every other model-based run (bit-exact), synthesis
+   * - R20
+     - The tree stage took the root buffer out of the gated branches whose latest register came within 20 ps of the clock's latest. Tuned on one placement, it took them out of 63 branches on r09's, spread clk_core by 101 ps before repair, and nothing stopped the build.
+     - serious
+     - Every gated branch keeps its root buffer, so every register stands the same number of levels below the controller's output gate. Leaves more than 45 ps before their clock's latest get one pad buffer. The stage runs the clock report on its own database and stops the build over 350 ps or 80 ps.
+     - clock report in the tree stage; r10 trials t0 to t9
+   * - R21
+     - Each ``scan_in`` port reaches its chain's first flop through the port buffer alone, and that flop could stand on a gated branch about 90 ps after the mean arrival that the port budget counts from (hold -35.5 ps in shift at SS in r09). In shift the kit's clock gates pass only falling edges in OpenSTA when ``scan_en`` is held, so the flow never timed the heads behind them.
+     - serious
+     - The stitch puts a flop on the domain root at the head of each chain where one stands among the first 48. The scan input paths get their own hold pass to 65 ps in func and in shift, the shift pass with the scan flops' SE pins held in place of ``scan_en``.
+     - r10, r11 sign-off hold in every mode
+   * - R22
+     - Hold was repaired to 10 ps on placement parasitics, and the routed clock moved captures later by more: scan input paths lost up to 61.7 ps and register paths up to 37.3 ps between repair and r09's final layout.
+     - moderate
+     - The margins come from r09's measured change per path class (65 ps at the scan inputs, 10 ps elsewhere, run record r10), and the ECO stage repairs what remains from extracted parasitics on the routed database.
+     - r10 comparison; r11 ECO stage
+   * - R23
+     - An ECO that added 25 hold buffers and routed again on the routed database ran its detailed route from scratch (1,069,705 markers in the first pass), and rerouting one marked net alone left 411 to 805 markers.
+     - moderate
+     - The ECO stage is proved first with a null ECO (no edit: no new marker and the same wire length), then repairs from extracted parasitics with only new and resized cells moving and routes only their nets.
+     - ``make eco-null``; r11 ECO stage
+   * - R24
+     - The two floor tables were stacked one M4 track (48 nm) apart, so table 1's top pin met table 0's bottom pin shape on M4. The router left the same spacing marker at ``floor_read_data[32]`` in r08 and r09.
+     - minor
+     - The floor tables stand a halo (5 um) apart, with a placement blockage between them.
+     - r11 routing

@@ -142,4 +142,4 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8647b70, the RTL of r09, whose last change came from r08's slew report. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the other function checks. At this RTL, 54% utilization needs a core of 161.7 x 202.2 um and a die of 163.9 x 204.3 um (specification, floorplan section).
+The RTL is frozen at commit eec4642. It follows the first freeze (8647b70, the RTL of r09) with three changes, each with its reason: the bridge's toggles clear on the core reset alone, because the new ``reset_stagger`` run replayed a write when ``hresetn`` began within 9 ns before the core reset ended; the beam units register only the carry-save bits that can change, because r09's netlist held flops with a tied D; and the synchronizer that carried ``hresetn`` into the core, which nothing uses any more, is gone. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the other function checks. The outline for 54% comes from r09's areas (specification, floorplan section).

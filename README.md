@@ -6,7 +6,7 @@
 
 The picture is the floorplan of the routed block (r09), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers and the reset synchronizers in light grey. The pins stand as marks on their edges, coloured by interface.
 
-The RTL is frozen at commit 8647b70; from here on an RTL change needs a reason from a report, a review or a failing test. At the frozen RTL the block needs a core of 161.7 x 202.2 um (32,701 um2) and a die of 163.9 x 204.3 um (33,492 um2) for 54% utilization, from the 9,894 um2 of standard cells and taps and 7,765 um2 of macros that r09 measured; the block is still built on the trial outline (core 164.6 x 205.7 um, 52.1%).
+The RTL is frozen at commit eec4642; from here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needs at the frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
 
 The design is **not signed off**. `make signoff` on the frozen RTL from an empty build folder (r09) failed on hold (up to 35.5 ps at the scan inputs, on at most 10 endpoints in any one mode and corner), one clock pin's slew at TT, and one M4 spacing marker, and the project's clock report fails on its tree (clk_core 396 ps and 142 ps of skew at SS). All of these stand in `signoff/pending`. The run before the last RTL change (r08) met the clock budgets and missed hold by at most 4.8 ps; the RTL change removed its slew misses. The table gives each target of the specification against the latest measured figure, the run that made it (records in `runs/`) and the commit.
 
