@@ -34,6 +34,20 @@ proc count_markers {file} {
 }
 
 # Patches of every routed net, from a DEF of the block: {net {layer x1 y1 x2 y2} ...}
+# Nets that the router's marker report names
+proc marker_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 proc read_patches {def_file} {
   set patches [dict create]
   set channel [open $def_file]

@@ -13,3 +13,7 @@ set eco_modes {func shift capture}
 
 # The route session keeps to 8 threads, so that the stage fits beside another session
 set eco_route_threads 8
+
+# Rounds of routing again the nets that the router's markers name, when it left more than the
+# route stage did
+set eco_marker_retries 2
