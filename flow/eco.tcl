@@ -150,7 +150,14 @@ puts "Nets to route again: $unwired, of them $moved_nets with wires before the l
 if {$unwired > 0} {
   pin_access -verbose 1
   write_db $build_dir/5_eco_placed.odb
-  run_session eco_route.tcl $logs_dir/5_eco_${mode}_route.log ECO_MODE=$mode
+  file delete -force $build_dir/5_eco_route_again
+  for {set round 0} {$round <= $eco_marker_retries} {incr round} {
+    run_session eco_route.tcl $logs_dir/5_eco_${mode}_route_$round.log ECO_MODE=$mode ECO_ROUTE_ROUND=$round
+    if {![file exists $build_dir/5_eco_route_again]} {
+      break
+    }
+    file delete $build_dir/5_eco_route_again
+  }
 } else {
   file copy -force $build_dir/$stage_input $build_dir/5_eco.odb
 }

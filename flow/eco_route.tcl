@@ -19,25 +19,26 @@ set markers [route_unwired_nets $drc_report $reports_dir/eco_${mode}_maze.log \
   $build_dir/5_eco_held.def $route_end_iteration]
 
 # A marker between a new net and a held one can be cleared only by moving both, so every signal
-# net that a marker names loses its wires and is routed again with the rest held
+# net that a marker names loses its wires, and the route runs again in a new session, since a
+# second detailed route in one session stops with DRT-0053
 set route_markers [count_markers $reports_dir/route_drc.rpt]
-set block [ord::get_db_block]
-for {set retry 1} {$markers > $route_markers && $retry <= $eco_marker_retries} {incr retry} {
-  set names [marker_nets $drc_report]
-  set released 0
-  foreach name $names {
+set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 0}]
+if {$markers > $route_markers && $round < $eco_marker_retries} {
+  set block [ord::get_db_block]
+  set released {}
+  foreach name [marker_nets $drc_report] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr released
+      lappend released $name
     }
   }
-  puts "Router markers: $markers; round $retry routes again the $released signal nets that they name: $names"
-  if {$released == 0} {
-    break
+  if {[llength $released] > 0} {
+    puts "Router markers: $markers; the signal nets that they name are routed again: $released"
+    write_db $build_dir/5_eco_placed.odb
+    close [open $build_dir/5_eco_route_again w]
+    exit 0
   }
-  set markers [route_unwired_nets $drc_report $reports_dir/eco_${mode}_maze_$retry.log \
-    $build_dir/5_eco_held.def $route_end_iteration]
 }
 if {![design_is_routed]} {
   error "nets without wires remain"
