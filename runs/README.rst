@@ -138,6 +138,18 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      -
      - 62,608
      - 32,750, 53.8% after repair
+   * - r11
+     - 5d92dd8 (stage), r09's database
+     - ECO stage on r09's routed database, null ECO and hold repair
+     - +9.8 (flow)
+     - 0
+     - +3.2 (flow, extracted)
+     -
+     - 0 router markers
+     - 4,783 + 27
+     - 425,865
+     - 63,023
+     - 33,863, 52.2%
 
 RTL freeze
 ----------

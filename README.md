@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database.
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` took 11.4 minutes at commit 5d92dd8.
 
 ## Sign-off and hand-off
 
@@ -71,4 +71,4 @@ make handoff
 make handoff-check
 ```
 
-`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree, repair in functional and shift modes, routing, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation and the controller capture simulation. Every step runs, and the target fails if any did. In r09 it took about 92 minutes from synthesis to GDS (6 threads, 12 for the detailed route), 65 of them in the route stage, and the sign-off run 13 minutes on 10 cores. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`), and `make handoff-check` reads each of them back in the tool that uses it. `make picture` draws the README's picture from the final DEF.
+`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree with its own budget check, repair in functional and shift modes and at the scan inputs, routing, the ECO stage on the routed database, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the scan shift simulation of the final netlist, the four-state reset simulation, and the controller capture simulation on the RTL and on the final netlist's controller cells with the layout's delays. Every step runs, and the target fails if any did. `make eco-null` runs the ECO stage's steps on the routed database with no edit and fails if any wire of the block changes. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`), and `make handoff-check` reads each of them back in the tool that uses it. `make picture` draws the README's picture from the final DEF.
