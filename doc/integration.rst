@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 166.752 um wide and 207.900 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r09, the frozen RTL built from an empty build folder.
+``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r12, the frozen RTL built from an empty build folder, unless a row names another run.
 
 Ports
 -----
@@ -172,10 +172,10 @@ The kit has one set of extraction rules, so the one SPEF serves every corner, an
 Open items
 ----------
 
-These points of r09 and of its hand-off views still stand:
+These points of r12 and of its hand-off views still stand:
 
-- The ``clk_core`` tree is over its insertion and skew budgets, hold misses by up to 35.5 ps at the scan inputs and on a few scan paths, one register clock pin has a slew of 84.6 ps against 60 ps at TT, and the router leaves one M4 spacing marker at floor table 1. Each is on the sign-off's pending list.
-- In shift mode ``check_setup`` finds 11,676 unconstrained endpoints (8,093 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 20 ``scan_out`` ports), and the same with the shift constraints read on the final database. With ``scan_en`` held at 1, the timer takes the conditional clock arcs of the kit's ``ICGx5`` view, which are falling edges only, in place of its default arc, so the rising ``tclk`` edge stops at the RTL clock gates (the output of ``u_mask/g_grant[1].u_gate/u_icg`` shows only the falling edge), and the registers behind them have no active edge in shift. The sign-off's constrained check counts no such endpoint, and the difference is not yet understood.
+- Hold misses by 4.7 ps at FF on one endpoint, a history bank's address input, in every mode. It is on the sign-off's pending list.
+- In shift mode ``check_setup`` finds 11,676 unconstrained endpoints (8,093 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 20 ``scan_out`` ports), and the same with the shift constraints read on the final database. With ``scan_en`` held at 1, the timer takes the conditional clock arcs of the kit's ``ICGx5`` view, which are falling edges only, in place of its default arc, so the rising ``tclk`` edge stops at the RTL clock gates (the output of ``u_mask/g_grant[1].u_gate/u_icg`` shows only the falling edge), and the registers behind them have no active edge in shift. The sign-off's constrained check counts no such endpoint. The flow's own repair at the scan inputs holds the scan flops' SE pins in place of ``scan_en`` for this reason.
 - The Liberty views cover functional mode only. Shift and capture are timed at the chip level only through the netlist, the SPEF and the mode SDCs.
 - The Liberty views list ``VDD`` and ``VSS`` as plain input pins, with no ``pg_pin`` group.
 - The SRAM macros have no slow or fast timing view.
@@ -184,7 +184,7 @@ These points of r09 and of its hand-off views still stand:
 Test
 ----
 
-The block's 10,424 scan flops form 24 chains, each within one clock domain. Scan flops are ``SDFH`` cells, which drive QN only, so a chain with parity 1 returns the complement of what was shifted in. Chain lengths in r09:
+The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan flops are ``SDFH`` cells, which drive QN only, so a chain with parity 1 returns the complement of what was shifted in. Chain lengths in r12:
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ The block's 10,424 scan flops form 24 chains, each within one clock domain. Scan
    * - 3 to 23
      - ``clk_core``
      - ``scan_in[3:23]``, ``scan_out[3:23]``
-     - 459 (chains 3 to 10), 458 (chains 11 to 23)
+     - 457 (chains 3 to 19), 456 (chains 20 to 23)
 
 ``lbt_engine.scan_chains.txt`` is written by ``scripts/scan_chains.tcl`` from the final database. It traces each chain from ``scan_in[i]`` through the buffers and inverters between the flops and from SI to QN of every flop, up to ``scan_out[i]``. The hand-off stops if a chain does not reach its own ``scan_out``, if a scan flop is left out, or if a chain differs from the list written at stitching in its flops, their order, its domain or its parity. The file has one header line, then a line for each chain (``chain 3 scan_in[3] scan_out[3] 459 clk_core 1``: index, ports, length, domain, parity) followed by its flops from ``scan_in`` to ``scan_out``, one a line. On r09, 4,709 buffers and inverters lie on the chains, and every chain still has the parity of its length.
 

@@ -150,6 +150,18 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 425,865
      - 63,023
      - 33,863, 52.2%
+   * - r12
+     - 57fd924 (RTL eec4642)
+     - frozen RTL to GDS with the ECO stage, whole sign-off, hand-off views
+     - +12.5
+     - 0
+     - -4.7 (FF, 1 endpoint)
+     - 0
+     - 13 corner-spacing markers (ECO stage); DRC M2.S.6 and M3.S.6, 4 each
+     - 4,549 + 101 (ECO)
+     - 423,850
+     - 66,756 with taps
+     - 32,750, 53.6%
 
 RTL freeze
 ----------

@@ -74,3 +74,23 @@ Each read-back was seen to fail on a bad input, written outside the project into
      - Yosys ``ERROR: Module `\TAPCELL_ASAP7_75t_L' referenced in module `\lbt_engine' ... is not part of the design``, and every mode check FAIL on ``[WARNING ORD-2011] LEF master FILLER_ASAP7_75t_L has no liberty cell`` although OpenROAD exited 0
 
 Not checked: the GDS and the scan chain list are only required to exist, and the SPEF is read for the slow corner alone. ``report_lib_cell`` crashes OpenROAD (signal 11) on the generated Liberty view, so the arcs are counted from the linked instance's timing edges instead.
+
+On r12
+------
+
+``make handoff-check`` was run again on the r12 build (commit 57fd924) and gave the same verdicts, with the outline of the 54% core:
+
+.. code-block:: text
+
+   SCAN CHAINS PASS
+   handoff check: LEF lbt_engine 164.106 x 204.390 um, 730 signal pins, VDD and VSS on M7, obstructions over M1 to M7
+   handoff check: Liberty lbt_engine_ss.lib, 875 timing arcs, every port in one but test_mode scan_en htrans[0] tclk
+   (TT and FF alike)
+   handoff check: lbt_engine.v in Yosys, hierarchy -check clean on 18 Liberty files as black boxes
+   handoff check: lbt_engine.func.sdc on lbt_engine.v with lbt_engine.spef, 62092 cells linked, check_setup clean, report_checks 9 paths
+   mode_shift: FAIL (exit 1)
+   Warning: There are 11676 unconstrained endpoints.
+   handoff check: lbt_engine.capture.sdc on lbt_engine.v with lbt_engine.spef, 62092 cells linked, check_setup clean, report_checks 11 paths
+   HANDOFF CHECK FAIL
+
+The release bars were run on the same build with ``signoff run signoff/lbt_engine.toml --release``. It failed on the items that stand in ``signoff/pending`` (hold at FF on one endpoint, the ECO stage's corner-spacing markers in routing and in the DRC deck), since nothing may be open at a release, and every other check passed as in the sign-off run. Release 1.0 is therefore not declared.
