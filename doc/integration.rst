@@ -72,13 +72,13 @@ The four clocks are asynchronous to each other. Every crossing inside the block 
    * - ``clk_core``
      - core PLL, through the clock controller ``u_occ_core``
      - 0.941 ns
-     - 396.0 / 296.5 ps
-     - 141.8 / 134.3 ps
+     - 324.2 / 228.5 ps
+     - 61.7 / 53.4 ps
    * - ``clk_smp``
      - converter PLL, through ``u_occ_smp``
      - 2.0345 ns
-     - 228.3 / 149.6 ps
-     - 20.5 ps at SS
+     - 236.8 / 153.6 ps
+     - 17.1 / 14.4 ps
    * - ``hclk``
      - fabric, through the ``hclk`` test mux
      - 4.0 ns
@@ -90,7 +90,7 @@ The four clocks are asynchronous to each other. Every crossing inside the block 
      - 97 to 111 ps at SS
      -
 
-The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r09 (functional and capture modes). The specification allows 350 ps and 80 ps, so the ``clk_core`` tree is still over its budget. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r09 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
+The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r12 (functional and capture modes alike), within the specification's 350 ps and 80 ps. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r09 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
 
 Resets
 ------
@@ -124,9 +124,9 @@ Power
    * - grid inside the block
      - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch, twice as dense over the weight banks), M6 straps (0.288 um, 5.4 um pitch), M6 to M7 vias
    * - power on the sustained workload
-     - 64.1 mW (sign-off power, r09)
+     - 64.3 mW (sign-off power, r12)
    * - static IR drop
-     - 1.21% (7.6 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r09)
+     - 1.45% (9.2 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r12)
 
 The chip's M8 straps must cross the M7 straps and drop onto every one of them with V7 vias. The drop figure counts the macros at the power that the specification states (3 mW a weight bank, 1 mW a history bank or floor table). Any drop of the chip's own grid comes on top of it.
 
