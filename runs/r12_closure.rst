@@ -87,7 +87,7 @@ Sign-off
    figures: setup_slack_ns=0.012493 hold_slack_ns=-0.004654 cell_area_um2=9658.6 wire_length_um=4.2385e+05 power_mw=64.31
    SIGNOFF FAIL lbt_engine (not signed off): 25 passed; failed: routing, drc; open: slack
 
-The first pass had neither marker class, and every marker lies among the hold buffers that the ECO stage put into the history channel (``hold21865`` at (77.0, 159.8) um beside the first). The ECO route holds every other net as special wiring, and the router did not flag these corners against it. Both classes and the hold endpoint stand in ``signoff/pending`` now. The own checks on this build: utilization 53.6% PASS, clock report PASS (clk_core 324.2 / 61.7 ps at SS and 228.5 / 53.4 ps at FF, clk_smp 236.8 / 17.1 and 153.6 / 14.4 ps, functional and capture modes alike). On the first pass the SLVT share was 24.3% (PASS) and the scan shift simulation of the final netlist passed on all 24 chains (10,391 flops, 665,024 flop probes).
+The first pass had neither marker class, and every marker lies among the hold buffers that the ECO stage put into the history channel (``hold21865`` at (77.0, 159.8) um beside the first). The ECO route holds every other net as special wiring, and the router did not flag these corners against it. Both classes and the hold endpoint stand in ``signoff/pending`` now. The own checks on this build: utilization 53.6% PASS, clock report PASS (clk_core 324.2 / 61.7 ps at SS and 228.5 / 53.4 ps at FF, clk_smp 236.8 / 17.1 and 153.6 / 14.4 ps, functional and capture modes alike). SLVT share 24.2% PASS, the scan shift simulation of the final netlist PASS on all 24 chains (10,391 flops), the four-state reset simulation PASS, and the controller simulation PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF. ``make signoff`` therefore failed on the sign-off run alone.
 
 ``make handoff-check`` on this build wrote and read back every view. The LEF (164.106 x 204.390 um, 730 signal pins, VDD and VSS on M7, obstructions over M1 to M7), the Liberty views at SS, TT and FF (875 arcs each), the netlist in Yosys and the func and capture constraints on the netlist with the SPEF passed, and the scan chain list traced from the final database matched the stitch list. The shift constraints failed their read-back with 11,676 unconstrained endpoints, because with ``scan_en`` held the kit's clock gates pass only falling edges in OpenSTA.
 
@@ -129,7 +129,7 @@ The first pass had neither marker class, and every marker lies among the hold bu
    * - utilization, SLVT share
      - 52.1%, 22.0%
      - 53.6%, 24.3%
-     - 53.6%, not measured again
+     - 53.6%, 24.2%
    * - static IR drop, power
      - 1.21%, 64.1 mW
      - not recorded

@@ -21,15 +21,15 @@ The design is **not signed off**. `make signoff` from the committed files (run r
 | skew within clk_core and clk_smp | <= 80 ps | clk_core 61.7 ps SS, 53.4 ps FF; clk_smp 17.1 ps SS, 14.4 ps FF | `scripts/clock_report.tcl`, r12, 57fd924 | met |
 | grant latency | <= 20 core cycles | 17.13 (worst over all runs) | signoff goals, r12, 57fd924 | met |
 | sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r12, 57fd924 | met |
-| SLVT share | <= 28% of cells | 24.3% | `scripts/vt_share.tcl`, r12 first pass, 55f9ecd | met |
+| SLVT share | <= 28% of cells | 24.2% | `scripts/vt_share.tcl`, r12, 57fd924 | met |
 | utilization | 54% | 53.6% (9,794.9 um2 of cells and taps, 7,764.8 um2 of macros) | `scripts/utilization.tcl`, r12, 57fd924 | met |
 | outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r12, 57fd924 | met |
 | signal layers | M1 to M7 | signoff routing with top layer M7 | r12, 57fd924 | met |
 | static IR drop | <= 3% per rail | 1.45% (9.2 mV) on 64.3 mW of the sustained workload | signoff ir and power, r12, 57fd924 | met (macro power as the specification states it, an estimate) |
 | routing, DRC, LVS | no marker | 13 corner-spacing markers on M2 and M3 among the ECO stage's buffers (0 after the route stage); DRC M2.S.6 and M3.S.6, 4 each, on 72 of 357 windows, none outside them; LVS passes | signoff routing, drc, lvs, r12, 57fd924 | routing and DRC open (signoff/pending) |
-| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF, 16 phases each way; three planted faults caught | `scripts/occ_sim.sh`, r09 (netlist run), 1b8b298 | met in simulation |
-| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, CI at 5d92dd8 | met |
-| scan chains shift | every chain | SCAN PASS, 24 chains, 10,391 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r12 first pass, 55f9ecd | met |
+| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF, 16 phases each way; three planted faults caught | `scripts/occ_sim.sh`, r12, 57fd924 (faults: CI at 5d92dd8) | met in simulation |
+| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r12, 57fd924 | met |
+| scan chains shift | every chain | SCAN PASS, 24 chains, 10,391 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r12, 57fd924 | met |
 | coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r12, 57fd924 | met |
 | mutants | 85% and 70% | 30 of 30 and 20 of 20 (90.0% by the design's own bench alone) | signoff mutants, r12, 57fd924 | met |
 
