@@ -180,7 +180,7 @@ $(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/sca
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
 	DB=$(BUILD_DIR)/6_final.odb SCAN_CHAIN_LIST=$@ $(OPENROAD) -log $(LOGS)/handoff_scan_chains.log scripts/scan_chains.tcl
 
-$(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl
+$(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl flow/physical_only.tcl
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
 	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
 	@touch $@

@@ -2,6 +2,7 @@
 # Run: HANDOFF_VIEW=abstract|netlist|func|shift|capture|SS|TT|FF openroad -exit flow/handoff.tcl
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/physical_only.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -28,20 +29,7 @@ if {$view eq "abstract"} {
 # Taps and fill have neither Liberty nor model, so they are left out. The GDS holds them.
 if {$view eq "netlist"} {
   read_db $build_dir/6_final.odb
-  set physical_only {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      set signal 0
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-          set signal 1
-        }
-      }
-      if {!$signal} {
-        lappend physical_only [$master getName]
-      }
-    }
-  }
+  set physical_only [physical_only_masters]
   write_verilog -remove_cells $physical_only $handoff_dir/$top.v
   exit
 }

@@ -1,23 +1,11 @@
 # Netlist and chain tables for the scan shift simulation
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow physical_only.tcl]
 read_db $::env(SCAN_DATABASE)
 set block [ord::get_db_block]
 set work $::env(SCAN_WORK)
 
 # Taps, fill and decap have no model
-set physical_only {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    set signal 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        set signal 1
-      }
-    }
-    if {!$signal} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
+set physical_only [physical_only_masters]
 write_verilog -remove_cells $physical_only $work/lbt_engine.v
 
 # Scan flops and ports of the database
