@@ -15,22 +15,11 @@ set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/lbt_engine/5_ro
 set work_dir [file normalize [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "build/lbt_engine/eco_null"}]]
 set reroute_count [expr {[info exists ::env(REROUTE_NETS)] ? $::env(REROUTE_NETS) : 0}]
 
-proc fail {message} {
-  puts "eco_null: $message"
-  puts "ECO NULL FAIL"
-  exit 1
-}
+set check_name "eco_null"
+set check_verdict "ECO NULL"
+source [file join [file dirname [file normalize [info script]]] open_database.tcl]
 
-if {![file exists $db_file]} {
-  fail "no database $db_file"
-}
-if {[catch {read_db $db_file} message]} {
-  fail "cannot read $db_file: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$db_file holds no block"
-}
+set block [open_database $db_file]
 
 # Wire length of all nets and of the named ones, routed nets and guides, and a checksum of the
 # wire shapes of the nets not named, since the rounded lengths are too coarse for them

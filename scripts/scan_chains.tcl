@@ -13,11 +13,9 @@ set domain_roots {
   hclk     u_hclk_mux/u_mux
 }
 
-proc fail {message} {
-  puts "scan chains: $message"
-  puts "SCAN CHAINS FAIL"
-  exit 1
-}
+set check_name "scan chains"
+set check_verdict "SCAN CHAINS"
+source [file join [file dirname [file normalize [info script]]] open_database.tcl]
 
 if {$out_file eq ""} {
   fail "SCAN_CHAIN_LIST names no output file"
@@ -27,13 +25,7 @@ foreach file [list $db_file $stitch_file] {
     fail "missing $file"
   }
 }
-if {[catch {read_db $db_file} message]} {
-  fail "cannot read $db_file: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$db_file holds no block"
-}
+set block [open_database $db_file]
 
 proc plain_name {object} {
   return [string map {\\ ""} [$object getName]]

@@ -6,22 +6,11 @@ set target_pct 54.0
 set aspect_ratio 1.25
 set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/lbt_engine/6_final.odb"}]
 
-proc fail {message} {
-  puts "utilization: $message"
-  puts "UTILIZATION FAIL"
-  exit 1
-}
+set check_name "utilization"
+set check_verdict "UTILIZATION"
+source [file join [file dirname [file normalize [info script]]] open_database.tcl]
 
-if {![file exists $db_file]} {
-  fail "no database $db_file"
-}
-if {[catch {read_db $db_file} message]} {
-  fail "cannot read $db_file: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$db_file holds no block"
-}
+set block [open_database $db_file]
 set dbu [$block getDbUnitsPerMicron]
 
 # Areas in um2. Fillers and decaps take free room and are not counted; taps are.

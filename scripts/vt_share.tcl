@@ -4,22 +4,11 @@
 set limit_pct 28.0
 set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/lbt_engine/6_final.odb"}]
 
-proc fail {message} {
-  puts "vt_share: $message"
-  puts "VT SHARE FAIL"
-  exit 1
-}
+set check_name "vt_share"
+set check_verdict "VT SHARE"
+source [file join [file dirname [file normalize [info script]]] open_database.tcl]
 
-if {![file exists $db_file]} {
-  fail "no database $db_file"
-}
-if {[catch {read_db $db_file} message]} {
-  fail "cannot read $db_file: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$db_file holds no block"
-}
+set block [open_database $db_file]
 
 # Count by flavour. Taps, fillers and decaps carry no logic and stay out of the share.
 set counts [dict create LVT 0 RVT 0 SLVT 0 SRAM 0]
