@@ -146,6 +146,25 @@ link_design $top
 read_spef $handoff_dir/$top.spef
 read_sdc $handoff_dir/$top.$mode.sdc
 
+# OpenSTA passes no rising edge through a kit clock gate whose SE pin is held at 1, so in shift
+# mode it leaves every register behind a gate unclocked, while other timers clock them. The
+# check therefore moves scan_en's constant from the port to the scan flops' SE pins, which
+# leaves the gates' SE pins free and the shift paths as the SDC states them.
+set check_note ""
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  if {[llength $scan_enable] != 1} {
+    error "no port scan_en in the netlist"
+  }
+  unset_case_analysis $scan_enable
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  if {[llength $scan_flops] == 0} {
+    error "no scan flops in the netlist"
+  }
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  set check_note [format ", scan_en held at the SE pins of %d scan flops" [llength $scan_flops]]
+}
+
 set setup_report $work/check_setup_$mode.txt
 check_setup -verbose > $setup_report
 if {[file size $setup_report] > 0} {
@@ -161,5 +180,5 @@ close $channel
 if {$paths < 2} {
   error "report_checks gave $paths paths in mode $mode ($path_report)"
 }
-puts [format "handoff check: %s.%s.sdc on %s.v with %s.spef, %d cells linked, check_setup clean, report_checks %d paths" \
-  $top $mode $top $top [llength [get_cells *]] $paths]
+puts [format "handoff check: %s.%s.sdc on %s.v with %s.spef, %d cells linked, check_setup clean, report_checks %d paths%s" \
+  $top $mode $top $top [llength [get_cells *]] $paths $check_note]
