@@ -292,9 +292,9 @@ The core area is the placed cell area plus the macro area, divided by 0.54, in a
 
 18,292 / 0.54 = 33,874 um2 gave the trial outline, 164.6 um wide and 205.7 um tall, which the builds up to r09 used. The history banks, tall and used once per window, take the north-west corner in mirrored pairs that face two channels holding their write registers. The floor tables, the bridge, the register file and the floor update share the north band east of them. The datapath band below holds, from west to east, the FIFO write side, the weight banks in a column with their pins facing east (each level with its beam unit), the beam units, the energy unit, the decision logic, and the grant merge and register along the east edge, where the 513 grant pins are spread over the whole height. Macros keep a halo of at least 5 um with channels for their pin registers and hold buffers. Signals route on M1 to M7.
 
-The RTL is frozen at commit 8647b70. Its routed build (run record r09) holds 9,894 um2 of standard cells and taps and 7,765 um2 of macros, 17,658 um2 in all, so 54% utilization needs a core of 32,701 um2. On the site and row grid the core is 2,999 sites by 749 rows, 161.9 um wide and 202.2 um tall (1.249:1, 32,750 um2), in a die of 164.1 x 204.4 um (33,542 um2) with the same 1.08 um margin. This is the widest grid outline whose die stays within the locked 33,550 um2, and it leaves 9,920 um2 for cells and taps at 54%.
+The outline was set when the RTL was first frozen (commit 8647b70). That routed build (run record r09) held 9,894 um2 of standard cells and taps and 7,765 um2 of macros, 17,658 um2 in all, so 54% utilization needs a core of 32,701 um2. On the site and row grid the core is 2,999 sites by 749 rows, 161.9 um wide and 202.2 um tall (1.249:1, 32,750 um2), in a die of 164.1 x 204.4 um (33,542 um2) with the same 1.08 um margin. This is the widest grid outline whose die stays within the locked 33,550 um2, and it leaves 9,920 um2 for cells and taps at 54%. The RTL frozen again at commit eec4642 keeps this outline, and its routed build (run record r12) holds 9,795 um2 of cells and taps, 53.6% of the core.
 
-In this outline the history row spans 1.1 to 108.0 um from the west edge and 119.3 to 203.3 um from the south, so the datapath band below it is 113 um tall (the four weight banks and their three 5 um gaps take 101.4 um). The floor tables stand in one column east of the history row, 5 um apart, since their end pins broke the M4 spacing rule when the tables were stacked one track apart (r08 and r09). The lower table reaches 5 um below the history row. After global placement the regions hold these densities (run record r10):
+In this outline the history row spans 1.1 to 108.0 um from the west edge and 119.3 to 203.3 um from the south, so the datapath band below it is 113 um tall (the four weight banks and their three 5 um gaps take 101.4 um). The floor tables stand in one column east of the history row, 5 um apart, since their end pins broke the M4 spacing rule when the tables were stacked one track apart (r08 and r09). The lower table reaches 5 um below the history row. After global placement the regions hold these densities (run record r12):
 
 .. list-table::
    :header-rows: 1
@@ -306,31 +306,31 @@ In this outline the history row spans 1.1 to 108.0 um from the west edge and 119
    * - history row
      - 1.1 to 108.0
      - 109.3 to 203.3
-     - 39.6%
+     - 39.4%
    * - north band east
      - 108.0 to 151.0
      - 109.3 to 203.3
-     - 43.6%
+     - 43.2%
    * - weight column and FIFO write side
      - 1.1 to 42.8
      - 1.1 to 109.3
-     - 27.5%
+     - 27.8%
    * - beam units
      - 42.8 to 88.3
      - 1.1 to 109.3
-     - 56.4%
+     - 56.5%
    * - energy
      - 88.3 to 127.2
      - 1.1 to 109.3
-     - 51.3%
+     - 51.8%
    * - decision
      - 127.2 to 151.0
      - 1.1 to 109.3
-     - 34.4%
+     - 32.0%
    * - grant column
      - 151.0 to 163.0
      - 1.1 to 203.3
-     - 40.4%
+     - 41.3%
 
 Power
 -----
