@@ -44,7 +44,7 @@ REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flo
 ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc $(SETUP) \
-  flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/rename_nets.tcl flow/report.tcl \
+  flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_extract.tcl flow/rename_nets.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl flow/settings/eco.tcl
 FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/rename_nets.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/finish.tcl flow/stream.py flow/layout_image.py
@@ -119,9 +119,14 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 
 # One session a mode, each a whole round of repair, routing and extraction on the last one's result
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
-	ECO_MODE=func $(OPENROAD) -log $(LOGS)/5_eco_func.log flow/eco.tcl
-	ECO_MODE=shift $(OPENROAD) -log $(LOGS)/5_eco_shift.log flow/eco.tcl
-	ECO_MODE=capture $(OPENROAD) -log $(LOGS)/5_eco_capture.log flow/eco.tcl
+	for mode in func shift capture; do \
+	  pass=0; \
+	  while true; do \
+	    ECO_MODE=$$mode ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_$${mode}_$$pass.log flow/eco.tcl || exit 1; \
+	    [ -e $(BUILD_DIR)/5_eco_repair_again ] || break; \
+	    pass=$$((pass + 1)); \
+	  done; \
+	done
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.md5
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl

@@ -12,8 +12,12 @@ set mode $::env(ECO_MODE)
 if {$mode ni $eco_modes} {
   error "ECO_MODE $mode is none of $eco_modes"
 }
-set stage_input [expr {$mode eq [lindex $eco_modes 0] ? "5_route.odb" : "5_eco.odb"}]
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 0}]
+set first_round [expr {$mode eq [lindex $eco_modes 0] && $pass == 0}]
+set stage_input [expr {$first_round ? "5_route.odb" : "5_eco.odb"}]
 set logs_dir [file join $build_dir logs]
+set again_flag $build_dir/5_eco_repair_again
+file delete -force $again_flag
 
 # Extraction, and the detailed route further down, run in sessions of their own
 proc run_session {script log args} {
@@ -37,9 +41,17 @@ load_design $stage_input
 set block [ord::get_db_block]
 rename_nets_apart
 
-# Extracted timing before
-read_extracted $build_dir/$stage_input $build_dir/5_eco_${mode}_before.spef \
-  $logs_dir/5_eco_${mode}_extract_before.log
+# Extracted timing before. A later pass of a mode starts from the last pass's result, whose
+# parasitics are already extracted.
+set last_spef $build_dir/5_eco_${mode}_[expr {$pass - 1}]_after.spef
+if {$pass > 0 && [file exists $last_spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $last_spef
+  }
+} else {
+  read_extracted $build_dir/$stage_input $build_dir/5_eco_${mode}_${pass}_before.spef \
+    $logs_dir/5_eco_${mode}_${pass}_extract_before.log
+}
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   load_sdc $func_sdc
@@ -49,8 +61,8 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-report_stage_slacks $reports_dir/eco_${mode}_before.txt
-exec cat $reports_dir/eco_${mode}_before.txt >@ stdout
+report_stage_slacks $reports_dir/eco_${mode}_${pass}_before.txt
+exec cat $reports_dir/eco_${mode}_${pass}_before.txt >@ stdout
 set length_before [routed_length]
 
 # Cells and connections before the repair
@@ -150,15 +162,19 @@ puts "Nets to route again: $unwired, of them $moved_nets with wires before the l
 if {$unwired > 0} {
   pin_access -verbose 1
   write_db $build_dir/5_eco_placed.odb
-  file delete -force $build_dir/5_eco_route_again
+  file delete -force $build_dir/5_eco_route_again $build_dir/5_eco_routed_nets.txt
   for {set round 0} {$round <= $eco_marker_retries} {incr round} {
-    run_session eco_route.tcl $logs_dir/5_eco_${mode}_route_$round.log ECO_MODE=$mode ECO_ROUTE_ROUND=$round
+    set session_env [list ECO_MODE=$mode ECO_PASS=$pass ECO_ROUTE_ROUND=$round]
+    run_session eco_route.tcl $logs_dir/5_eco_${mode}_${pass}_route_$round.log {*}$session_env
+    if {![file exists $build_dir/5_eco_route_again]} {
+      run_session eco_check.tcl $logs_dir/5_eco_${mode}_${pass}_check_$round.log {*}$session_env
+    }
     if {![file exists $build_dir/5_eco_route_again]} {
       break
     }
     file delete $build_dir/5_eco_route_again
   }
-} else {
+} elseif {$stage_input ne "5_eco.odb"} {
   file copy -force $build_dir/$stage_input $build_dir/5_eco.odb
 }
 if {$mode eq [lindex $eco_modes 0]} {
@@ -166,9 +182,18 @@ if {$mode eq [lindex $eco_modes 0]} {
 }
 
 # Extracted timing after
-read_extracted $build_dir/5_eco.odb $build_dir/5_eco_${mode}_after.spef \
-  $logs_dir/5_eco_${mode}_extract_after.log
-report_stage_slacks $reports_dir/eco_${mode}_after.txt
-exec cat $reports_dir/eco_${mode}_after.txt >@ stdout
+read_extracted $build_dir/5_eco.odb $build_dir/5_eco_${mode}_${pass}_after.spef \
+  $logs_dir/5_eco_${mode}_${pass}_extract_after.log
+report_stage_slacks $reports_dir/eco_${mode}_${pass}_after.txt
+exec cat $reports_dir/eco_${mode}_${pass}_after.txt >@ stdout
 report_cells $reports_dir/eco_${mode}_cells.txt
+
+# The repair sees estimated parasitics on the nets that it cuts or adds, and the routed ones can
+# come back faster, also on paths that it did not repair but whose nets it split. Another pass
+# then repairs on the extracted result.
+set hold_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+if {$unwired > 0 && $hold_after < 0 && $pass + 1 < $eco_passes} {
+  puts [format "Hold at the fast corner %.1f ps after pass %d: another pass follows" $hold_after $pass]
+  close [open $again_flag w]
+}
 puts [format "ECO %s: %.1f min" $mode [expr {([clock seconds] - $stage_start) / 60.0}]]

@@ -14,31 +14,24 @@ read_db $build_dir/5_eco_placed.odb
 set_thread_count $eco_route_threads
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 
-set drc_report $reports_dir/eco_${mode}_drc.rpt
-set markers [route_unwired_nets $drc_report $reports_dir/eco_${mode}_maze.log \
-  $build_dir/5_eco_held.def $route_end_iteration]
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 0}]
+set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 0}]
+set drc_report $reports_dir/eco_${mode}_${pass}_drc.rpt
+set routed_names [lmap net [lindex [routable_nets] 0] { $net getName }]
+set markers [route_unwired_nets $drc_report $reports_dir/eco_${mode}_maze.log $route_end_iteration]
+
+# The nets routed in this pass, for the check that follows
+set channel [open $build_dir/5_eco_routed_nets.txt a]
+puts $channel [join $routed_names \n]
+close $channel
 
 # A marker between a new net and a held one can be cleared only by moving both, so every signal
 # net that a marker names loses its wires, and the route runs again in a new session, since a
 # second detailed route in one session stops with DRT-0053
 set route_markers [count_markers $reports_dir/route_drc.rpt]
-set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 0}]
-if {$markers > $route_markers && $round < $eco_marker_retries} {
-  set block [ord::get_db_block]
-  set released {}
-  foreach name [marker_nets $drc_report] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend released $name
-    }
-  }
-  if {[llength $released] > 0} {
-    puts "Router markers: $markers; the signal nets that they name are routed again: $released"
-    write_db $build_dir/5_eco_placed.odb
-    close [open $build_dir/5_eco_route_again w]
-    exit 0
-  }
+if {$markers > $route_markers && $round < $eco_marker_retries
+    && [route_again [lsort -unique [join [marker_net_lists $drc_report]]] "Router markers: $markers"]} {
+  exit 0
 }
 if {![design_is_routed]} {
   error "nets without wires remain"

@@ -7,13 +7,16 @@ set eco_hold_margin_ps 5
 # A round that needs more than 1% of the cells as new buffers belongs to the repair stage
 set eco_max_buffer_percent 1
 
+# Passes of one mode at most, each on the last one's extracted result
+set eco_passes 3
+
 # Modes in the order of their rounds, one session each. The first reads the routed database and
 # the others the last round's result.
 set eco_modes {func shift capture}
 
-# The route session keeps to 8 threads, so that the stage fits beside another session
+# The route and check sessions keep to 8 threads, so that the stage fits beside another session
 set eco_route_threads 8
 
-# Rounds of routing again the nets that the router's markers name, when it left more than the
-# route stage did
-set eco_marker_retries 2
+# Rounds of routing again the nets that markers name, when the router left more than the route
+# stage did or its checker finds one on a net routed in the pass
+set eco_marker_retries 3
