@@ -117,15 +117,24 @@ $(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.md5
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
-# One session a mode, each a whole round of repair, routing and extraction on the last one's result
+# Sessions of repair, routing and extraction, one a pass of a mode, in sweeps over the modes while
+# any session changes the block (limits in flow/settings/eco.tcl)
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
-	for mode in func shift capture; do \
-	  pass=0; \
-	  while true; do \
-	    ECO_MODE=$$mode ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_$${mode}_$$pass.log flow/eco.tcl || exit 1; \
-	    [ -e $(BUILD_DIR)/5_eco_repair_again ] || break; \
-	    pass=$$((pass + 1)); \
+	rm -f $(BUILD_DIR)/5_eco_repair_again $(BUILD_DIR)/5_eco_changed
+	sweep=0; \
+	while true; do \
+	  for mode in func shift capture; do \
+	    pass=0; \
+	    while true; do \
+	      ECO_SWEEP=$$sweep ECO_MODE=$$mode ECO_PASS=$$pass \
+	        $(OPENROAD) -log $(LOGS)/5_eco_$${sweep}_$${mode}_$$pass.log flow/eco.tcl || exit 1; \
+	      [ -e $(BUILD_DIR)/5_eco_repair_again ] || break; \
+	      pass=$$((pass + 1)); \
+	    done; \
 	  done; \
+	  [ -e $(BUILD_DIR)/5_eco_changed ] || break; \
+	  rm $(BUILD_DIR)/5_eco_changed; \
+	  sweep=$$((sweep + 1)); \
 	done
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.md5

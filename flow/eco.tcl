@@ -12,12 +12,18 @@ set mode $::env(ECO_MODE)
 if {$mode ni $eco_modes} {
   error "ECO_MODE $mode is none of $eco_modes"
 }
-set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 0}]
-set first_round [expr {$mode eq [lindex $eco_modes 0] && $pass == 0}]
-set stage_input [expr {$first_round ? "5_route.odb" : "5_eco.odb"}]
+set sweep $::env(ECO_SWEEP)
+set pass $::env(ECO_PASS)
+set session ${sweep}_${mode}_${pass}
+set first_session [expr {$sweep == 0 && $mode eq [lindex $eco_modes 0] && $pass == 0}]
+set stage_input [expr {$first_session ? "5_route.odb" : "5_eco.odb"}]
 set logs_dir [file join $build_dir logs]
 set again_flag $build_dir/5_eco_repair_again
+set changed_flag $build_dir/5_eco_changed
 file delete -force $again_flag
+if {$first_session} {
+  file delete -force $changed_flag
+}
 
 # Extraction, and the detailed route further down, run in sessions of their own
 proc run_session {script log args} {
@@ -41,16 +47,13 @@ load_design $stage_input
 set block [ord::get_db_block]
 rename_nets_apart
 
-# Extracted timing before. A later pass of a mode starts from the last pass's result, whose
-# parasitics are already extracted.
-set last_spef $build_dir/5_eco_${mode}_[expr {$pass - 1}]_after.spef
-if {$pass > 0 && [file exists $last_spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $last_spef
-  }
+# Extracted timing before. 5_eco.spef always holds the parasitics of 5_eco.odb.
+if {$first_session} {
+  read_extracted $build_dir/5_route.odb $build_dir/5_eco_route.spef $logs_dir/5_eco_extract_route.log
 } else {
-  read_extracted $build_dir/$stage_input $build_dir/5_eco_${mode}_${pass}_before.spef \
-    $logs_dir/5_eco_${mode}_${pass}_extract_before.log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_eco.spef
+  }
 }
 set ::clock_tree_built 1
 if {$mode eq "func"} {
@@ -61,9 +64,31 @@ if {$mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-report_stage_slacks $reports_dir/eco_${mode}_${pass}_before.txt
-exec cat $reports_dir/eco_${mode}_${pass}_before.txt >@ stdout
-set length_before [routed_length]
+report_stage_slacks $reports_dir/eco_${session}_before.txt
+exec cat $reports_dir/eco_${session}_before.txt >@ stdout
+if {$mode eq [lindex $eco_modes 0]} {
+  write_sdc -no_timestamp $build_dir/5_eco.sdc
+}
+
+# A mode that meets setup and hold is left alone. Repair to the margin where nothing fails would
+# add buffers whose routed nets can take more slack from a neighbour than they give.
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set setup_failed [expr {$mode eq "func" && [sta::worst_slack_scene $slow max] < 0}]
+set hold_failed [expr {[sta::worst_slack_scene $slow min] < 0 || [sta::worst_slack_scene $fast min] < 0}]
+proc keep_database {} {
+  global first_session build_dir stage_start mode
+  if {$first_session} {
+    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+    file copy -force $build_dir/5_eco_route.spef $build_dir/5_eco.spef
+  }
+  puts [format "ECO %s: %.1f min, no change" $mode [expr {([clock seconds] - $stage_start) / 60.0}]]
+  exit 0
+}
+if {!$setup_failed && !$hold_failed} {
+  puts "Setup and hold met in mode $mode: no repair"
+  keep_database
+}
 
 # Cells and connections before the repair
 proc net_terms {net} {
@@ -94,12 +119,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-set slow [sta::find_scene slow]
-if {$mode eq "func" && [sta::worst_slack_scene $slow max] < 0} {
+if {$setup_failed} {
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 }
-unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_max_buffer_percent -verbose
+if {$hold_failed} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_max_buffer_percent -verbose
+}
 
 # Legalize the new and resized cells around the others, which stay put
 set locked {}
@@ -123,6 +149,10 @@ foreach line $added {
 puts "Resized cells: [llength $resized]"
 foreach line $resized {
   puts "  $line"
+}
+if {[llength $added] == 0 && [llength $resized] == 0} {
+  global_route -end_incremental -allow_congestion
+  keep_database
 }
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 set failed [catch {detailed_placement} message]
@@ -159,41 +189,40 @@ puts "Nets to route again: $unwired, of them $moved_nets with wires before the l
 
 # Detailed route in a session of its own, after the access points of every pin, the new cells'
 # included, are stored in the database
-if {$unwired > 0} {
-  pin_access -verbose 1
-  write_db $build_dir/5_eco_placed.odb
-  file delete -force $build_dir/5_eco_route_again $build_dir/5_eco_routed_nets.txt
-  for {set round 0} {$round <= $eco_marker_retries} {incr round} {
-    set session_env [list ECO_MODE=$mode ECO_PASS=$pass ECO_ROUTE_ROUND=$round]
-    run_session eco_route.tcl $logs_dir/5_eco_${mode}_${pass}_route_$round.log {*}$session_env
-    if {![file exists $build_dir/5_eco_route_again]} {
-      run_session eco_check.tcl $logs_dir/5_eco_${mode}_${pass}_check_$round.log {*}$session_env
-    }
-    if {![file exists $build_dir/5_eco_route_again]} {
-      break
-    }
-    file delete $build_dir/5_eco_route_again
-  }
-} elseif {$stage_input ne "5_eco.odb"} {
-  file copy -force $build_dir/$stage_input $build_dir/5_eco.odb
+if {$unwired == 0} {
+  error "cells changed, but no net to route"
 }
-if {$mode eq [lindex $eco_modes 0]} {
-  write_sdc -no_timestamp $build_dir/5_eco.sdc
+pin_access -verbose 1
+write_db $build_dir/5_eco_placed.odb
+file delete -force $build_dir/5_eco_route_again $build_dir/5_eco_routed_nets.txt
+for {set round 0} {$round <= $eco_marker_retries} {incr round} {
+  set session_env [list ECO_MODE=$mode ECO_SESSION=$session ECO_ROUTE_ROUND=$round]
+  run_session eco_route.tcl $logs_dir/5_eco_${session}_route_$round.log {*}$session_env
+  if {![file exists $build_dir/5_eco_route_again]} {
+    run_session eco_check.tcl $logs_dir/5_eco_${session}_check_$round.log {*}$session_env
+  }
+  if {![file exists $build_dir/5_eco_route_again]} {
+    break
+  }
+  file delete $build_dir/5_eco_route_again
 }
 
 # Extracted timing after
-read_extracted $build_dir/5_eco.odb $build_dir/5_eco_${mode}_${pass}_after.spef \
-  $logs_dir/5_eco_${mode}_${pass}_extract_after.log
-report_stage_slacks $reports_dir/eco_${mode}_${pass}_after.txt
-exec cat $reports_dir/eco_${mode}_${pass}_after.txt >@ stdout
-report_cells $reports_dir/eco_${mode}_cells.txt
+read_extracted $build_dir/5_eco.odb $build_dir/5_eco.spef $logs_dir/5_eco_${session}_extract.log
+report_stage_slacks $reports_dir/eco_${session}_after.txt
+exec cat $reports_dir/eco_${session}_after.txt >@ stdout
+report_cells $reports_dir/eco_cells.txt
 
 # The repair sees estimated parasitics on the nets that it cuts or adds, and the routed ones can
 # come back faster, also on paths that it did not repair but whose nets it split. Another pass
-# then repairs on the extracted result.
-set hold_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-if {$unwired > 0 && $hold_after < 0 && $pass + 1 < $eco_passes} {
-  puts [format "Hold at the fast corner %.1f ps after pass %d: another pass follows" $hold_after $pass]
+# then repairs on the extracted result, and once every mode has had its passes, another sweep
+# over the modes follows any change, since one mode's buffers move the others' paths too.
+set hold_after [expr {1e12 * min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min])}]
+if {$hold_after < 0 && $pass + 1 < $eco_passes} {
+  puts [format "Hold %.1f ps after pass %d: another pass follows" $hold_after $pass]
   close [open $again_flag w]
+}
+if {$sweep + 1 < $eco_sweeps} {
+  close [open $changed_flag w]
 }
 puts [format "ECO %s: %.1f min" $mode [expr {([clock seconds] - $stage_start) / 60.0}]]

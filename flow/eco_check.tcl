@@ -14,7 +14,7 @@ source [file dirname [info script]]/eco_hold.tcl
 set build_dir $::env(BUILD_DIR)
 set reports_dir $::env(REPORTS)
 set mode $::env(ECO_MODE)
-set pass $::env(ECO_PASS)
+set session $::env(ECO_SESSION)
 set round $::env(ECO_ROUTE_ROUND)
 set_thread_count $eco_route_threads
 read_db $build_dir/5_eco.odb
@@ -29,7 +29,7 @@ if {[dict size $routed_names] == 0} {
   error "no routed nets listed in $build_dir/5_eco_routed_nets.txt"
 }
 
-set check_report $reports_dir/eco_${mode}_${pass}_check_${round}.rpt
+set check_report $reports_dir/eco_${session}_check_${round}.rpt
 drt::check_drc -output_file $check_report -marker_name eco_check
 odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory eco_check]
 set named {}

@@ -14,9 +14,9 @@ read_db $build_dir/5_eco_placed.odb
 set_thread_count $eco_route_threads
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 
-set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 0}]
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : $mode}]
 set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 0}]
-set drc_report $reports_dir/eco_${mode}_${pass}_drc.rpt
+set drc_report $reports_dir/eco_${session}_drc.rpt
 set routed_names [lmap net [lindex [routable_nets] 0] { $net getName }]
 set markers [route_unwired_nets $drc_report $reports_dir/eco_${mode}_maze.log $route_end_iteration]
 

@@ -124,7 +124,7 @@ if {![regexp {eco_null summary: (\S+) (\S+) (\d+) (\d+) (\d+)} $summary -> lengt
     guides_after checksum_after]} {
   fail "no summary of the routed database"
 }
-set markers [count_markers $work_dir/eco_null_0_drc.rpt]
+set markers [count_markers $work_dir/eco_null_drc.rpt]
 
 puts [format "eco_null: wire length %.2f um before, %.2f um after" $length_before $length_after]
 puts [format "eco_null: nets routed again %d, %.2f um before, %.2f um after" [llength $rerouted] $rerouted_before $rerouted_after]

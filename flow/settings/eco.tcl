@@ -7,11 +7,12 @@ set eco_hold_margin_ps 5
 # A round that needs more than 1% of the cells as new buffers belongs to the repair stage
 set eco_max_buffer_percent 1
 
-# Passes of one mode at most, each on the last one's extracted result
+# Passes of one mode at most, each on the last one's extracted result, and sweeps over the modes
 set eco_passes 3
+set eco_sweeps 3
 
-# Modes in the order of their rounds, one session each. The first reads the routed database and
-# the others the last round's result.
+# Modes in the order of their rounds, one session a pass. The first reads the routed database and
+# the others the last session's result.
 set eco_modes {func shift capture}
 
 # The route and check sessions keep to 8 threads, so that the stage fits beside another session
