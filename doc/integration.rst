@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r12, the frozen RTL built from an empty build folder, unless a row names another run.
+``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r13, the frozen RTL signed off with its ECO stage, unless a row names another run.
 
 Ports
 -----
@@ -82,15 +82,15 @@ The four clocks are asynchronous to each other. Every crossing inside the block 
    * - ``hclk``
      - fabric, through the ``hclk`` test mux
      - 4.0 ns
-     - 103 to 137 ps at SS
+     - 101 to 123 ps at SS
      -
    * - ``tclk``
      - test controller
      - 10 ns
-     - 97 to 111 ps at SS
+     - 104 to 108 ps at SS
      -
 
-The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r12 (functional and capture modes alike), within the specification's 350 ps and 80 ps. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r09 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
+The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r13 in functional mode, without the SDC's derates, within the specification's 350 ps and 80 ps; capture mode reads at most 0.3 ps more. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r13 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
 
 Resets
 ------
@@ -124,9 +124,9 @@ Power
    * - grid inside the block
      - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch, twice as dense over the weight banks), M6 straps (0.288 um, 5.4 um pitch), M6 to M7 vias
    * - power on the sustained workload
-     - 64.3 mW (sign-off power, r12)
+     - 64.3 mW (sign-off power, r13)
    * - static IR drop
-     - 1.45% (9.2 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r12)
+     - 1.45% (9.2 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r13)
 
 The chip's M8 straps must cross the M7 straps and drop onto every one of them with V7 vias. The drop figure counts the macros at the power that the specification states (3 mW a weight bank, 1 mW a history bank or floor table). Any drop of the chip's own grid comes on top of it.
 
@@ -172,19 +172,18 @@ The kit has one set of extraction rules, so the one SPEF serves every corner, an
 Open items
 ----------
 
-These points of r12 and of its hand-off views still stand:
+These points of r13 and of its hand-off views stand:
 
-- Hold misses by 4.7 ps at FF on one endpoint, a history bank's address input, in every mode. It is on the sign-off's pending list.
-- In shift mode ``check_setup`` finds 11,676 unconstrained endpoints (8,093 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 20 ``scan_out`` ports), and the same with the shift constraints read on the final database. With ``scan_en`` held at 1, the timer takes the conditional clock arcs of the kit's ``ICGx5`` view, which are falling edges only, in place of its default arc, so the rising ``tclk`` edge stops at the RTL clock gates (the output of ``u_mask/g_grant[1].u_gate/u_icg`` shows only the falling edge), and the registers behind them have no active edge in shift. The sign-off's constrained check counts no such endpoint. The flow's own repair at the scan inputs holds the scan flops' SE pins in place of ``scan_en`` for this reason.
+- In shift mode, OpenSTA leaves endpoints without a clock when ``scan_en`` is held at 1 at its port (11,676 on r12: 8,093 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 20 ``scan_out`` ports). With ``scan_en`` at 1 it takes the conditional clock arcs of the kit's ``ICG`` views, which are falling edges only, in place of the default arc, so the rising ``tclk`` edge stops at the RTL clock gates and the registers behind them have no active edge. The sign-off's constrained check counts no such endpoint. A chip-level run of OpenSTA in shift mode should hold the scan flops' SE pins at 1 in place of the port, as the hand-off read-back and the flow's repair at the scan inputs do. With that, the shift constraints read back on the final netlist with ``check_setup`` clean.
+- Hold at FF is met by 0.9 ps, on the history bank address input ``u_decision/g_history[0].u_history/u_ram/addr_in[3]``, in every mode.
 - The Liberty views cover functional mode only. Shift and capture are timed at the chip level only through the netlist, the SPEF and the mode SDCs.
 - The Liberty views list ``VDD`` and ``VSS`` as plain input pins, with no ``pg_pin`` group.
 - The SRAM macros have no slow or fast timing view.
-- The scan chain list is the one written when the chains were stitched after global placement.
 
 Test
 ----
 
-The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan flops are ``SDFH`` cells, which drive QN only, so a chain with parity 1 returns the complement of what was shifted in. Chain lengths in r12:
+The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan flops are ``SDFH`` cells, which drive QN only, so a chain with parity 1 returns the complement of what was shifted in. Chain lengths in r13:
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +205,7 @@ The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan
      - ``scan_in[3:23]``, ``scan_out[3:23]``
      - 457 (chains 3 to 19), 456 (chains 20 to 23)
 
-``lbt_engine.scan_chains.txt`` is written by ``scripts/scan_chains.tcl`` from the final database. It traces each chain from ``scan_in[i]`` through the buffers and inverters between the flops and from SI to QN of every flop, up to ``scan_out[i]``. The hand-off stops if a chain does not reach its own ``scan_out``, if a scan flop is left out, or if a chain differs from the list written at stitching in its flops, their order, its domain or its parity. The file has one header line, then a line for each chain (``chain 3 scan_in[3] scan_out[3] 459 clk_core 1``: index, ports, length, domain, parity) followed by its flops from ``scan_in`` to ``scan_out``, one a line. On r09, 4,709 buffers and inverters lie on the chains, and every chain still has the parity of its length.
+``lbt_engine.scan_chains.txt`` is written by ``scripts/scan_chains.tcl`` from the final database. It traces each chain from ``scan_in[i]`` through the buffers and inverters between the flops and from SI to QN of every flop, up to ``scan_out[i]``. The hand-off stops if a chain does not reach its own ``scan_out``, if a scan flop is left out, or if a chain differs from the list written at stitching in its flops, their order, its domain or its parity. The file has one header line, then a line for each chain (``chain 3 scan_in[3] scan_out[3] 459 clk_core 1``: index, ports, length, domain, parity) followed by its flops from ``scan_in`` to ``scan_out``, one a line. On r13, 3,757 buffers and inverters lie on the chains, and every chain still has the parity of its length.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -279,7 +278,7 @@ The tester drives a capture as follows. ``scan_en`` changes only while ``tclk`` 
 
 ``test_mode`` stays high from the first shift to the last capture. When it falls, the controllers block ``tclk`` at once and pass their PLL clock from the fourth PLL edge on.
 
-The constraints of each mode are handed off as a file of their own (``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc`` and ``lbt_engine.capture.sdc``), and ``make handoff`` wrote all three for r09. The capture constraints define the two capture clocks on the controllers' output gates (``u_occ_core/u_output_gate/GCLK`` and ``u_occ_smp/u_output_gate/GCLK``) with the PLL clock ports as their sources, close the controllers' ``tclk`` legs and the ``hclk`` side of the test mux, and time each scan port against its chain's capture clock at 40% of its period. Read on the r09 database, they put 9,639 registers on ``clk_core_capture``, 679 on ``clk_smp_capture`` and 129 on ``tclk`` (the ``hclk`` domain and the controllers' ``tclk`` side), which with the controllers' 22 PLL-side registers are all 10,469, and they leave no endpoint unconstrained.
+The constraints of each mode are handed off as a file of their own (``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc`` and ``lbt_engine.capture.sdc``), and ``make handoff`` wrote all three for r13. The capture constraints define the two capture clocks on the controllers' output gates (``u_occ_core/u_output_gate/GCLK`` and ``u_occ_smp/u_output_gate/GCLK``) with the PLL clock ports as their sources, close the controllers' ``tclk`` legs and the ``hclk`` side of the test mux, and time each scan port against its chain's capture clock at 40% of its period. Read on the r13 database, they put 9,605 registers and macros on ``clk_core_capture``, 679 on ``clk_smp_capture`` and 129 on ``tclk`` (the ``hclk`` domain and the controllers' ``tclk`` side), which with the controllers' 22 PLL-side registers are all 10,435, and they leave no endpoint unconstrained.
 
 Controller simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -290,7 +289,7 @@ Controller simulation
 - The controllers' cells in the final netlist (``--netlist``), found by ``scripts/occ_netlist.tcl`` with every buffer between them and the ports, in Icarus. The cells carry the layout's delays: the script writes SDF from the final parasitics at SS (late values) and FF (early values) and annotates every cell arc and every wire of the controller. Icarus does not run timing checks, so setup and hold inside the controller are not checked here, and each cell's conditional arcs are replaced by its unconditional one. This run starts from unknown register contents, without the random restarts of the RTL runs, and has no metastability model.
 - The RTL with a planted fault (``--fault``), which passes only when the simulation fails. ``make check-occ-faults`` runs all three: each synchronizer cut to one stage, the output gate's enable tied high, and a plain AND gate in place of the output gate.
 
-``make check-occ`` runs the RTL and the final netlist and fails if either fails. Results on r09:
+``make check-occ`` runs the RTL and the final netlist and fails if either fails. Results on r13:
 
 .. list-table::
    :header-rows: 1
@@ -315,27 +314,27 @@ Controller simulation
      - 0
    * - netlist, SS
      - core
-     - 484.3
+     - 485.3
      - 941.0
-     - 106.1
-     - 212.5
+     - 113.7
+     - 233.3
    * - netlist, SS
      - sample
-     - 1030.0
+     - 1028.6
      - 2034.5
-     - 93.9
-     - 215.9
+     - 93.3
+     - 234.4
    * - netlist, FF
      - core
-     - 477.9
+     - 478.8
      - 941.0
-     - 62.2
-     - 113.9
+     - 68.6
+     - 125.8
    * - netlist, FF
      - sample
-     - 1022.4
+     - 1022.1
      - 2034.5
-     - 51.8
-     - 117.4
+     - 51.0
+     - 127.1
 
 Every run gave 256 of 256 captures with two pulses on each controller and no runt, stray, missing or unknown pulse. Each planted fault gave ``OCC FAIL``. Cutting the synchronizers to one stage fails only through the metastability model (an unknown ``clk_out`` and captures with one pulse), and the same fault passes with the model off.

@@ -162,6 +162,18 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 423,850
      - 66,756 with taps
      - 32,750, 53.6%
+   * - r13
+     - 1e7e614 (RTL eec4642)
+     - r12's route, ECO stage with dont_touch hold, passes and sweeps; whole sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 4,549 + 102 (ECO)
+     - 423,838
+     - 66,757 with taps
+     - 32,750, 53.6%
 
 RTL freeze
 ----------

@@ -94,3 +94,22 @@ On r12
    HANDOFF CHECK FAIL
 
 The release bars were run on the same build with ``signoff run signoff/lbt_engine.toml --release``. It failed on the items that stand in ``signoff/pending`` (hold at FF on one endpoint, the ECO stage's corner-spacing markers in routing and in the DRC deck), since nothing may be open at a release, and every other check passed as in the sign-off run. Release 1.0 is therefore not declared.
+
+On r13
+------
+
+The read-back of the shift constraints now holds ``scan_en`` at the SE pins of the scan flops instead of at the port, which leaves the clock gates' SE pins free, as the flow's repair at the scan inputs already did. The reason is the falling-edge arcs above, which other timers do not take, and the integration notes tell a chip-level OpenSTA run to do the same. ``make handoff-check`` on the r13 build (commit 1e7e614) then passed every view:
+
+.. code-block:: text
+
+   handoff check: LEF lbt_engine 164.106 x 204.390 um, 730 signal pins, VDD and VSS on M7, obstructions over M1 to M7
+   handoff check: Liberty lbt_engine_ff.lib, 875 timing arcs, every port in one but test_mode scan_en htrans[0] tclk
+   (SS and TT alike)
+   handoff check: lbt_engine.v in Yosys, hierarchy -check clean on 18 Liberty files as black boxes
+       62093 cells
+   handoff check: lbt_engine.func.sdc on lbt_engine.v with lbt_engine.spef, 62093 cells linked, check_setup clean, report_checks 9 paths
+   handoff check: lbt_engine.shift.sdc on lbt_engine.v with lbt_engine.spef, 62093 cells linked, check_setup clean, report_checks 7 paths, scan_en held at the SE pins of 10391 scan flops
+   handoff check: lbt_engine.capture.sdc on lbt_engine.v with lbt_engine.spef, 62093 cells linked, check_setup clean, report_checks 11 paths
+   HANDOFF CHECK PASS
+
+The shift check still fails on a bad input: with the ``create_clock`` lines taken out of a copy of the shift SDC (in ``/tmp``), it stopped with ``There are 10435 unclocked register/latch pins`` and exit 1. The scan chain list traced from the final database matched the stitch list (24 chains, 10,391 flops, 3,757 buffers and inverters on the chains).
