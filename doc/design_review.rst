@@ -132,3 +132,8 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The floor tables stand a halo (5 um) apart, with a placement blockage between them.
      - r11 routing
+   * - R25
+     - The ECO route held the other nets as special wiring, which the router reads as fixed shapes, and it left 13 corner-spacing markers on M2 and M3 against them that its own report did not show (r12). In the same stage a repair that was tried and taken back left the history address net without wires, and routed again it was 2.5 fF lighter, so the address path lost 11.8 ps and missed hold by 4.7 ps at FF.
+     - serious
+     - Held nets are marked dont_touch, so the router checks its wires against them. The router's checker runs on each ECO result in a new session, and a marker on a routed net sends its nets back. A mode is repaired only where it fails, its pass repeats on the extracted result while hold fails, and the modes are swept again after any change.
+     - r13 sign-off (routing, drc, hold in every mode); ``make eco-null``
