@@ -174,6 +174,18 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 423,838
      - 66,757 with taps
      - 32,750, 53.6%
+   * - r14
+     - 1e7e614 (RTL eec4642)
+     - release build: make signoff in an empty build folder, SIGNOFF PASS; release bars pass
+     - +11.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 4,549 + 102 (ECO)
+     - 423,838
+     - 66,757 with taps
+     - 32,750, 53.6%
 
 RTL freeze
 ----------

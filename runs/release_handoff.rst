@@ -113,3 +113,29 @@ The read-back of the shift constraints now holds ``scan_en`` at the SE pins of t
    HANDOFF CHECK PASS
 
 The shift check still fails on a bad input: with the ``create_clock`` lines taken out of a copy of the shift SDC (in ``/tmp``), it stopped with ``There are 10435 unclocked register/latch pins`` and exit 1. The scan chain list traced from the final database matched the stitch list (24 chains, 10,391 flops, 3,757 buffers and inverters on the chains).
+
+Release 1.0 (r14)
+-----------------
+
+Release 1.0 is commit 1e7e614. ``make signoff RECORD=1`` ran at that commit in a new worktree with an empty build folder, on 8 threads with ``SIGNOFF_JOBS=10``, and took 1 hour 59 minutes from synthesis to the last own check. Every stage report of the flow (placement, tree, repair, global route, route, and each ECO session's slacks) and every sign-off figure equalled r13's, as the flow repeats exactly at a fixed thread count:
+
+.. code-block:: text
+
+   figures: bench_vectors_per_us=491.64 bench_grant_latency_cycles=17.13 synth_cells=55744 die_area_um2=33542 core_area_um2=32750
+            cell_area_um2=9658.7 wire_length_um=4.2384e+05 power_mw=64.31 period_ns=0.941 setup_slack_ns=0.01179 hold_slack_ns=0.000926
+   SIGNOFF PASS lbt_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   UTILIZATION PASS, CLOCK REPORT PASS, VT SHARE PASS, SCAN PASS, XPROP PASS, OCC PASS (RTL), OCC PASS (netlist)
+   make signoff: every step passed
+
+The lock check had nothing to compare in that worktree, whose location has no locked limits beside it. The release bars and the hand-off were then run on the same build folder from the project's own checkout, where the lock is compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS lbt_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff-check`` on r14 wrote and read back every view with the results listed for r13 above (``HANDOFF CHECK PASS``, 62,093 cells in the hand-off netlist, 24 chains with 10,391 flops and 3,757 buffers or inverters). The release bars had already passed on the r13 build (29 checks, lock compared).
