@@ -120,7 +120,6 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 # Sessions of repair, routing and extraction, one a pass of a mode, in sweeps over the modes while
 # any session changes the block (limits in flow/settings/eco.tcl)
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
-	rm -f $(BUILD_DIR)/5_eco_repair_again $(BUILD_DIR)/5_eco_changed
 	sweep=0; \
 	while true; do \
 	  for mode in func shift capture; do \

@@ -31,33 +31,22 @@ proc count_markers {file} {
   return [regexp -all -line {^\s*violation type:} $text]
 }
 
-# Markers of a router report, each {nets {x1 y1 x2 y2}} with the nets named as in the database
-# and the box in um
-proc read_markers {file} {
+# Nets of each marker in a router report, one list a marker, named as in the database
+proc marker_net_lists {file} {
   if {![file exists $file]} {
     error "no router report $file"
   }
   set channel [open $file]
   set text [read $channel]
   close $channel
-  set markers {}
-  set number {(-?[0-9.]+)}
-  foreach {- sources x1 y1 x2 y2} [regexp -all -inline -line \
-      "^\\s*srcs:(.*)\n\\s*bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
-    set names {}
-    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-      lappend names $name
-    }
-    lappend markers [list $names [list $x1 $y1 $x2 $y2]]
+  set lists {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    lappend lists [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
   }
-  if {[llength $markers] != [count_markers $file]} {
-    error "[count_markers $file] markers in $file, but [llength $markers] read with their sources and box"
+  if {[llength $lists] != [count_markers $file]} {
+    error "[count_markers $file] markers in $file, but [llength $lists] source lines"
   }
-  return $markers
-}
-
-proc marker_net_lists {file} {
-  return [lmap marker [read_markers $file] { lindex $marker 0 }]
+  return $lists
 }
 
 # Signal nets of more than one pin: those without wires, and the others
