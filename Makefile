@@ -118,11 +118,14 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
 # Sessions of repair, routing and extraction, one a pass of a mode, in sweeps over the modes while
-# any session changes the block (limits in flow/settings/eco.tcl)
+# any session changes the block (modes and limits in flow/settings/eco.tcl)
+ECO_MODES := $(shell echo 'source $(SETTINGS)/eco.tcl; puts $$eco_modes' | tclsh)
+
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
+	@test -n "$(ECO_MODES)" || { echo "no eco_modes in $(SETTINGS)/eco.tcl"; exit 1; }
 	sweep=0; \
 	while true; do \
-	  for mode in func shift capture; do \
+	  for mode in $(ECO_MODES); do \
 	    pass=0; \
 	    while true; do \
 	      ECO_SWEEP=$$sweep ECO_MODE=$$mode ECO_PASS=$$pass \

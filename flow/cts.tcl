@@ -1,4 +1,4 @@
-# Trial clock tree on the first placement
+# Clock tree: controllers and trunks, the tree builder, then the macro clock branches and leaf padding
 
 source [file dirname [info script]]/setup.tcl
 
@@ -197,7 +197,9 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates resized to $clock_gate_cell: $swapped"
 
-# Macro clock pins leave the tree builder's view, which would give them a tree of their own
+# Macro clock branches leave the tree builder's view, which would give them a tree of their own.
+# Each macro has its own clock gate in its wrapper, and the gate's clock pin is held out in place of
+# the macro's.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -205,14 +207,20 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[[$iterm getMTerm] getName] eq $macro_clock_pin && $net ne "NULL"} {
-      set driver [$net getFirstOutput]
-      lappend macro_clocks [list $inst $macro_clock_pin [$driver getInst] [[$driver getMTerm] getName]]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ne $macro_clock_pin || $net eq "NULL"} {
+      continue
     }
+    set hung $iterm
+    set gate [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      set hung [$gate findITerm CLK]
+    }
+    set driver [[$hung getNet] getFirstOutput]
+    lappend macro_clocks [list $hung [$driver getInst] [[$driver getMTerm] getName] $iterm]
+    $hung disconnect
   }
 }
-puts "Macro clock pins held out of the tree: [llength $macro_clocks]"
+puts "Macro clock branches held out of the tree: [llength $macro_clocks]"
 
 # The tree is built for the functional clocks. With test_mode free, tclk reaches every
 # register through the controllers, and the builder would balance all domains to one latency.
@@ -301,15 +309,15 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# A macro's clock pin loads a leaf like some fifty registers, so each macro gets a buffer of its own
-# by its pin, in place of the leaf buffer: the new buffer hangs on the net above the nearest leaf.
+# A macro's clock pin loads a leaf like some fifty registers, so each macro's clock gate stands by
+# its pin in place of the leaf buffer, and hangs on the net above the nearest leaf. A macro without a
+# gate gets a buffer there instead.
 set taken {}
 set index 0
 foreach entry $macro_clocks {
-  lassign $entry inst pin driver driver_pin
+  lassign $entry iterm driver driver_pin macro_pin
   set net [[$driver findITerm $driver_pin] getNet]
-  set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] - pin_x pin_y
+  lassign [$macro_pin getAvgXY] - pin_x pin_y
   set best $net
   set best_distance Inf
   foreach leaf [leaf_nets $net] {
@@ -331,7 +339,7 @@ foreach entry $macro_clocks {
   set leaf_driver [[$best getFirstOutput] getInst]
   if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
     $iterm connect $best
-    puts [format "  %s/%s on %s" [$inst getName] $pin [$best getName]]
+    puts [format "  %s/%s on %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
     continue
   }
 
@@ -351,6 +359,15 @@ foreach entry $macro_clocks {
     $feed_buffer setPlacementStatus PLACED
     set feed $feed_net
   }
+  if {$iterm ne $macro_pin} {
+    set gate [$iterm getInst]
+    $iterm connect $feed
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "  %s by its pin on %s" [$gate getName] [$feed getName]]
+    incr index
+    continue
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_pin_buffer] clkbuf_macro_$index]
   set buffered [odb::dbNet_create $block clknet_macro_$index]
   $buffered setSigType CLOCK
@@ -359,7 +376,7 @@ foreach entry $macro_clocks {
   $iterm connect $buffered
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "  %s/%s by %s on %s" [$inst getName] $pin [$buffer getName] [$feed getName]]
+  puts [format "  %s by %s on %s" [[$iterm getInst] getName] [$buffer getName] [$feed getName]]
   incr index
 }
 

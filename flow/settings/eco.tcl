@@ -12,7 +12,7 @@ set eco_passes 3
 set eco_sweeps 3
 
 # Modes in the order of their rounds, one session a pass. The first reads the routed database and
-# the others the last session's result.
+# the others the last session's result. The Makefile's loop over the modes reads this list.
 set eco_modes {func shift capture}
 
 # The route and check sessions keep to 8 threads, so that the stage fits beside another session
