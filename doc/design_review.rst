@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, and rows R20 to R24 from the layouts of r08 to r11. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, and rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - Held nets are marked dont_touch, so the router checks its wires against them. The router's checker runs on each ECO result in a new session, and a marker on a routed net sends its nets back. A mode is repaired only where it fails, its pass repeats on the extracted result while hold fails, and the modes are swept again after any change.
      - r13 sign-off (routing, drc, hold in every mode); ``make eco-null``
+   * - R26
+     - The macro clock gates were first planned with their test enable tied low and ``scan_en`` blocking the enable, so that shift would leave the macros untouched. The ``test_mode`` run works the engine on ``tclk`` with ``scan_en`` high: an AHB write to weight bank 1 word 9 got no macro edge, and the read back gave ``00000000`` against ``13579bdf``.
+     - serious
+     - Each macro's gate is wired like every other clock gate: the enable is the macro's select, ORed with the domain's synchronized reset, and the test enable is ``scan_en``. In shift the macros run the accesses that their select registers ask for, as in release 1.0.
+     - ``test_mode``, ``weights``, ``reset_core``
+   * - R27
+     - The macro's gate (``ICGx5``) takes the place of its pin buffer (``BUFx12f``) and is 17 ps slower at SS and 9 ps at FF, and the macro branches lose the skew pads that only buffer-driven leaves get. History banks 0 to 2, whose write data had 5.1 to 7.1 ps of FF hold on the 1.0 layout, would miss by 2 to 4 ps.
+     - minor
+     - The hold repair after the tree and the ECO stage cover the macro inputs, and hold buffers on the history write data are expected.
+     - sign-off hold at FF in func and capture; clock report at the macro pins

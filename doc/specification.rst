@@ -189,6 +189,35 @@ Insertion delay is at most 350 ps from the clock port to every register and macr
 
 The tree as built spends 53 ps in the port buffer and the 118 um trunk, 70 ps in the controller and 203 ps below it at SS (run record r07). The trunk's wire is what goes over the plan, and the tree stage makes up for it with stronger cells than the RTL names: the controllers' output gates become ``ICGx8DC`` and the RTL gates ``ICGx5``, each with the same function, and the output gate of ``clk_core`` drives the first branches without a root buffer.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through its own ``lbt_clock_gate``, whose enable is the macro's select (its ``ce_in``). The gate's latch passes the select that stands at the end of the clock's low phase, which is exactly the ``ce_in`` that the macro samples at the following edge, and the macro does nothing at an edge with ``ce_in`` low. The macros therefore behave as if ungated, and only their clock power changes, since their views charge about 1.35 pJ on every clock edge whether or not they are selected. Like every other gate, the macro's gate is open while its domain is in reset, and ``scan_en`` opens it in shift, where the engine runs on ``tclk`` and the macros take whatever accesses their select registers ask for. In capture the gate follows the select as in functional mode, so the weight read launched at a controller's first pulse is captured at its second.
+
+The selects are high in these shares of the core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - selected for
+     - share of cycles at the full sample rate
+     - share on the sustained workload run
+   * - weight bank (4)
+     - one read per vector, and AHB accesses in free cycles
+     - 46.3% (491.52 / 1062.5)
+     - 32.5%
+   * - floor table (2)
+     - 16 prefetch reads and up to 16 read-modify-writes per window, and AHB accesses
+     - up to 48 of 4,427 cycles (1.1%)
+     - 0.66% and 0.70%
+   * - history bank (4)
+     - one row written per window, and AHB reads
+     - 1 of 4,427 cycles
+     - 0.08%
+
+Each macro's view gives 2.87 mW of clock power when it is clocked in every cycle, so on the workload the gates save about 7.7 mW in the weight banks, 5.7 mW in the floor tables and 11.4 mW in the history banks. The gate stands by the macro's clock pin in place of the buffer that the tree would put there, so the macro's insertion delay stays within the budget above.
+
 Resets
 ------
 

@@ -85,12 +85,14 @@ module lbt_beam_unit
   assign bank_address = vector_valid ? {beam_select, vector_subband} : access_address;
 
   lbt_weight_ram u_bank (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .write      (bank_write),
-    .address    (bank_address),
-    .write_data (access_write_data),
-    .read_data  (bank_read_data)
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .enable      (bank_enable),
+    .write       (bank_write),
+    .address     (bank_address),
+    .write_data  (access_write_data),
+    .read_data   (bank_read_data)
   );
 
   // Sequencing

@@ -606,12 +606,14 @@ module lbt_decision
     end
 
     lbt_floor_ram u_floor (
-      .clk        (clk),
-      .enable     (table_enable),
-      .write      (table_write),
-      .address    (table_address),
-      .write_data (table_write_data),
-      .read_data  (floor_read_data[t])
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .enable      (table_enable),
+      .write       (table_write),
+      .address     (table_address),
+      .write_data  (table_write_data),
+      .read_data   (floor_read_data[t])
     );
   end
 
@@ -646,12 +648,14 @@ module lbt_decision
     end
 
     lbt_history_ram u_history (
-      .clk        (clk),
-      .enable     (bank_enable),
-      .write      (bank_write),
-      .address    (bank_address),
-      .write_data (g_log_row[k].row),
-      .read_data  (history_read_data[k])
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .enable      (bank_enable),
+      .write       (bank_write),
+      .address     (bank_address),
+      .write_data  (g_log_row[k].row),
+      .read_data   (history_read_data[k])
     );
   end
 

@@ -1,6 +1,8 @@
 // Noise-floor table, one fakeram7_256x32: read data follows the read edge and holds until the next access
 module lbt_floor_ram (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,8 +10,20 @@ module lbt_floor_ram (
   output logic [31:0] read_data
 );
 
+  // The macro's view charges energy on every clock edge, so its clock runs only in the cycles in
+  // which it is selected. In shift the gate is open like every other, since the engine runs on tclk.
+  logic ram_clk;
+
+  lbt_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_256x32 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
