@@ -38,7 +38,8 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETUP) $(SETTINGS)/synt
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   $(SETTINGS)/placement.tcl flow/place_global.tcl flow/place_repair.tcl flow/report.tcl scripts/region_density.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
-  $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl scripts/clock_report.tcl constraints/capture.sdc
+  $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl scripts/clock_report.tcl constraints/capture.sdc \
+  flow/scan_order.tcl flow/scan_stitch.tcl
 REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl flow/repair_ports.tcl constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
@@ -105,8 +106,11 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.md5
 
 $(BUILD_DIR)/3_place.sdc: $(BUILD_DIR)/3_place.odb
 
+# The chains are stitched again on the finished tree, in a session of their own, and the chain
+# list for test is rewritten with them
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.md5
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
+	$(OPENROAD) -log $(LOGS)/4_cts_scan_order.log flow/scan_order.tcl
 
 $(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.md5
 	$(OPENROAD) -log $(LOGS)/4_repair.log flow/repair.tcl
@@ -201,8 +205,17 @@ $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl flow/physical_o
 	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
 	@touch $@
 
+# The Liberty views get their supply pins after write_timing_model, which writes none
+HANDOFF_CORNERS := SS TT FF
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/%.done): $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl \
+  flow/physical_only.tcl scripts/liberty_pg_pins.py
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
+	python3 scripts/liberty_pg_pins.py add $* $(HANDOFF_DIR)/$(TOP)_$$(tr A-Z a-z <<< $*).lib
+	@touch $@
+
 # Each view read back once in the tool that uses it
-handoff-check: handoff scripts/handoff_check.sh scripts/handoff_check.tcl
+handoff-check: handoff scripts/handoff_check.sh scripts/handoff_check.tcl scripts/liberty_pg_pins.py
 	bash scripts/handoff_check.sh $(HANDOFF_DIR) 2>&1 | tee $(LOGS)/handoff_check.log
 
 # Sign-off: the block rebuilt to GDS from the committed files, the signoff command, and the

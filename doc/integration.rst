@@ -167,6 +167,8 @@ The abstract has the pins, the supply straps, and one obstruction over the whole
 
 The timing views are written from the functional constraints without their driving cells, because the view generator would otherwise count the port's driver into every arc. Each corner is written in a session with only that corner loaded, so that the fast view keeps the fast clock-to-output delays. The SRAM macros have typical views only, so every corner's view is built on their typical timing. In the views ``test_mode``, ``scan_en``, ``htrans[0]`` and ``tclk`` have no arc, because functional mode ties the first two, never reads the third, and clocks only the controllers' own registers with ``tclk``.
 
+Each timing view carries the supplies as the kit's Liberty does: a ``voltage_map`` for ``VDD`` at the corner's nominal supply (0.63 V at SS, 0.7 V at TT, 0.77 V at FF) and for ``VSS`` at 0 V, the ``pg_pin`` groups ``VDD`` (``primary_power``) and ``VSS`` (``primary_ground``), and ``related_power_pin : VDD`` and ``related_ground_pin : VSS`` on every signal pin and bus. The view generator writes none of these and gives ``VDD`` and ``VSS`` as plain input pins, so the hand-off rule adds them with ``scripts/liberty_pg_pins.py``, which notes this in the first line of each view. The read-back checks them in every view. It also builds two bad copies of the SS view, one stripped of every supply group and one without the related ground pin of ``scan_en``, and fails unless the check rejects both.
+
 The kit has one set of extraction rules, so the one SPEF serves every corner, and a timer reads the same file for each. The mode SDCs are written by the timer after each mode's constraints are read on the final database. The port budgets appear in them as plain numbers, each referred to one register clock pin near the mean arrival (``-reference_pin``), so they apply to the block's own netlist. The writer prints some values slightly low (941 ps as 940.9999 ps, 2034.5 ps as 2034.4999 ps).
 
 Open items
@@ -174,10 +176,11 @@ Open items
 
 These points of r13 and of its hand-off views stand:
 
-- In shift mode, OpenSTA leaves endpoints without a clock when ``scan_en`` is held at 1 at its port (11,676 on r12: 8,093 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 20 ``scan_out`` ports). With ``scan_en`` at 1 it takes the conditional clock arcs of the kit's ``ICG`` views, which are falling edges only, in place of the default arc, so the rising ``tclk`` edge stops at the RTL clock gates and the registers behind them have no active edge. The sign-off's constrained check counts no such endpoint. A chip-level run of OpenSTA in shift mode should hold the scan flops' SE pins at 1 in place of the port, as the hand-off read-back and the flow's repair at the scan inputs do. With that, the shift constraints read back on the final netlist with ``check_setup`` clean.
+- In shift mode, OpenSTA with the kit's Liberty leaves every register behind an RTL clock gate untimed when ``scan_en`` is held at 1 at its port, as the shift constraints hold it. On the release 1.0 build, ``check_setup`` then finds no unclocked register but 11,676 unconstrained endpoints (8,094 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 19 ``scan_out`` ports), and only 2,045 of the 10,391 ``SI`` pins have a setup and a hold slack (the other 252 are not listed, but no timed path reaches them). The cause is in the kit's ``ICG`` views, not in the timing session. Each view has two conditional falling ``CLK`` to ``GCLK`` arcs and one default arc, which is the only one with a rising edge. With ``SE`` at 1 the condition ``(ENA) + (!ENA * SE)`` is true, so OpenSTA turns off the default arc and only the falling edge of ``tclk`` passes the gate. We timed the final database in one-corner OpenROAD sessions that each differed from the first in one setting (two corners with ``define_corners`` as in the flow, the netlist read from Verilog, the flavours read RVT first, no SPEF, ideal clocks, the FF corner), and every one gave the same 11,676 and 2,045. Turning off OpenSTA's default-arc rule (``sta_cond_default_arcs_enabled`` 0) leaves 10,284 register clock pins without a clock. The sign-off's timing reads its own copies of the kit's ``SEQ`` files, in which the ``ICG`` cells' first falling arc has no condition. With those copies the same session has no unconstrained endpoint, times all 10,391 ``SI`` pins, and gives the sign-off's worst shift hold at SS (18.0 ps at ``u_energy/snapshot_inverted[919]_reg/SI``).
+
+  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell), so that the gates' ``SE`` pins stay free. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On the delivered views at SS this gives ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again. Note that the port budgets in ``lbt_engine.shift.sdc`` were written in a session where the gated registers had no active edge, so their reference pins are chosen among the other registers (``scan_in[19]`` refers to ``u_energy/g_beam[1].square_sum[23]_reg/CLK``, where the sign-off uses ``u_beamformer/vector_iq[53]_reg/CLK``). Paths from the scan ports can differ from the sign-off's for this reason. The worst ``SI`` hold of the read-back, 13.6 ps at ``u_decision/entry_threshold[0][13]_reg/SI`` from ``scan_in[19]``, is 32.6 ps in the sign-off.
 - Hold at FF is met by 0.9 ps, on the history bank address input ``u_decision/g_history[0].u_history/u_ram/addr_in[3]``, in every mode.
 - The Liberty views cover functional mode only. Shift and capture are timed at the chip level only through the netlist, the SPEF and the mode SDCs.
-- The Liberty views list ``VDD`` and ``VSS`` as plain input pins, with no ``pg_pin`` group.
 - The SRAM macros have no slow or fast timing view.
 
 Test

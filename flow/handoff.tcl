@@ -52,7 +52,8 @@ if {$view in {func shift capture}} {
 # Liberty view of one corner in functional mode
 # write_timing_model would count the port driver's cell into every arc, so the driving cells of
 # the SDC are not applied here. One corner a session, since with several loaded the fast view
-# takes the slow corner's clock-to-output.
+# takes the slow corner's clock-to-output. The writer gives VDD and VSS as plain input pins, and
+# the hand-off rule turns them into pg_pin groups afterwards (scripts/liberty_pg_pins.py).
 if {$view ni {SS TT FF}} {
   error "unknown view $view"
 }

@@ -326,9 +326,23 @@ proc scan_stitch {} {
     utl::error FLW 918 "scan stitch: $tied scan flops have SI tied or undriven after stitching"
   }
 
-  # Chain list for the shift simulation. Each SDFH inverts, so parity is the length modulo 2.
+  set list_file [scan_write_chain_list $chains]
+  dict for {port entry} [lsort -stride 2 -integer $chains] {
+    lassign $entry domain chain
+    set length [llength $chain]
+    set head [lindex $chain 0]
+    utl::report [format "scan stitch: chain %2d %-8s %4d flops, head %s%s" $port $domain $length \
+      [scan_plain_name $head] [expr {[scan_on_root $head $domain] ? "" : " (behind a clock gate)"}]]
+  }
+  utl::report [format "scan stitch: %d chains, %.0f um of chain wiring by Manhattan distance, list in %s" \
+    [dict size $chains] $wire_length $list_file]
+}
+
+# Chain list for the shift simulation. Each SDFH inverts, so parity is the length modulo 2.
+proc scan_write_chain_list {chains} {
   set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/lbt_engine"}]
-  set out [open $build_dir/scan_chains.txt w]
+  set file $build_dir/scan_chains.txt
+  set out [open $file w]
   puts $out "# chain domain length parity, then the flops from scan_in to scan_out"
   puts $out "# parity 1: scan_out gives the complement of the bit shifted into scan_in length cycles earlier"
   dict for {port entry} [lsort -stride 2 -integer $chains] {
@@ -338,13 +352,12 @@ proc scan_stitch {} {
     foreach inst $chain {
       puts $out "  [scan_plain_name $inst]"
     }
-    set head [lindex $chain 0]
-    utl::report [format "scan stitch: chain %2d %-8s %4d flops, head %s%s" $port $domain $length \
-      [scan_plain_name $head] [expr {[scan_on_root $head $domain] ? "" : " (behind a clock gate)"}]]
   }
   close $out
-  utl::report [format "scan stitch: %d chains, %.0f um of chain wiring by Manhattan distance, list in %s" \
-    [dict size $chains] $wire_length $build_dir/scan_chains.txt]
+  return $file
 }
 
-scan_stitch
+# The re-order after the clock tree sources this file for its procs alone
+if {![info exists ::scan_stitch_procs_only]} {
+  scan_stitch
+}

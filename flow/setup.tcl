@@ -65,11 +65,13 @@ proc set_flow_layers {} {
   set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 }
 
-# Shift constraints with every chain timed. With scan_en held at 1 the kit's clock gates pass only
-# falling edges in OpenSTA, so the registers behind them go untimed. Here the scan flops' SE pins
-# are held at 1 instead and the gates' SE left free. The scan flops' D hold checks stay active in
-# this view, which showed 1,711 hold misses on one repaired placement, so only the scan input pass
-# uses it.
+# Shift constraints with every chain timed. With scan_en held at 1 at its port, the condition of
+# the kit's ICG arcs is true and OpenSTA turns off their default arc, the only one with a rising
+# edge, so the registers behind a clock gate get no active edge. On the release 1.0 final database
+# shift.sdc as it stands left 11,676 unconstrained endpoints and timed 2,045 of 10,391 SI pins, in
+# one-corner and two-corner sessions alike. Here the scan flops' SE pins are held at 1 instead and
+# the gates' SE left free. The scan flops' D hold checks stay active in this view, which showed
+# 1,711 hold misses on one repaired placement, so only the scan input pass uses it.
 proc load_shift_sdc {file} {
   global mode_pin_max_delay_ps
   read_sdc_strict $file

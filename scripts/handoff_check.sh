@@ -16,7 +16,7 @@ fail() {
   exit 1
 }
 
-for tool in openroad yosys tclsh timeout; do
+for tool in openroad yosys tclsh timeout python3 sed awk; do
   command -v "$tool" >/dev/null || fail "missing tool: $tool"
 done
 [[ -n "${FLOW_HOME:-}" ]] || fail "FLOW_HOME is not set"
@@ -85,6 +85,48 @@ grep -E '^ +[0-9]+ cells$' "$work/netlist.log" | tail -n 1
 
 for mode in "${modes[@]}"; do
   HANDOFF_CHECK=mode HANDOFF_MODE=$mode run "mode_$mode" "${openroad_check[@]}"
+done
+
+# Supply pins of the Liberty views, which OpenSTA has read above
+supply_check=(python3 "$root/scripts/liberty_pg_pins.py" check)
+for corner in "${corners[@]}"; do
+  name=supply_${corner,,}
+  if "${supply_check[@]}" "$handoff/${top}_${corner,,}.lib" > "$work/$name.log" 2>&1; then
+    echo "$name: PASS"
+    cat "$work/$name.log"
+  else
+    echo "$name: FAIL (log $work/$name.log)"
+    head -n 5 "$work/$name.log"
+    failed+=("$name")
+  fi
+done
+
+# Copies of the SS view without the supply groups, and without one pin's related ground, which
+# the supply check must reject by name
+good=$handoff/${top}_ss.lib
+stripped=$work/${top}_ss_no_supply.lib
+sed -e '/voltage_map *(/d' -e '/related_power_pin *:/d' -e '/related_ground_pin *:/d' -e '/pg_pin *(/,/}/d' "$good" > "$stripped"
+one_pin=$work/${top}_ss_scan_en_no_ground.lib
+awk '/pin\("scan_en"\)/ { inside = 1 } inside && /related_ground_pin/ { inside = 0; next } { print }' "$good" > "$one_pin"
+negatives=("$stripped|no pg_pin VDD" "$one_pin|pin scan_en: no related_ground_pin")
+for negative in "${negatives[@]}"; do
+  file=${negative%%|*}
+  expected=${negative#*|}
+  name=supply_negative_$(basename "$file" .lib)
+  "${supply_check[@]}" "$file" > "$work/$name.log" 2>&1
+  status=$?
+  if cmp -s "$good" "$file"; then
+    echo "$name: FAIL (the bad copy equals the view)"
+    failed+=("$name")
+  elif [[ $status -ne 1 ]] || grep -q '^Traceback' "$work/$name.log"; then
+    echo "$name: FAIL (exit $status on $file, log $work/$name.log)"
+    failed+=("$name")
+  elif grep -qF "$expected" "$work/$name.log"; then
+    echo "$name: PASS (rejected as expected: $(grep -F "$expected" "$work/$name.log" | head -n 1))"
+  else
+    echo "$name: FAIL (rejected, but without \"$expected\", log $work/$name.log)"
+    failed+=("$name")
+  fi
 done
 
 if [[ ${#failed[@]} -gt 0 ]]; then

@@ -146,23 +146,71 @@ link_design $top
 read_spef $handoff_dir/$top.spef
 read_sdc $handoff_dir/$top.$mode.sdc
 
-# OpenSTA passes no rising edge through a kit clock gate whose SE pin is held at 1, so in shift
-# mode it leaves every register behind a gate unclocked, while other timers clock them. The
-# check therefore moves scan_en's constant from the port to the scan flops' SE pins, which
-# leaves the gates' SE pins free and the shift paths as the SDC states them.
+# Endpoints left unconstrained, and the scan inputs with both a setup and a hold slack
+proc unconstrained_endpoints {report} {
+  check_setup -unconstrained_endpoints -verbose > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
+    return $count
+  }
+  if {[string trim $text] ne ""} {
+    error "unparsed check_setup report $report"
+  }
+  return 0
+}
+
+proc timed_pins {pins} {
+  set timed 0
+  foreach pin $pins {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $setup] && [string is double -strict $hold] && abs($setup) < 1e20 && abs($hold) < 1e20} {
+      incr timed
+    }
+  }
+  return $timed
+}
+
+# With scan_en held at 1 at its port, the conditional GCLK arcs of the kit's ICG views are true,
+# so OpenSTA turns off their default arc, the only one with a rising edge, and the registers
+# behind a clock gate see tclk fall only. No session setting changes this. The check counts what
+# the SDC as it stands leaves untimed, then holds scan_en at the scan flops' SE pins in place of
+# the port, which leaves the gates' SE pins free, and requires every scan input timed.
 set check_note ""
 if {$mode eq "shift"} {
   set scan_enable [get_ports scan_en]
   if {[llength $scan_enable] != 1} {
     error "no port scan_en in the netlist"
   }
-  unset_case_analysis $scan_enable
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
   if {[llength $scan_flops] == 0} {
     error "no scan flops in the netlist"
   }
+  set scan_inputs [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
+  if {[llength $scan_inputs] != [llength $scan_flops]} {
+    error "[llength $scan_flops] scan flops but [llength $scan_inputs] SI pins"
+  }
+
+  # As delivered, which must show the untimed chains to the counts below
+  set plain_unconstrained [unconstrained_endpoints $work/unconstrained_shift_as_delivered.txt]
+  set plain_timed [timed_pins $scan_inputs]
+  puts "shift SDC as delivered: $plain_unconstrained unconstrained endpoints, $plain_timed of [llength $scan_inputs] SI pins timed"
+  if {$plain_unconstrained == 0 || $plain_timed == [llength $scan_inputs]} {
+    error "the shift SDC as delivered times every chain, so the ICG arcs no longer cut tclk and the SE-pin hold here is out of date"
+  }
+
+  unset_case_analysis $scan_enable
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  set check_note [format ", scan_en held at the SE pins of %d scan flops" [llength $scan_flops]]
+  set unconstrained [unconstrained_endpoints $work/unconstrained_shift.txt]
+  set timed [timed_pins $scan_inputs]
+  if {$unconstrained > 0 || $timed != [llength $scan_inputs]} {
+    error "with scan_en at the SE pins, $unconstrained unconstrained endpoints and $timed of [llength $scan_inputs] SI pins timed"
+  }
+  set worst_hold [tcl::mathfunc::min {*}[lmap pin $scan_inputs { get_property $pin slack_min }]]
+  set check_note [format ", scan_en held at the SE pins of %d scan flops: every SI pin timed, worst SI hold %.1f ps (as delivered: %d unconstrained endpoints, %d SI pins timed)" \
+    [llength $scan_flops] $worst_hold $plain_unconstrained $plain_timed]
 }
 
 set setup_report $work/check_setup_$mode.txt

@@ -32,3 +32,10 @@ set trunk_spacing 150.0
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
 set macro_pin_buffer BUFx12f_ASAP7_75t_SL
+
+# Scan re-order on the built tree: the branches below a tree cell, and the flops of a leaf, are
+# taken earliest first within these windows of fast-corner arrival, the nearest first inside one
+set scan_order_branch_window_ps 5.0
+set scan_order_leaf_window_ps 1.0
+# Chain heads are taken only from flops with at least this setup slack at their QN pin
+set scan_order_head_setup_slack_ps 150.0
