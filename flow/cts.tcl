@@ -273,6 +273,82 @@ foreach {port_name output_gate} $clock_controllers {
   puts "Root buffers taken out below $output_gate: [llength $roots]"
 }
 
+# The builder puts a branch buffer at the centre of its sinks, which can lie well off the way from
+# the output gate to them: on one placement the gate tree's branch stood 58 um north of the gate and
+# 91 um from the leaves south-east of it, and the threshold registers behind those leaves ended
+# 22 ps over the insertion budget. A branch whose loads are all leaf buffers or clock gates is
+# moved to the point that gives its farthest load the shortest way from the output gate, and of
+# those points to the one with the least wire. The leaves are then balanced by the padding below.
+proc load_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    # Dummy loads of the builder stay where they are
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {![regexp {^(BUF|ICG)} $master]} {
+      return {}
+    }
+    if {[string match BUF* $master] && ![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list $x $y]
+  }
+  return $points
+}
+
+proc best_branch_point {root points step} {
+  lassign $root root_x root_y
+  set xs [concat $root_x [lmap point $points { lindex $point 0 }]]
+  set ys [concat $root_y [lmap point $points { lindex $point 1 }]]
+  set best {}
+  for {set x [tcl::mathfunc::min {*}$xs]} {$x <= [tcl::mathfunc::max {*}$xs]} {incr x $step} {
+    for {set y [tcl::mathfunc::min {*}$ys]} {$y <= [tcl::mathfunc::max {*}$ys]} {incr y $step} {
+      set trunk [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      set longest 0
+      set wire $trunk
+      foreach point $points {
+        set length [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        set longest [expr {max($longest, $length)}]
+        incr wire $length
+      }
+      set cost [list [expr {$trunk + $longest}] $wire]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
+          || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best [concat $cost $x $y]
+      }
+    }
+  }
+  return [lrange $best 2 3]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach {port_name output_gate} $clock_controllers {
+  set gate [$block findInst $output_gate]
+  set root [lrange [[$gate findITerm GCLK] getAvgXY] 1 2]
+  foreach iterm [[output_net $gate] getITerms] {
+    set branch [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$branch getMaster] getName]]} {
+      continue
+    }
+    set points [load_points [output_net $branch]]
+    if {[llength $points] == 0} {
+      continue
+    }
+    lassign [best_branch_point $root $points $dbu] x y
+    lassign [$branch getLocation] old_x old_y
+    $branch setLocation $x $y
+    puts [format "Branch %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" [$branch getName] \
+      [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+detailed_placement
+
 # Every gated branch keeps the root buffer that the builder gives it, so that each register stands
 # the same number of levels below the output gate whether or not an RTL gate is one of them. An
 # earlier version took the root buffer out of the latest gated branches, which depended on the
