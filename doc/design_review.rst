@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, and rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, and rows R28 to R33 from the release 1.0 build and the layouts of release 1.1. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,33 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The hold repair after the tree and the ECO stage cover the macro inputs, and hold buffers on the history write data are expected.
      - sign-off hold at FF in func and capture; clock report at the macro pins
+   * - R28
+     - The chains were stitched by location after global placement, before the tree existed, so neighbours often stood on different leaves and gated branches. On the repaired release 1.0 database 3,625 of its 4,549 hold buffers fed a scan input, because the capturing flop was clocked later than the launching one.
+     - moderate
+     - The chains are stitched again on the built tree: in order of arrival within a leaf and within a gate's subtree, and from the latest flop of one subtree to the earliest of the next. Domains, ports, lengths and heads keep their rules, and the chain list is rewritten.
+     - hold buffer count after repair; scan shift simulation; ``scripts/scan_chains.tcl`` on the final database
+   * - R29
+     - Every macro drew its full clock power whatever its traffic (about 2.9 mW each, 29.9 mW of the 64.3 mW of release 1.0), since no macro clock was ever stopped.
+     - moderate
+     - Macro clock gates (R26).
+     - sign-off power with the goal of 40 mW
+   * - R30
+     - 24.2% of the cells were SLVT, and the cells' leakage at SS was 2.03 mW, although many SLVT cells stood on paths with slack to spare after routing.
+     - minor
+     - A flow stage after the ECO stage moves cells off SLVT where the extracted slack allows, with its margin taken from the difference between the flow's timing and sign-off's.
+     - sign-off power with the leakage goal; sign-off slack in every mode
+   * - R31
+     - A chip-level OpenSTA run of the delivered shift constraints with the kit's Liberty times only 2,045 of the 10,391 scan inputs, because with ``SE`` at 1 the kit's ``ICG`` views turn off their only rising clock arc. The hand-off notes had put this down to a setting of the timing session.
+     - moderate
+     - The integration notes say what a chip-level run must set (``scan_en``'s constant on the scan flops' ``SE`` pins), and the read-back does so and fails unless every scan input is timed.
+     - ``make handoff-check``
+   * - R32
+     - The timing views listed ``VDD`` and ``VSS`` as plain input pins, with no ``pg_pin`` groups or related supply pins, which a power-aware chip flow rejects.
+     - minor
+     - The hand-off rule adds a ``voltage_map``, the ``pg_pin`` groups and related supply pins to every signal pin, and the read-back checks them and rejects two stripped copies.
+     - ``make handoff-check``
+   * - R33
+     - The tree builder put the first branch of the clock gates' tree at the centre of its loads, 58 um north of the core controller's output gate and 91 um from the leaves of the threshold registers south-east of it. On the first placement of the gated-macro RTL those registers ended at 352 ps with 82 ps of skew at SS, and the tree stage stopped the build.
+     - serious
+     - A branch below an output gate whose loads are all leaf buffers or clock gates is moved to the point that gives its farthest load the shortest way from the gate.
+     - clock report in the tree stage and on the final layout
