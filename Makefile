@@ -47,12 +47,15 @@ ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl fl
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc $(SETUP) \
   flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_extract.tcl flow/rename_nets.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl flow/settings/eco.tcl
-FINISH_INPUTS := $(BUILD_DIR)/5_eco.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/rename_nets.tcl flow/report.tcl \
+VT_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef constraints/func.sdc constraints/shift.sdc constraints/capture.sdc \
+  $(KIT) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl \
+  flow/report.tcl flow/vt_recover.tcl $(SETTINGS)/vt_recover.tcl
+FINISH_INPUTS := $(BUILD_DIR)/5_vt.odb $(FUNC_SDC) $(SETUP) flow/finish.tcl flow/rename_nets.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/finish.tcl flow/stream.py flow/layout_image.py
 CHECK_INPUTS := $(BUILD_DIR)/3_place.odb $(KIT) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   scripts/check_floorplan.tcl $(wildcard flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place cts repair route eco finish ci-flow check-floorplan eco-null clean-flow FORCE
+.PHONY: synth floorplan place cts repair route eco vt finish ci-flow check-floorplan eco-null clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -61,6 +64,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 repair: $(BUILD_DIR)/4_repair.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
+vt: $(BUILD_DIR)/5_vt.odb
 finish: $(BUILD_DIR)/6_final.odb
 ci-flow: place check-floorplan
 check-floorplan: $(STAMPS)/check_floorplan.pass
@@ -79,7 +83,8 @@ $(STAMPS)/check.md5: $(BUILD_DIR)/3_place.odb
 $(STAMPS)/repair.md5: $(BUILD_DIR)/4_cts.odb
 $(STAMPS)/route.md5: $(BUILD_DIR)/4_repair.odb
 $(STAMPS)/eco.md5: $(BUILD_DIR)/5_route.odb
-$(STAMPS)/finish.md5: $(BUILD_DIR)/5_eco.odb
+$(STAMPS)/vt.md5: $(BUILD_DIR)/5_eco.odb
+$(STAMPS)/finish.md5: $(BUILD_DIR)/5_vt.odb
 
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
@@ -89,6 +94,7 @@ INPUTS_check = $(CHECK_INPUTS)
 INPUTS_repair = $(REPAIR_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_eco = $(ECO_INPUTS)
+INPUTS_vt = $(VT_INPUTS)
 INPUTS_finish = $(FINISH_INPUTS)
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.md5
@@ -142,6 +148,12 @@ $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
 	  rm $(BUILD_DIR)/5_eco_changed; \
 	  sweep=$$((sweep + 1)); \
 	done
+
+# SLVT data cells to LVT or RVT in place, in swap and check sessions of its own (flow/vt_recover.tcl)
+$(BUILD_DIR)/5_vt.odb: $(STAMPS)/vt.md5
+	$(OPENROAD) -log $(LOGS)/5_vt.log flow/vt_recover.tcl
+
+$(BUILD_DIR)/5_vt.spef: $(BUILD_DIR)/5_vt.odb
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.md5
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl

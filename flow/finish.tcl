@@ -5,7 +5,7 @@ source $flow_dir/timing_summary.tcl
 source $flow_dir/settings/finish.tcl
 source $flow_dir/rename_nets.tcl
 
-load_design 5_eco.odb
+load_design 5_vt.odb
 set ::clock_tree_built 1
 load_sdc $func_sdc
 set_propagated_clock [all_clocks]

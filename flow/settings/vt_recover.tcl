@@ -1,0 +1,34 @@
+# Threshold-voltage recovery after the ECO stage
+
+# Slack kept on every endpoint that the swaps move, in ps, per mode. On the released ECO database
+# with its own SPEF, these sessions gave every endpoint's setup and hold slack in func and capture
+# within 0.001 ps of sign-off's, at SS and at FF, so the margin there is that difference rounded up
+# to a whole picosecond. In shift the register paths agree as closely, but the port paths came out
+# apart from sign-off's by one offset a corner, 22.04 ps at SS and 12.20 ps at FF, as their budgets
+# count from the mean tclk arrival at the registers that each view clocks. Shift keeps 23 ps.
+set vt_setup_margin_ps {func 1 capture 1 shift 23}
+set vt_hold_margin_ps {func 1 capture 1 shift 23}
+
+# An endpoint under the margin may lose this much slack, in ps. Slews merge at every cell input,
+# so a swap anywhere in the fan-in cone of a side input moves the path a little. One such path
+# lost 0.005 ps of hold in shift at FF.
+set vt_drift_ps 0.05
+
+# Setup binds at SS in func and capture, so the swaps are tried in func at SS. Every mode is
+# then checked at both corners in sessions of one corner each, since generated clocks can mix
+# corners when several are loaded in one session.
+set vt_swap_mode func
+set vt_check_modes {func capture shift}
+set vt_check_corners {SS FF}
+
+# Rounds of checks and undone swaps, the last of which must undo nothing
+set vt_check_rounds 4
+
+# Clock tree, clock gates and the clock controllers stay SLVT whatever their slack. Any cell with
+# a clock pin in the mode of a session is kept as well.
+set vt_keep_instances {clk* u_occ_*}
+set vt_keep_masters {ICG*}
+
+# Passes of swaps: every candidate to LVT first, then the swapped ones on to RVT with the slack
+# left, since two cells to LVT save more leakage than one to RVT
+set vt_passes {L R}
