@@ -142,3 +142,14 @@ plusargs = ["+test=long_run"]
 top = "lbt_engine_tb"
 files = ["tb/lbt_engine_tb.sv"]
 plusargs = ["+test=reset_stagger"]
+
+# Release 1.1 targets on the sustained workload at SS. The power figure includes the fixed
+# 18 mW that the limits add for the macros' own draw. The macros' leakage from their views is
+# 1.29 mW, so 2.81 mW of leakage leaves 1.52 mW to the cells, 25% below release 1.0's 2.03 mW.
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.81
