@@ -235,7 +235,7 @@ handoff-check: handoff scripts/handoff_check.sh scripts/handoff_check.tcl script
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 CHECKS_DIR := $(BUILD_DIR)/checks
-OWN_CHECKS := check-utilization check-clocks check-vt check-scan check-xprop check-occ
+OWN_CHECKS := check-utilization check-clocks check-vt check-buffers check-scan check-xprop check-occ
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
 
@@ -261,6 +261,12 @@ check-clocks: $(BUILD_DIR)/6_final.odb
 check-vt: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)
 	DB=$< openroad -no_init -no_splash -exit scripts/vt_share.tcl 2>&1 | tee $(CHECKS_DIR)/vt_share.log
+
+# Release 1.1's bounds on hold buffers, all of them and those on the way to a scan input
+check-buffers: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	DB=$< HOLD_BUFFER_LIMIT=1500 SCAN_HOLD_BUFFER_LIMIT=360 openroad -no_init -no_splash -exit scripts/buffer_count.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/buffer_count.log
 
 check-scan: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)

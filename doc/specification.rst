@@ -369,7 +369,7 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the blo
 Test
 ----
 
-Every functional register is a scan flop (``SDFH*``, whose QN output makes chains invert), swapped after the floorplan and stitched by location after global placement. Chains stay within one clock domain, never end on a synchronizer's first stage, and hold at most about 600 flops. The clock controllers' own registers and the reset synchronizers' first stages are the only unscanned registers. In shift mode ``scan_en`` also opens every clock gate, so gated registers load at every ``tclk`` edge and the engine's function in shift is only that of its chains. In capture mode each controller's pulses are generated clocks at its output (``clk_core_capture`` and ``clk_smp_capture``), and the ``hclk`` domain captures on ``tclk``.
+Every functional register is a scan flop (``SDFH*``, whose QN output makes chains invert), swapped after the floorplan and stitched by location after global placement, so that the placed block can be checked. Once the clock tree is built, the chains are stitched again from the tree. Within a leaf, and within a clock gate's subtree, the flops follow in order of clock arrival, and a chain passes from the latest flop of one subtree to the earliest of the next, so a scan input is seldom clocked later than the flop that drives it and needs no hold buffer. Each chain starts at a flop on its domain's root that is clocked no later than the domain's mean and has at least 150 ps of setup slack. The second stitch keeps each chain's domain, port and length, and the chain list for test is written again from it. Chains stay within one clock domain, never end on a synchronizer's first stage, and hold at most about 600 flops. The clock controllers' own registers and the reset synchronizers' first stages are the only unscanned registers. In shift mode ``scan_en`` also opens every clock gate, so gated registers load at every ``tclk`` edge and the engine's function in shift is only that of its chains. In capture mode each controller's pulses are generated clocks at its output (``clk_core_capture`` and ``clk_smp_capture``), and the ``hclk`` domain captures on ``tclk``.
 
 Each controller has one gate for the PLL clock and one for ``tclk``, merged by an AND-OR cell and followed by the output gate, so the PLL clock passes three cells. The ``tclk`` gate's enable is registered on the falling edge of ``tclk``, and each gate opens only after a synchronizer in its own domain has seen the other gate closed, so no runt pulse can pass at either switch. ``test_mode`` low blocks the ``tclk`` leg at the merge without waiting for a ``tclk`` edge, and the PLL clock reaches the output from the fourth PLL edge after ``test_mode`` falls, from any state of the controller. The tester must keep to these rules:
 

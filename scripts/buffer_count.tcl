@@ -86,4 +86,44 @@ if {[llength $unknown]} {
   puts "BUFFER COUNT FAIL"
   exit 1
 }
+# Hold buffers whose buffer tree, through other hold buffers, ends on a scan flop's scan input
+set hold_buffers 0
+set scan_hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {(^|/)hold[0-9]+$} [string map {\\ ""} [$inst getName]]]} {
+    continue
+  }
+  incr hold_buffers
+  set queue [list [[$inst findITerm Y] getNet]]
+  set on_scan_input 0
+  while {[llength $queue] > 0 && !$on_scan_input} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {(^|/)hold[0-9]+$} [string map {\\ ""} [$load getName]]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      } elseif {[string match SDFH* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        set on_scan_input 1
+        break
+      }
+    }
+  }
+  incr scan_hold_buffers $on_scan_input
+}
+puts "buffer_count: $hold_buffers hold buffers, $scan_hold_buffers of them on the way to a scan input"
+
+# Limits of the caller, if any
+foreach {variable count what} [list HOLD_BUFFER_LIMIT $hold_buffers "hold buffers" \
+    SCAN_HOLD_BUFFER_LIMIT $scan_hold_buffers "hold buffers to scan inputs"] {
+  if {[info exists ::env($variable)] && $count > $::env($variable)} {
+    fail "$count $what, over the limit of $::env($variable)"
+  }
+}
 puts "BUFFER COUNT PASS"

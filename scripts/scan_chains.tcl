@@ -257,7 +257,33 @@ if {[llength $problems]} {
   exit 1
 }
 
+# Chain wiring between consecutive flops by Manhattan distance between their centres, in um
+set instances [dict create]
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    dict set instances [plain_name $inst] $inst
+  }
+}
+
+proc chain_length {names} {
+  global instances
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length 0.0
+  set previous {}
+  foreach name $names {
+    set box [[dict get $instances $name] getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {$previous ne ""} {
+      set length [expr {$length + (abs([lindex $centre 0] - [lindex $previous 0]) \
+        + abs([lindex $centre 1] - [lindex $previous 1])) / $dbu}]
+    }
+    set previous $centre
+  }
+  return $length
+}
+
 # Chain list
+set wiring 0.0
 set out [open $out_file w]
 puts $out "# chain scan_in scan_out length domain parity, then the flops from scan_in to scan_out (scripts/scan_chains.tcl on [file tail $db_file])"
 set flop_count 0
@@ -268,9 +294,12 @@ dict for {chain traced} $chains {
     puts $out "  $name"
   }
   incr flop_count [llength $flops]
-  puts [format "scan chains: chain %2d %-8s %4d flops, parity %d" $chain [dict get $traced domain] [llength $flops] \
-    [dict get $traced parity]]
+  set length [chain_length $flops]
+  set wiring [expr {$wiring + $length}]
+  puts [format "scan chains: chain %2d %-8s %4d flops, parity %d, %.0f um between flops" $chain \
+    [dict get $traced domain] [llength $flops] [dict get $traced parity] $length]
 }
 close $out
 puts "scan chains: $chain_count chains, $flop_count flops and $repeater_count buffers or inverters, flops as in $stitch_file; list in $out_file"
+puts [format "scan chains: %.0f um of chain wiring between flops by Manhattan distance" $wiring]
 puts "SCAN CHAINS PASS"
