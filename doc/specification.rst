@@ -366,6 +366,8 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the block's supply pins, onto which the chip's upper mesh drops. The straps over each weight bank are at least as dense as over logic, since each weight bank draws 3 mW and each history or floor macro 1 mW. Static IR drop stays within 3% of 0.63 V (19 mV) on each rail at the slow corner.
 
+Each macro's clock runs only in the cycles in which it is selected (clock section). Synthesis and repair use SLVT cells where timing needs them, and after the ECO stage every SLVT data cell whose paths keep their margin on the extracted layout moves to LVT or RVT, which has the same footprint, so no wire moves. The clock tree, its gates and the controllers stay SLVT.
+
 Test
 ----
 

@@ -191,3 +191,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit eec4642. It follows the first freeze (8647b70, the RTL of r09) with three changes, each with its reason: the bridge's toggles clear on the core reset alone, because the new ``reset_stagger`` run replayed a write when ``hresetn`` began within 9 ns before the core reset ended; the beam units register only the carry-save bits that can change, because r09's netlist held flops with a tied D; and the synchronizer that carried ``hresetn`` into the core, which nothing uses any more, is gone. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the other function checks. The outline for 54% comes from r09's areas (specification, floorplan section).
+
+For release 1.1 the RTL is frozen again at commit da7c8e6, whose one change is a clock gate in each SRAM wrapper, enabled by the macro's select. The reason is release 1.0's sign-off power, in which the ten macros drew 29.98 mW from their views whatever their traffic (run record r15). The locked bench, mutants, coverage and the four-state reset and controller simulations passed on it before it was frozen, and sign-off's equivalence checks passed on the release build r16. The outline stays as it was.
