@@ -177,10 +177,51 @@ proc scan_chain_output {port} {
     if {![scan_is_buffer $driver]} {
       break
     }
+    # A buffer that also drives logic stays on its net, and the sink is moved off it instead
+    set buffered [[$inst findITerm A] getNet]
+    if {[$buffered getBTermCount] + [llength [scan_loads $buffered]] > 1} {
+      return [$inst findITerm A]
+    }
     set sink [$inst findITerm A]
     set net [$sink getNet]
   }
   utl::error FLW 923 "scan order: scan_out\[$port\] is reached from no scan flop through buffers"
+}
+
+# Driver of every logic input, traced back through buffers, keyed by the input. Scan inputs, clock
+# pins and the buffers' own inputs are left out, so a stitch that keeps the function keeps this map.
+proc scan_logic_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI CLK clk}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set source none
+      for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[$net getBTermCount] > 0 && [scan_driver $net] eq ""} {
+          set source [[lindex [$net getBTerms] 0] getName]
+          break
+        }
+        set driver [scan_driver $net]
+        if {$driver eq ""} {
+          break
+        }
+        if {![scan_is_buffer $driver] && ![string match HB* [[[$driver getInst] getMaster] getName]]} {
+          set source "[scan_plain_name [$driver getInst]]/[[$driver getMTerm] getName]"
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      dict set drivers "[scan_plain_name $inst]/[[$iterm getMTerm] getName]" $source
+    }
+  }
+  return $drivers
 }
 
 # Flops of a node of the tree in order: its own flops, then its children, each taken from the
@@ -289,6 +330,7 @@ proc scan_order {} {
   }
 
   set before [scan_trace_chains]
+  set logic_before [scan_logic_drivers]
   set traced 0
   dict for {port entry} $before {
     incr traced [llength [lindex $entry 1]]
@@ -447,6 +489,19 @@ proc scan_order {} {
       incr removed
     }
   }
+
+  # The stitch must leave every logic input on the driver it had
+  set logic_after [scan_logic_drivers]
+  set changed {}
+  dict for {pin source} $logic_before {
+    if {![dict exists $logic_after $pin] || [dict get $logic_after $pin] ne $source} {
+      lappend changed $pin
+    }
+  }
+  if {[llength $changed] > 0} {
+    utl::error FLW 929 "scan order: [llength $changed] logic inputs changed driver, such as [lrange $changed 0 4]"
+  }
+  utl::report "scan order: [dict size $logic_before] logic inputs keep their drivers"
 
   set after [scan_trace_chains]
   dict for {port entry} $chains {
