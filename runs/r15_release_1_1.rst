@@ -1,7 +1,7 @@
-r15 and r16: release 1.1, power and area recovery
-==================================================
+r15 to r17: release 1.1, power and area recovery
+================================================
 
-Release 1.0 (r14) spent power and area that the block does not need. Its sign-off power on the sustained workload was 64.31 mW, of which the ten SRAM macros drew 29.98 mW from their Liberty views (2.99 to 3.02 mW each, whatever their traffic) and the limits add 18 mW for the macros' stated draw. Its repaired database held 4,549 hold buffers, 3,625 of them on the way to a scan input, and 24.2% of its cells were SLVT. Release 1.1 recovers these, and mends two hand-off views. r15 was the working build of the new RTL, rebuilt stage by stage as each change landed. r16 is the release build, ``make signoff RECORD=1`` in an empty build folder.
+Release 1.0 (r14) spent power and area that the block does not need. Its sign-off power on the sustained workload was 64.31 mW, of which the ten SRAM macros drew 29.98 mW from their Liberty views (2.99 to 3.02 mW each, whatever their traffic) and the limits add 18 mW for the macros' stated draw. Its repaired database held 4,549 hold buffers, 3,625 of them on the way to a scan input, and 24.2% of its cells were SLVT. Release 1.1 recovers these, and mends two hand-off views. r15 was the working build of the new RTL, rebuilt stage by stage as each change landed. r16 was the first ``make signoff RECORD=1`` in an empty build folder, and it failed, as told below. r17 is the release build.
 
 Macro clock gates
 -----------------
@@ -76,3 +76,12 @@ Hand-off views
 The shift read-back had put its 11,676 untimed endpoints down to a setting of the timing session. One-corner OpenROAD sessions on release 1.0's final database, each differing in one setting (two corners, the netlist from Verilog, the Liberty order, no SPEF, ideal clocks, the FF corner), all gave the same 11,676 unconstrained endpoints and 2,045 of 10,391 scan inputs timed. The cause is in the kit's ``ICG`` views: with ``SE`` at 1 the condition of their two falling arcs is true, and OpenSTA turns off the default arc, the only one with a rising edge. Sign-off reads its own copies of those views. A chip-level run must therefore hold the scan flops' ``SE`` pins in place of the port, and the read-back now does so and fails unless every scan input is timed. The flow's shift view with the ``SE`` pins held is still needed, and only the port repair uses it.
 
 The timing views now carry a ``voltage_map``, the ``pg_pin`` groups ``VDD`` and ``VSS`` and related supply pins on every signal pin, added after ``write_timing_model`` by ``scripts/liberty_pg_pins.py``. The read-back checks them and rejects a copy stripped of the groups and a copy without ``scan_en``'s related ground pin.
+
+r16: what sign-off found
+------------------------
+
+r16 ran ``make signoff RECORD=1`` at commit 67ab967 in an empty build folder, on 8 threads. Its checkout was moved to cc0eb16 and then a8f1535 while it routed, before its threshold-voltage stage, for the two fixes of that stage above. The sub-make of the sign-off step then ran the repair stage again, since a repair-stage report script had changed, and wrote a database identical to the first byte for byte, so no later stage ran again. Sign-off failed on two causes.
+
+Function. Equivalence found 22 registers of beam 0's carry-save stage whose next state differed from the synthesised netlist, and every gate-level run of the final netlist failed (``BENCH FAIL at 7573.910 ns: decision 0: grant_mask 8282...``, expected ``d2d2...``). The fan-in of ``g_beam[0].u_unit.g_round[0].carry_now[13]_reg`` had 63 start points after placement and 64 after the tree stage, the new one ``g_beam[2].u_unit/first_half_reg``. The scan order moves the pin that takes a chain's last flop to ``scan_out``, and it had taken the first buffer on that way, ``wire17048``, a placement repair buffer that also fed beam 0's multiplier logic. Moving its input to beam 2's register changed beam 0's logic. The pin moved is now the port or a buffer that drives only the way to it, and the session records the driver of every logic input, traced through buffers, before the stitch and stops if any differs after it (126,613 inputs on this block). A session that moved one input of beam 0 onto beam 2's ``first_half_reg``, as r16's stitch did, gave exactly that input as changed.
+
+Shift hold at the ports. Sign-off found hold at FF in shift of -4.0 ps at ``hresp`` and 28 output ports under zero, where the ECO stage's shift pass had seen +4.9 ps and left the mode alone. Both views measure a port from a register clock pin near the mean clock arrival, which the SDC picks when it is read. The flow read the shift SDC with ``scan_en`` held at its port, so the kit's clock gates passed no rising edge and the pick left out every gated register: it took ``g_round[1].carry_before[13]_reg`` at 221.9 ps, where sign-off took ``g_threshold[8].value[18]_reg`` at 230.8 ps. The ``hclk`` domain is clocked through the test mux in shift at about 144 ps, so its outputs need most of that difference as delay. The ECO stage's shift pass now holds the scan flops' ``SE`` pins before the SDC is read and drops the SDC's constant on the ``scan_en`` port, so every register is clocked when the pick is made. On r16's layout that view gave sign-off's -4.0 ps at ``hresp``, the same 28 ports, and no other endpoint under the 5 ps repair margin.
