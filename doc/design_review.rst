@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, and rows R28 to R33 from the release 1.0 build and the layouts of release 1.1. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, and rows R28 to R35 from the release 1.0 build and the layouts of release 1.1. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,13 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - A branch below an output gate whose loads are all leaf buffers or clock gates is moved to the point that gives its farthest load the shortest way from the gate.
      - clock report in the tree stage and on the final layout
+   * - R34
+     - The scan order moved the input of the first buffer before ``scan_out`` to the chain's new last flop. On r16 that buffer also fed beam 0's multiplier logic, so beam 2's ``first_half`` register drove beam 0's carry-save registers: equivalence failed on 22 registers and every gate-level run failed.
+     - serious
+     - The pin moved is the port or a buffer that drives only the way to it. The session records the driver of every logic input before the stitch and stops if any differs after it.
+     - r17 sign-off (equivalence, gate-level runs); the stitch's own comparison
+   * - R35
+     - The ECO stage's shift pass read the shift SDC with ``scan_en`` held at its port, so the port budgets' reference pin was picked among ungated registers only, 8.9 ps earlier than sign-off's. On r16 the pass saw +4.9 ps of hold at ``hresp`` at FF and sign-off -4.0 ps, with 28 output ports under zero.
+     - serious
+     - The shift pass holds the scan flops' ``SE`` pins before reading the SDC and drops its constant on ``scan_en``, so the pick sees every register, as sign-off's does.
+     - r17 sign-off hold in shift at FF
