@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r13, the frozen RTL signed off with its ECO stage, which the release build r14 repeated figure for figure, unless a row names another run.
+``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r17, the build of release 1.1 (run record r15 to r17), unless a row names another run.
 
 Ports
 -----
@@ -72,25 +72,25 @@ The four clocks are asynchronous to each other. Every crossing inside the block 
    * - ``clk_core``
      - core PLL, through the clock controller ``u_occ_core``
      - 0.941 ns
-     - 324.2 / 228.5 ps
-     - 61.7 / 53.4 ps
+     - 328.1 / 227.7 ps
+     - 76.1 / 59.0 ps
    * - ``clk_smp``
      - converter PLL, through ``u_occ_smp``
      - 2.0345 ns
-     - 236.8 / 153.6 ps
-     - 17.1 / 14.4 ps
+     - 232.0 / 150.8 ps
+     - 11.8 / 9.9 ps
    * - ``hclk``
      - fabric, through the ``hclk`` test mux
      - 4.0 ns
-     - 101 to 123 ps at SS
+     - 75 to 88 ps at SS
      -
    * - ``tclk``
      - test controller
      - 10 ns
-     - 104 to 108 ps at SS
+     - 105 to 110 ps at SS
      -
 
-The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r13 in functional mode, without the SDC's derates, within the specification's 350 ps and 80 ps; capture mode reads at most 0.3 ps more. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r13 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
+The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r17 in functional mode, without the SDC's derates, within the specification's 350 ps and 80 ps; capture mode reads at most 0.3 ps more. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r17 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
 
 Resets
 ------
@@ -124,9 +124,9 @@ Power
    * - grid inside the block
      - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch, twice as dense over the weight banks), M6 straps (0.288 um, 5.4 um pitch), M6 to M7 vias
    * - power on the sustained workload
-     - 64.3 mW (sign-off power, r13)
+     - 37.5 mW (sign-off power, r17), of which 18.0 mW is the macros' draw as the specification states it
    * - static IR drop
-     - 1.45% (9.2 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r13)
+     - 1.39% (8.8 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r17)
 
 The chip's M8 straps must cross the M7 straps and drop onto every one of them with V7 vias. The drop figure counts the macros at the power that the specification states (3 mW a weight bank, 1 mW a history bank or floor table). Any drop of the chip's own grid comes on top of it.
 
@@ -174,19 +174,20 @@ The kit has one set of extraction rules, so the one SPEF serves every corner, an
 Open items
 ----------
 
-These points of r13 and of its hand-off views stand:
+These points of r17 and of its hand-off views stand:
 
 - In shift mode, OpenSTA with the kit's Liberty leaves every register behind an RTL clock gate untimed when ``scan_en`` is held at 1 at its port, as the shift constraints hold it. On the release 1.0 build, ``check_setup`` then finds no unclocked register but 11,676 unconstrained endpoints (8,094 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 19 ``scan_out`` ports), and only 2,045 of the 10,391 ``SI`` pins have a setup and a hold slack (the other 252 are not listed, but no timed path reaches them). The cause is in the kit's ``ICG`` views, not in the timing session. Each view has two conditional falling ``CLK`` to ``GCLK`` arcs and one default arc, which is the only one with a rising edge. With ``SE`` at 1 the condition ``(ENA) + (!ENA * SE)`` is true, so OpenSTA turns off the default arc and only the falling edge of ``tclk`` passes the gate. We timed the final database in one-corner OpenROAD sessions that each differed from the first in one setting (two corners with ``define_corners`` as in the flow, the netlist read from Verilog, the flavours read RVT first, no SPEF, ideal clocks, the FF corner), and every one gave the same 11,676 and 2,045. Turning off OpenSTA's default-arc rule (``sta_cond_default_arcs_enabled`` 0) leaves 10,284 register clock pins without a clock. The sign-off's timing reads its own copies of the kit's ``SEQ`` files, in which the ``ICG`` cells' first falling arc has no condition. With those copies the same session has no unconstrained endpoint, times all 10,391 ``SI`` pins, and gives the sign-off's worst shift hold at SS (18.0 ps at ``u_energy/snapshot_inverted[919]_reg/SI``).
 
   A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell), so that the gates' ``SE`` pins stay free. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On the delivered views at SS this gives ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again. Note that the port budgets in ``lbt_engine.shift.sdc`` were written in a session where the gated registers had no active edge, so their reference pins are chosen among the other registers (``scan_in[19]`` refers to ``u_energy/g_beam[1].square_sum[23]_reg/CLK``, where the sign-off uses ``u_beamformer/vector_iq[53]_reg/CLK``). Paths from the scan ports can differ from the sign-off's for this reason. The worst ``SI`` hold of the read-back, 13.6 ps at ``u_decision/entry_threshold[0][13]_reg/SI`` from ``scan_in[19]``, is 32.6 ps in the sign-off.
-- Hold at FF is met by 0.9 ps, on the history bank address input ``u_decision/g_history[0].u_history/u_ram/addr_in[3]``, in every mode.
+- Setup at SS is met by 1.1 ps in functional and capture modes, and hold at FF by 5.0 ps in every mode.
+- The block holds 1,505 hold buffers, 5 more than release 1.1's bound of 1,500.
 - The Liberty views cover functional mode only. Shift and capture are timed at the chip level only through the netlist, the SPEF and the mode SDCs.
 - The SRAM macros have no slow or fast timing view.
 
 Test
 ----
 
-The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan flops are ``SDFH`` cells, which drive QN only, so a chain with parity 1 returns the complement of what was shifted in. Chain lengths in r13:
+The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan flops are ``SDFH`` cells, which drive QN only, so a chain with parity 1 returns the complement of what was shifted in. Chain lengths in r17:
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +209,7 @@ The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan
      - ``scan_in[3:23]``, ``scan_out[3:23]``
      - 457 (chains 3 to 19), 456 (chains 20 to 23)
 
-``lbt_engine.scan_chains.txt`` is written by ``scripts/scan_chains.tcl`` from the final database. It traces each chain from ``scan_in[i]`` through the buffers and inverters between the flops and from SI to QN of every flop, up to ``scan_out[i]``. The hand-off stops if a chain does not reach its own ``scan_out``, if a scan flop is left out, or if a chain differs from the list written at stitching in its flops, their order, its domain or its parity. The file has one header line, then a line for each chain (``chain 3 scan_in[3] scan_out[3] 459 clk_core 1``: index, ports, length, domain, parity) followed by its flops from ``scan_in`` to ``scan_out``, one a line. On r13, 3,757 buffers and inverters lie on the chains, and every chain still has the parity of its length.
+``lbt_engine.scan_chains.txt`` is written by ``scripts/scan_chains.tcl`` from the final database. It traces each chain from ``scan_in[i]`` through the buffers and inverters between the flops and from SI to QN of every flop, up to ``scan_out[i]``. The hand-off stops if a chain does not reach its own ``scan_out``, if a scan flop is left out, or if a chain differs from the list written at stitching in its flops, their order, its domain or its parity. The file has one header line, then a line for each chain (``chain 3 scan_in[3] scan_out[3] 459 clk_core 1``: index, ports, length, domain, parity) followed by its flops from ``scan_in`` to ``scan_out``, one a line. On r17, 233 buffers and inverters lie on the chains (3,757 on release 1.0, whose chains were stitched before the clock tree), and every chain still has the parity of its length. The chains are stitched again on the built tree (specification, Test), so their order differs from release 1.0's.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -281,7 +282,7 @@ The tester drives a capture as follows. ``scan_en`` changes only while ``tclk`` 
 
 ``test_mode`` stays high from the first shift to the last capture. When it falls, the controllers block ``tclk`` at once and pass their PLL clock from the fourth PLL edge on.
 
-The constraints of each mode are handed off as a file of their own (``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc`` and ``lbt_engine.capture.sdc``), and ``make handoff`` wrote all three for r13. The capture constraints define the two capture clocks on the controllers' output gates (``u_occ_core/u_output_gate/GCLK`` and ``u_occ_smp/u_output_gate/GCLK``) with the PLL clock ports as their sources, close the controllers' ``tclk`` legs and the ``hclk`` side of the test mux, and time each scan port against its chain's capture clock at 40% of its period. Read on the r13 database, they put 9,605 registers and macros on ``clk_core_capture``, 679 on ``clk_smp_capture`` and 129 on ``tclk`` (the ``hclk`` domain and the controllers' ``tclk`` side), which with the controllers' 22 PLL-side registers are all 10,435, and they leave no endpoint unconstrained.
+The constraints of each mode are handed off as a file of their own (``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc`` and ``lbt_engine.capture.sdc``), and ``make handoff`` wrote all three for r17. The capture constraints define the two capture clocks on the controllers' output gates (``u_occ_core/u_output_gate/GCLK`` and ``u_occ_smp/u_output_gate/GCLK``) with the PLL clock ports as their sources, close the controllers' ``tclk`` legs and the ``hclk`` side of the test mux, and time each scan port against its chain's capture clock at 40% of its period. Read on the r13 database, they put 9,605 registers and macros on ``clk_core_capture``, 679 on ``clk_smp_capture`` and 129 on ``tclk`` (the ``hclk`` domain and the controllers' ``tclk`` side), which with the controllers' 22 PLL-side registers are all 10,435, and they leave no endpoint unconstrained. The clock report counts the same 9,605 and 679 sinks on r17, whose read-back of the capture constraints found ``check_setup`` clean.
 
 Controller simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -292,7 +293,7 @@ Controller simulation
 - The controllers' cells in the final netlist (``--netlist``), found by ``scripts/occ_netlist.tcl`` with every buffer between them and the ports, in Icarus. The cells carry the layout's delays: the script writes SDF from the final parasitics at SS (late values) and FF (early values) and annotates every cell arc and every wire of the controller. Icarus does not run timing checks, so setup and hold inside the controller are not checked here, and each cell's conditional arcs are replaced by its unconditional one. This run starts from unknown register contents, without the random restarts of the RTL runs, and has no metastability model.
 - The RTL with a planted fault (``--fault``), which passes only when the simulation fails. ``make check-occ-faults`` runs all three: each synchronizer cut to one stage, the output gate's enable tied high, and a plain AND gate in place of the output gate.
 
-``make check-occ`` runs the RTL and the final netlist and fails if either fails. Results on r13:
+``make check-occ`` runs the RTL and the final netlist and fails if either fails. Results on r17:
 
 .. list-table::
    :header-rows: 1
@@ -317,27 +318,27 @@ Controller simulation
      - 0
    * - netlist, SS
      - core
-     - 485.3
+     - 485.8
      - 941.0
-     - 113.7
-     - 233.3
+     - 116.1
+     - 243.6
    * - netlist, SS
      - sample
-     - 1028.6
+     - 1029.2
      - 2034.5
-     - 93.3
-     - 234.4
+     - 93.6
+     - 248.0
    * - netlist, FF
      - core
      - 478.8
      - 941.0
-     - 68.6
-     - 125.8
+     - 69.7
+     - 133.7
    * - netlist, FF
      - sample
      - 1022.1
      - 2034.5
-     - 51.0
-     - 127.1
+     - 50.8
+     - 138.6
 
 Every run gave 256 of 256 captures with two pulses on each controller and no runt, stray, missing or unknown pulse. Each planted fault gave ``OCC FAIL``. Cutting the synchronizers to one stage fails only through the metastability model (an unknown ``clk_out`` and captures with one pulse), and the same fault passes with the model off.

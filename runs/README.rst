@@ -186,6 +186,42 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 423,838
      - 66,757 with taps
      - 32,750, 53.6%
+   * - r15
+     - da7c8e6 to 57066ed (RTL da7c8e6)
+     - working build of the gated-macro RTL to the ECO stage; the tree stage first stopped at 352.3 ps and 82.2 ps of clk_core
+     - +42.0 (extracted, flow)
+     - 0
+     - +5.0 (FF, flow)
+     -
+     - 0
+     - 1,469 (repair and ECO)
+     -
+     - 58,830
+     - 32,750, 52.6%
+   * - r16
+     - 67ab967 to a8f1535
+     - make signoff in an empty build folder: SIGNOFF FAIL (equivalence, gate-level runs, shift hold at the AHB outputs)
+     - +1.0
+     - 0
+     - -4.0 (FF, shift, hresp)
+     - 0
+     - 0
+     - 1,469
+     - 445,838
+     - 58,830
+     - 32,750, 52.6%
+   * - r17
+     - ecc2099 to e7cb615 (RTL da7c8e6)
+     - release 1.1 build: make signoff, SIGNOFF PASS; own checks pass but the hold buffer count
+     - +1.1
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 1,505 (46 to scan inputs)
+     - 445,796
+     - 58,866
+     - 32,750, 52.6%
 
 RTL freeze
 ----------

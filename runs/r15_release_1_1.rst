@@ -85,3 +85,66 @@ r16 ran ``make signoff RECORD=1`` at commit 67ab967 in an empty build folder, on
 Function. Equivalence found 22 registers of beam 0's carry-save stage whose next state differed from the synthesised netlist, and every gate-level run of the final netlist failed (``BENCH FAIL at 7573.910 ns: decision 0: grant_mask 8282...``, expected ``d2d2...``). The fan-in of ``g_beam[0].u_unit.g_round[0].carry_now[13]_reg`` had 63 start points after placement and 64 after the tree stage, the new one ``g_beam[2].u_unit/first_half_reg``. The scan order moves the pin that takes a chain's last flop to ``scan_out``, and it had taken the first buffer on that way, ``wire17048``, a placement repair buffer that also fed beam 0's multiplier logic. Moving its input to beam 2's register changed beam 0's logic. The pin moved is now the port or a buffer that drives only the way to it, and the session records the driver of every logic input, traced through buffers, before the stitch and stops if any differs after it (126,613 inputs on this block). A session that moved one input of beam 0 onto beam 2's ``first_half_reg``, as r16's stitch did, gave exactly that input as changed.
 
 Shift hold at the ports. Sign-off found hold at FF in shift of -4.0 ps at ``hresp`` and 28 output ports under zero, where the ECO stage's shift pass had seen +4.9 ps and left the mode alone. Both views measure a port from a register clock pin near the mean clock arrival, which the SDC picks when it is read. The flow read the shift SDC with ``scan_en`` held at its port, so the kit's clock gates passed no rising edge and the pick left out every gated register: it took ``g_round[1].carry_before[13]_reg`` at 221.9 ps, where sign-off took ``g_threshold[8].value[18]_reg`` at 230.8 ps. The ``hclk`` domain is clocked through the test mux in shift at about 144 ps, so its outputs need most of that difference as delay. The ECO stage's shift pass now holds the scan flops' ``SE`` pins before the SDC is read and drops the SDC's constant on the ``scan_en`` port, so every register is clocked when the pick is made. On r16's layout that view gave sign-off's -4.0 ps at ``hresp``, the same 28 ports, and no other endpoint under the 5 ps repair margin.
+
+r17: the release 1.1 build
+--------------------------
+
+r17 is ``make signoff RECORD=1`` on 8 threads in r16's build folder at commit ecc2099, the scan-order fix. Its content stamps kept r16's synthesis, floorplan and placement, whose inputs had not changed since r16 began in an empty folder at 67ab967, and ran every stage from the clock tree on. The checkout was moved to e7cb615, the ECO stage's shift view, while the route stage ran and before the ECO stage's stamp was taken, so every stage from the ECO stage on ran on e7cb615's files and the earlier ones on files equal to them. The later commits change only documents.
+
+.. code-block:: text
+
+   scan order: 127235 logic inputs keep their drivers
+   scan order: after, 45682 um of chain wiring by Manhattan distance; steps with over 5 and 10 ps of skew after CRPR: 284 and 120 at fast, 432 and 203 at slow
+   ECO shift 0 before: hold fast WNS -2.6 ps, TNS -20.3 ps; after: +5.0 ps (35 hold buffers)
+   func SS setup 49.815 -> 1.115 ps; func FF hold 5.011 -> 5.011 ps (threshold-voltage stage, 12,039 cells swapped)
+   Standard-cell leakage at SS: 1.8223 mW before, 1.0890 mW after (40.2% less)
+   SIGNOFF PASS lbt_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   buffer_count: 1505 hold buffers, over the limit of 1500
+   make signoff: failed: check-buffers
+
+Sign-off passed every check, equivalence and the 24 gate-level runs among them, with power 37.47 mW and leakage 2.48 mW inside their goals. Every own check passed but the hold buffer count: utilization 52.6%, clock report (clk_core 328.3 / 76.1 ps at SS and 227.8 / 59.0 ps at FF, clk_smp 232.2 / 11.8 and 150.9 / 9.9 ps), SLVT 4.9%, scan shift on 24 chains, four-state reset and the controllers on the RTL and the netlist. ``signoff run --release`` on the build and ``make handoff-check`` passed (the shift read-back times every scan input with the SE pins held, worst 33.2 ps, and 11,804 endpoints go untimed as delivered).
+
+.. list-table:: release 1.0 (r14) against release 1.1 (r17), sign-off figures unless named
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - r17
+   * - power on the sustained workload
+     - 64.31 mW
+     - 37.47 mW
+   * - SRAM macros from their views (the limits add 18.00 mW to both)
+     - 29.98 mW
+     - 5.24 mW
+   * - leakage at SS, cells
+     - 2.03 mW
+     - 1.19 mW
+   * - hold buffers, all and to scan inputs (``scripts/buffer_count.tcl``)
+     - 4,651 and 3,620
+     - 1,505 and 46
+   * - cell area, placed cells
+     - 9,658.7 um2, 62,083
+     - 9,340.8 um2, 58,866
+   * - SLVT share (``scripts/vt_share.tcl``)
+     - 24.2%
+     - 4.9%
+   * - wire, chain wiring between flops
+     - 423,838 um, 19,495 um
+     - 445,796 um, 45,682 um
+   * - setup at SS (func and capture), hold at FF
+     - +11.8 ps, +0.9 ps
+     - +1.1 ps, +5.0 ps
+   * - clk_core insertion and skew at SS (``scripts/clock_report.tcl``)
+     - 324.5 ps, 61.7 ps
+     - 328.3 ps, 76.1 ps
+
+What failed or went unchecked
+-----------------------------
+
+- The hold buffer count is 1,505, 5 over release 1.1's bound, so ``make signoff`` fails at ``check-buffers`` and the item stands in ``signoff/pending``. Release 1.1 is therefore not declared. This is the first attempt at that bound.
+- The skew of clk_core grew from 61.7 to 76.1 ps at SS, within the 80 ps budget. The latest sink is history bank 0's clock pin (328.3 ps), behind its gate, and the earliest a log register.
+- Setup has 1.1 ps at SS in func and capture, since the threshold-voltage stage spends the slack down to its margin.
+- The threshold-voltage stage checks SS and FF, not TT. Sign-off found TT met (hold +17.0 ps).
+- The self-check of the second stitch was shown to catch a moved input by a session that changed one input on r16's placement, not by running the old stitch on a new tree.
+- The hand-off's capture read-back gave clean ``check_setup`` on r17; the count of registers on each capture clock (9,605, 679 and 129) was taken on r13, and the clock report counts the same 9,605 and 679 sinks on r17.
+- r16's sign-off report and its gate-level logs were kept outside the repository; only the lines above are quoted from them.
