@@ -69,7 +69,8 @@ Open in release 1.1:
 - The block holds 1,505 hold buffers, 5 over the bound. The ECO stage's shift pass added 35 of them at the AHB output ports, once it read the port budgets as sign-off does (r16 had missed hold there by 4.0 ps).
 - Setup in func and capture has 1.1 ps of margin at SS, and hold 5.0 ps at FF.
 - The chain wiring is 2.3 times longer (45.7 mm against 19.5 mm), 6% of the block's wire.
-- The threshold-voltage stage takes about 25 minutes, and the flow about 2 hours 10 minutes in all on 8 threads.
+- The threshold-voltage stage took 25 minutes in r17, which ran from the clock tree to its last own check in 1 hour 58 minutes on 8 threads (synthesis to placement took 6 minutes in r16).
+- clk_core's skew at SS grew from 61.7 to 76.1 ps, within the 80 ps budget; history bank 0's gated clock pin is the latest sink.
 - A chip-level OpenSTA run in shift mode on the kit's Liberty must hold the scan flops' SE pins in place of `scan_en` (integration notes).
 - The Liberty views cover functional mode only.
 
