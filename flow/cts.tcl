@@ -420,20 +420,32 @@ foreach entry $macro_clocks {
   }
 
   # A far macro's wire on the leaf's feed net slows that branch and the macro alike. The macro is
-  # fed instead from one level higher, by a buffer beside the branch buffer, which drives the wire
-  # to the buffer at the pin.
+  # fed instead by a buffer of its own beside a branch buffer higher up, which drives the wire to the
+  # gate or buffer at the pin.
   set feed [[$leaf_driver findITerm A] getNet]
-  set branch_driver [[$feed getFirstOutput] getInst]
-  if {[string match BUF* [[$branch_driver getMaster] getName]]} {
+  set branch_driver ""
+  for {set level 0} {$level < $macro_feed_levels} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set branch_driver [$driver getInst]
+    set feed [[$branch_driver findITerm A] getNet]
+  }
+  if {$branch_driver ne ""} {
     set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_feed_$index]
     set feed_net [odb::dbNet_create $block clknet_macro_feed_$index]
     $feed_net setSigType CLOCK
-    [$feed_buffer findITerm A] connect [[$branch_driver findITerm A] getNet]
+    [$feed_buffer findITerm A] connect $feed
     [$feed_buffer findITerm Y] connect $feed_net
     lassign [$branch_driver getLocation] x y
     $feed_buffer setLocation $x $y
     $feed_buffer setPlacementStatus PLACED
+    puts [format "  feed of %s beside %s, %d levels above the leaf" [[$macro_pin getInst] getName] \
+      [$branch_driver getName] $level]
     set feed $feed_net
+  } else {
+    set feed [[$leaf_driver findITerm A] getNet]
   }
   if {$iterm ne $macro_pin} {
     set gate [$iterm getInst]

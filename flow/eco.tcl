@@ -59,32 +59,7 @@ set ::clock_tree_built 1
 if {$mode eq "func"} {
   load_sdc $func_sdc
 } elseif {$mode eq "shift"} {
-  # The port budgets count from a register clock pin near the mean clock arrival, which the SDC
-  # picks when it is read. With scan_en held at its port the kit's clock gates pass no rising edge
-  # in OpenSTA, so the pick leaves out every gated register and lands earlier than sign-off's, whose
-  # views time them all: on r16 hresp had +4.9 ps of hold at FF here and -4.0 ps in sign-off. The
-  # scan flops' SE pins are therefore held at 1 before the SDC is read, and its constant on the
-  # scan_en port is dropped, so that every register is clocked when the pick is made.
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend pins [get_pins [$inst getName]/SE]
-    }
-  }
-  set_case_analysis 1 $pins
-  rename set_case_analysis set_case_analysis_of_sdc
-  proc set_case_analysis {value objects} {
-    if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
-      return
-    }
-    set_case_analysis_of_sdc $value $objects
-  }
-  read_sdc_strict [file join [file dirname $flow_dir] constraints $mode.sdc]
-  rename set_case_analysis {}
-  rename set_case_analysis_of_sdc set_case_analysis
-  set_max_delay $mode_pin_max_delay_ps -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
-  set_layer_parasitics
+  load_shift_sdc [file join [file dirname $flow_dir] constraints $mode.sdc]
 } else {
   read_sdc_strict [file join [file dirname $flow_dir] constraints $mode.sdc]
   set_layer_parasitics

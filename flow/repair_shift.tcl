@@ -6,12 +6,11 @@ source $flow_dir/settings/routing.tcl
 
 # In shift mode every register runs on tclk, and the port budgets count from the mean arrival
 # over all of them. The hclk domain's registers sit on a shorter tree than the core's, so the AHB
-# outputs change before the tester's hold point. The functional SDC never sees this, so shift.sdc
-# is read as it stands, mode pins held, and only hold is repaired.
+# outputs change before the tester's hold point. The functional SDC never sees this, so the shift
+# constraints are read with every chain timed, and only hold is repaired.
 load_design 4_repair.odb
 set ::clock_tree_built 1
-read_sdc_strict [file join [file dirname $flow_dir] constraints shift.sdc]
-set_layer_parasitics
+load_shift_sdc [file join [file dirname $flow_dir] constraints shift.sdc]
 set_propagated_clock [all_clocks]
 set_flow_layers
 set_dont_use $dont_use_cells

@@ -187,6 +187,44 @@ proc read_sdc_strict {file} {
   }
 }
 
+# Shift constraints with every chain timed, as sign-off times them. With scan_en held at 1 at its
+# port, the condition of the kit's ICG arcs is true and OpenSTA turns off their default arc, the only
+# one with a rising edge, so the registers behind a clock gate get no active edge: on the release 1.0
+# final database shift.sdc as it stands left 11,676 endpoints unconstrained and timed 2,045 of 10,391
+# SI pins. The scan flops' SE pins are held at 1 instead and the gates' SE left free.
+# The pins are held before the SDC is read, and its constant on scan_en is dropped, because the
+# port budgets count from a register clock pin near the mean clock arrival, which the SDC picks when
+# it is read. Picked with the gated registers left out, it landed 8.9 ps earlier than sign-off's on
+# r16, where hresp showed +4.9 ps of hold at FF against sign-off's -4.0 ps.
+proc read_shift_sdc {file} {
+  global mode_pin_max_delay_ps
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/SE]
+    }
+  }
+  set_case_analysis 1 $pins
+  rename set_case_analysis set_case_analysis_of_sdc
+  proc set_case_analysis {value objects} {
+    if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+      return
+    }
+    set_case_analysis_of_sdc $value $objects
+  }
+  set failed [catch {read_sdc_strict $file} message]
+  rename set_case_analysis {}
+  rename set_case_analysis_of_sdc set_case_analysis
+  if {$failed} {
+    error $message
+  }
+
+  # The tester changes scan_en only while the clocks are stopped
+  set port [get_ports scan_en]
+  set_max_delay $mode_pin_max_delay_ps -from $port
+  set_false_path -hold -from $port
+}
+
 proc check_flow_health {} {
   set problems {}
 

@@ -203,7 +203,7 @@ proc scan_logic_drivers {} {
       }
       set net [$iterm getNet]
       set source none
-      for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      for {set depth 0} {$depth < $::scan_order_trace_depth && $net ne "NULL"} {incr depth} {
         if {[$net getBTermCount] > 0 && [scan_driver $net] eq ""} {
           set source [[lindex [$net getBTerms] 0] getName]
           break
@@ -217,6 +217,9 @@ proc scan_logic_drivers {} {
           break
         }
         set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$depth == $::scan_order_trace_depth} {
+        utl::error FLW 930 "scan order: the driver of [scan_plain_name $inst]/[[$iterm getMTerm] getName] lies more than $depth buffers up"
       }
       dict set drivers "[scan_plain_name $inst]/[[$iterm getMTerm] getName]" $source
     }
@@ -337,7 +340,7 @@ proc scan_order {} {
   }
   set flop_count [llength [concat {*}[dict values $domain_flops]]]
   if {$traced != $flop_count} {
-    utl::error FLW 929 "scan order: $traced of $flop_count scan flops traced from the scan_in ports"
+    utl::error FLW 931 "scan order: $traced of $flop_count scan flops traced from the scan_in ports"
   }
   utl::report "scan order: before, [scan_chain_summary $before]"
 

@@ -65,27 +65,9 @@ proc set_flow_layers {} {
   set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 }
 
-# Shift constraints with every chain timed. With scan_en held at 1 at its port, the condition of
-# the kit's ICG arcs is true and OpenSTA turns off their default arc, the only one with a rising
-# edge, so the registers behind a clock gate get no active edge. On the release 1.0 final database
-# shift.sdc as it stands left 11,676 unconstrained endpoints and timed 2,045 of 10,391 SI pins, in
-# one-corner and two-corner sessions alike. Here the scan flops' SE pins are held at 1 instead and
-# the gates' SE left free. The scan flops' D hold checks stay active in this view, which showed
-# 1,711 hold misses on one repaired placement, so only the scan input pass uses it.
+# Shift constraints with every chain timed (read_shift_sdc in report.tcl)
 proc load_shift_sdc {file} {
-  global mode_pin_max_delay_ps
-  read_sdc_strict $file
-  set port [get_ports scan_en]
-  unset_case_analysis $port
-  set_max_delay $mode_pin_max_delay_ps -from $port
-  set_false_path -hold -from $port
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend pins [get_pins [$inst getName]/SE]
-    }
-  }
-  set_case_analysis 1 $pins
+  read_shift_sdc $file
   set_layer_parasitics
 }
 

@@ -139,24 +139,11 @@ proc load_session {corner database mode} {
   read_db $database
   read_spef $build_dir/5_vt.spef
   set ::clock_tree_built 1
-  read_sdc_strict [file join [file dirname $flow_dir] constraints $mode.sdc]
-
-  # With scan_en held at 1 the kit's clock gates pass only falling edges in OpenSTA, and the
-  # registers behind them go untimed. The scan flops' SE pins are held at 1 instead, as in the
-  # flow's shift sessions, which times the same endpoints as sign-off.
+  set sdc [file join [file dirname $flow_dir] constraints $mode.sdc]
   if {$mode eq "shift"} {
-    global mode_pin_max_delay_ps
-    set port [get_ports scan_en]
-    unset_case_analysis $port
-    set_max_delay $mode_pin_max_delay_ps -from $port
-    set_false_path -hold -from $port
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend pins [get_pins [$inst getName]/SE]
-      }
-    }
-    set_case_analysis 1 $pins
+    read_shift_sdc $sdc
+  } else {
+    read_sdc_strict $sdc
   }
 }
 

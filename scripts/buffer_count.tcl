@@ -87,10 +87,11 @@ if {[llength $unknown]} {
   exit 1
 }
 # Hold buffers whose buffer tree, through other hold buffers, ends on a scan flop's scan input
+set hold_pattern [lindex [dict get $purposes {hold repair}] 0]
 set hold_buffers 0
 set scan_hold_buffers 0
 foreach inst [$block getInsts] {
-  if {![regexp {(^|/)hold[0-9]+$} [string map {\\ ""} [$inst getName]]]} {
+  if {![regexp $hold_pattern [string map {\\ ""} [$inst getName]]]} {
     continue
   }
   incr hold_buffers
@@ -107,7 +108,7 @@ foreach inst [$block getInsts] {
         continue
       }
       set load [$iterm getInst]
-      if {[regexp {(^|/)hold[0-9]+$} [string map {\\ ""} [$load getName]]]} {
+      if {[regexp $hold_pattern [string map {\\ ""} [$load getName]]]} {
         lappend queue [[$load findITerm Y] getNet]
       } elseif {[string match SDFH* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
         set on_scan_input 1

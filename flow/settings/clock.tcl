@@ -31,6 +31,14 @@ set trunk_buffer BUFx12_ASAP7_75t_SL
 set trunk_spacing 150.0
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
+# Every macro input needs 50 ps of hold, which its write registers' clock-to-output covers only when
+# the macro's clock arrives no later than theirs. Fed from one level above its nearest leaf, each
+# gated macro clock arrived after its write registers' (history bank 3 by 25 ps at FF on r17's tree),
+# and 556 hold buffers stood on the decision unit's macro inputs. Fed from two levels above, on the
+# same placement, the macro clock pins moved from 279.1-319.5 ps to 254.7-310.9 ps at SS, clk_core's
+# skew at the tree stage fell from 64.5 to 56.3 ps, and those buffers fell to 510. The longer wire to
+# the far history banks takes back part of the level.
+set macro_feed_levels 2
 set macro_pin_buffer BUFx12f_ASAP7_75t_SL
 
 # Scan re-order on the built tree: the branches below a tree cell, and the flops of a leaf, are
@@ -39,3 +47,5 @@ set scan_order_branch_window_ps 5.0
 set scan_order_leaf_window_ps 1.0
 # Chain heads are taken only from flops with at least this setup slack at their QN pin
 set scan_order_head_setup_slack_ps 150.0
+# Buffers that the check of the logic inputs' drivers follows up from a pin before it stops the stage
+set scan_order_trace_depth 32

@@ -2,12 +2,13 @@
 
 # Slack kept on every endpoint that the swaps move, in ps, per mode. On the released ECO database
 # with its own SPEF, these sessions gave every endpoint's setup and hold slack in func and capture
-# within 0.001 ps of sign-off's, at SS and at FF, so the margin there is that difference rounded up
-# to a whole picosecond. In shift the register paths agree as closely, but the port paths came out
-# apart from sign-off's by one offset a corner, 22.04 ps at SS and 12.20 ps at FF, as their budgets
-# count from the mean tclk arrival at the registers that each view clocks. Shift keeps 23 ps.
-set vt_setup_margin_ps {func 1 capture 1 shift 23}
-set vt_hold_margin_ps {func 1 capture 1 shift 23}
+# within 0.001 ps of sign-off's, at SS and at FF, so the margin is that difference rounded up to a
+# whole picosecond. Shift agrees as closely once its SDC is read with every register clocked
+# (read_shift_sdc): on r17's database all 44,952 setup and hold checks of sign-off's shift run at
+# each corner came within 0.001 ps. Read with scan_en held at its port, the port paths had been
+# apart by 22.04 ps at SS and 12.20 ps at FF.
+set vt_setup_margin_ps {func 1 capture 1 shift 1}
+set vt_hold_margin_ps {func 1 capture 1 shift 1}
 
 # An endpoint under the margin may lose this much slack, in ps. Slews merge at every cell input,
 # so a swap anywhere in the fan-in cone of a side input moves the path a little. One such path
