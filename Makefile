@@ -212,7 +212,7 @@ $(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/sca
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
 	DB=$(BUILD_DIR)/6_final.odb SCAN_CHAIN_LIST=$@ $(OPENROAD) -log $(LOGS)/handoff_scan_chains.log scripts/scan_chains.tcl
 
-$(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl flow/physical_only.tcl
+$(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl flow/physical_only.tcl flow/report.tcl
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
 	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
 	@touch $@
@@ -220,7 +220,7 @@ $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl flow/physical_o
 # The Liberty views get their supply pins after write_timing_model, which writes none
 HANDOFF_CORNERS := SS TT FF
 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/%.done): $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl \
-  flow/physical_only.tcl scripts/liberty_pg_pins.py
+  flow/physical_only.tcl flow/report.tcl scripts/liberty_pg_pins.py
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
 	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
 	python3 scripts/liberty_pg_pins.py add $* $(HANDOFF_DIR)/$(TOP)_$$(tr A-Z a-z <<< $*).lib

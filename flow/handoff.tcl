@@ -3,6 +3,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/physical_only.tcl
+source [file dirname [info script]]/report.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -44,7 +45,17 @@ if {$view in {func shift capture}} {
   read_db $build_dir/6_final.odb
   read_spef $build_dir/6_final.spef
   set ::clock_tree_built 1
-  read_sdc [file join [file dirname $flow_dir] constraints $view.sdc]
+  set sdc [file join [file dirname $flow_dir] constraints $view.sdc]
+  if {$view eq "shift"} {
+    # The port budgets' reference pin is picked with every register clocked, as sign-off picks it
+    # (read_shift_sdc). The file then holds scan_en at its port again, as the mode's SDC does.
+    read_shift_sdc $sdc
+    unset_path_exceptions -from [get_ports scan_en]
+    unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    read_sdc $sdc
+  }
   write_sdc -no_timestamp $handoff_dir/$top.$view.sdc
   exit
 }
