@@ -187,3 +187,13 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - The shift pass holds the scan flops' ``SE`` pins before reading the SDC and drops its constant on ``scan_en``, so the pick sees every register, as sign-off's does.
      - r17 sign-off hold in shift at FF
+   * - R36
+     - Every macro input needs 50 ps of hold, which its write registers' clock-to-output covers only when the macro's clock arrives no later than theirs. Each macro's gate hung on a feed one branch level above its nearest leaf, and behind the gate and the wire to the pin the macro clock arrived after its write registers' (history bank 3 at 210.0 ps at FF against its log row registers' 184.5 ps on r17's tree). The repair stage put 556 hold buffers on the decision unit's macro inputs, and the block missed release 1.1's bound of 1,500 hold buffers by 5.
+     - moderate
+     - Each macro's feed hangs two branch levels above its nearest leaf. On r17's placement the macro clock pins moved from 279.1-319.5 ps to 254.7-310.9 ps at SS at the tree stage, and clk_core's skew there fell from 64.5 to 56.3 ps.
+     - hold buffer count and clock report on the final layout (r20)
+   * - R37
+     - The flow read the shift constraints in three ways. The ECO stage held the scan flops' ``SE`` pins before the SDC was read, so the port budgets' reference pin was picked as sign-off picks it (R35). The repair stage's shift passes and the threshold-voltage sessions held ``scan_en`` at its port while the SDC was read, so the pick left out the gated registers. The threshold-voltage stage therefore kept a 23 ps margin in shift, and the delivered shift SDC named a reference pin that sign-off does not use, so chip-level paths from the scan ports could differ from sign-off's.
+     - minor
+     - One reader of the shift constraints for every flow session, and the hand-off writes the shift SDC with the same pick and ``scan_en`` held at its port. On r17's layout the threshold-voltage sessions then matched sign-off's shift slack within 0.001 ps on all 44,952 checks a corner, and the stage's shift margin fell to 1 ps.
+     - r20 sign-off in shift at SS and FF; ``make handoff-check``

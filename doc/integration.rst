@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r17, the build of release 1.1 (run record r15 to r17), unless a row names another run.
+``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r20, the build of release 1.1 (run records r15 to r17 and r18 to r20), unless a row names another run.
 
 Ports
 -----
@@ -72,25 +72,25 @@ The four clocks are asynchronous to each other. Every crossing inside the block 
    * - ``clk_core``
      - core PLL, through the clock controller ``u_occ_core``
      - 0.941 ns
-     - 328.1 / 227.7 ps
-     - 76.1 / 59.0 ps
+     - 326.2 / 231.5 ps
+     - 73.5 / 66.7 ps
    * - ``clk_smp``
      - converter PLL, through ``u_occ_smp``
      - 2.0345 ns
-     - 232.0 / 150.8 ps
-     - 11.8 / 9.9 ps
+     - 231.7 / 149.7 ps
+     - 11.1 / 8.3 ps
    * - ``hclk``
      - fabric, through the ``hclk`` test mux
      - 4.0 ns
-     - 75 to 88 ps at SS
+     - 75 to 87 ps at SS
      -
    * - ``tclk``
      - test controller
      - 10 ns
-     - 105 to 110 ps at SS
+     - 109 to 114 ps at SS
      -
 
-The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r17 in functional mode, without the SDC's derates, within the specification's 350 ps and 80 ps; capture mode reads at most 0.3 ps more. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r17 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
+The ``clk_core`` and ``clk_smp`` figures are the project's clock report on r20 in functional mode, without the SDC's derates, within the specification's 350 ps and 80 ps; capture mode reads at most 0.3 ps more. ``hclk`` and ``tclk`` have no budget, and their ranges are the earliest and latest clock tree paths of the r20 Liberty view at SS. The Liberty views carry these insertion delays as clock tree paths, and their arcs at the ports already include them.
 
 Resets
 ------
@@ -124,9 +124,9 @@ Power
    * - grid inside the block
      - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch, twice as dense over the weight banks), M6 straps (0.288 um, 5.4 um pitch), M6 to M7 vias
    * - power on the sustained workload
-     - 37.5 mW (sign-off power, r17), of which 18.0 mW is the macros' draw as the specification states it
+     - 37.4 mW (sign-off power, r20), of which 18.0 mW is the macros' draw as the specification states it
    * - static IR drop
-     - 1.39% (8.8 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r17)
+     - 1.17% (7.4 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r20)
 
 The chip's M8 straps must cross the M7 straps and drop onto every one of them with V7 vias. The drop figure counts the macros at the power that the specification states (3 mW a weight bank, 1 mW a history bank or floor table). Any drop of the chip's own grid comes on top of it.
 
@@ -174,20 +174,19 @@ The kit has one set of extraction rules, so the one SPEF serves every corner, an
 Open items
 ----------
 
-These points of r17 and of its hand-off views stand:
+These points of r20 and of its hand-off views stand:
 
 - In shift mode, OpenSTA with the kit's Liberty leaves every register behind an RTL clock gate untimed when ``scan_en`` is held at 1 at its port, as the shift constraints hold it. On the release 1.0 build, ``check_setup`` then finds no unclocked register but 11,676 unconstrained endpoints (8,094 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 19 ``scan_out`` ports), and only 2,045 of the 10,391 ``SI`` pins have a setup and a hold slack (the other 252 are not listed, but no timed path reaches them). The cause is in the kit's ``ICG`` views, not in the timing session. Each view has two conditional falling ``CLK`` to ``GCLK`` arcs and one default arc, which is the only one with a rising edge. With ``SE`` at 1 the condition ``(ENA) + (!ENA * SE)`` is true, so OpenSTA turns off the default arc and only the falling edge of ``tclk`` passes the gate. We timed the final database in one-corner OpenROAD sessions that each differed from the first in one setting (two corners with ``define_corners`` as in the flow, the netlist read from Verilog, the flavours read RVT first, no SPEF, ideal clocks, the FF corner), and every one gave the same 11,676 and 2,045. Turning off OpenSTA's default-arc rule (``sta_cond_default_arcs_enabled`` 0) leaves 10,284 register clock pins without a clock. The sign-off's timing reads its own copies of the kit's ``SEQ`` files, in which the ``ICG`` cells' first falling arc has no condition. With those copies the same session has no unconstrained endpoint, times all 10,391 ``SI`` pins, and gives the sign-off's worst shift hold at SS (18.0 ps at ``u_energy/snapshot_inverted[919]_reg/SI``).
 
-  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell), so that the gates' ``SE`` pins stay free. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On the delivered views at SS this gives ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again. Note that the port budgets in ``lbt_engine.shift.sdc`` were written in a session where the gated registers had no active edge, so their reference pins are chosen among the other registers (``scan_in[19]`` refers to ``u_energy/g_beam[1].square_sum[23]_reg/CLK``, where the sign-off uses ``u_beamformer/vector_iq[53]_reg/CLK``). Paths from the scan ports can differ from the sign-off's for this reason. The worst ``SI`` hold of the read-back, 13.6 ps at ``u_decision/entry_threshold[0][13]_reg/SI`` from ``scan_in[19]``, is 32.6 ps in the sign-off.
-- Setup at SS is met by 1.1 ps in functional and capture modes, and hold at FF by 5.0 ps in every mode.
-- The block holds 1,505 hold buffers, 5 more than release 1.1's bound of 1,500.
+  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell), so that the gates' ``SE`` pins stay free. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On release 1.0's views at SS this gave ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again, and on r20's the worst ``SI`` hold is 32.5 ps. The port budgets in ``lbt_engine.shift.sdc`` count from the register clock pin that sign-off picks near the mean ``tclk`` arrival over every register (``u_regfile/decision_coverage[208]_reg/CLK`` on r20, sign-off's pick at SS), so paths from and to the ports read as in sign-off. That register stands behind a clock gate, so a run that holds ``scan_en`` at its port leaves the port paths untimed as well.
+- Setup at SS is met by 1.1 ps in functional and capture modes, and hold at FF by 4.9 ps in every mode.
 - The Liberty views cover functional mode only. Shift and capture are timed at the chip level only through the netlist, the SPEF and the mode SDCs.
 - The SRAM macros have no slow or fast timing view.
 
 Test
 ----
 
-The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan flops are ``SDFH`` cells, which drive QN only, so a chain with parity 1 returns the complement of what was shifted in. Chain lengths in r17:
+The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan flops are ``SDFH`` cells, which drive QN only, so a chain with parity 1 returns the complement of what was shifted in. Chain lengths in r20:
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +208,7 @@ The block's 10,391 scan flops form 24 chains, each within one clock domain. Scan
      - ``scan_in[3:23]``, ``scan_out[3:23]``
      - 457 (chains 3 to 19), 456 (chains 20 to 23)
 
-``lbt_engine.scan_chains.txt`` is written by ``scripts/scan_chains.tcl`` from the final database. It traces each chain from ``scan_in[i]`` through the buffers and inverters between the flops and from SI to QN of every flop, up to ``scan_out[i]``. The hand-off stops if a chain does not reach its own ``scan_out``, if a scan flop is left out, or if a chain differs from the list written at stitching in its flops, their order, its domain or its parity. The file has one header line, then a line for each chain (``chain 3 scan_in[3] scan_out[3] 459 clk_core 1``: index, ports, length, domain, parity) followed by its flops from ``scan_in`` to ``scan_out``, one a line. On r17, 233 buffers and inverters lie on the chains (3,757 on release 1.0, whose chains were stitched before the clock tree), and every chain still has the parity of its length. The chains are stitched again on the built tree (specification, Test), so their order differs from release 1.0's.
+``lbt_engine.scan_chains.txt`` is written by ``scripts/scan_chains.tcl`` from the final database. It traces each chain from ``scan_in[i]`` through the buffers and inverters between the flops and from SI to QN of every flop, up to ``scan_out[i]``. The hand-off stops if a chain does not reach its own ``scan_out``, if a scan flop is left out, or if a chain differs from the list written at stitching in its flops, their order, its domain or its parity. The file has one header line, then a line for each chain (``chain 3 scan_in[3] scan_out[3] 459 clk_core 1``: index, ports, length, domain, parity) followed by its flops from ``scan_in`` to ``scan_out``, one a line. On r20, 237 buffers and inverters lie on the chains (3,757 on release 1.0, whose chains were stitched before the clock tree), and every chain still has the parity of its length. The chains are stitched again on the built tree (specification, Test), so their order differs from release 1.0's.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -282,7 +281,7 @@ The tester drives a capture as follows. ``scan_en`` changes only while ``tclk`` 
 
 ``test_mode`` stays high from the first shift to the last capture. When it falls, the controllers block ``tclk`` at once and pass their PLL clock from the fourth PLL edge on.
 
-The constraints of each mode are handed off as a file of their own (``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc`` and ``lbt_engine.capture.sdc``), and ``make handoff`` wrote all three for r17. The capture constraints define the two capture clocks on the controllers' output gates (``u_occ_core/u_output_gate/GCLK`` and ``u_occ_smp/u_output_gate/GCLK``) with the PLL clock ports as their sources, close the controllers' ``tclk`` legs and the ``hclk`` side of the test mux, and time each scan port against its chain's capture clock at 40% of its period. Read on the r13 database, they put 9,605 registers and macros on ``clk_core_capture``, 679 on ``clk_smp_capture`` and 129 on ``tclk`` (the ``hclk`` domain and the controllers' ``tclk`` side), which with the controllers' 22 PLL-side registers are all 10,435, and they leave no endpoint unconstrained. The clock report counts the same 9,605 and 679 sinks on r17, whose read-back of the capture constraints found ``check_setup`` clean.
+The constraints of each mode are handed off as a file of their own (``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc`` and ``lbt_engine.capture.sdc``), and ``make handoff`` wrote all three for r20. The capture constraints define the two capture clocks on the controllers' output gates (``u_occ_core/u_output_gate/GCLK`` and ``u_occ_smp/u_output_gate/GCLK``) with the PLL clock ports as their sources, close the controllers' ``tclk`` legs and the ``hclk`` side of the test mux, and time each scan port against its chain's capture clock at 40% of its period. Read on the r13 database, they put 9,605 registers and macros on ``clk_core_capture``, 679 on ``clk_smp_capture`` and 129 on ``tclk`` (the ``hclk`` domain and the controllers' ``tclk`` side), which with the controllers' 22 PLL-side registers are all 10,435, and they leave no endpoint unconstrained. The clock report counts the same 9,605 and 679 sinks on r20, whose read-back of the capture constraints found ``check_setup`` clean.
 
 Controller simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +292,7 @@ Controller simulation
 - The controllers' cells in the final netlist (``--netlist``), found by ``scripts/occ_netlist.tcl`` with every buffer between them and the ports, in Icarus. The cells carry the layout's delays: the script writes SDF from the final parasitics at SS (late values) and FF (early values) and annotates every cell arc and every wire of the controller. Icarus does not run timing checks, so setup and hold inside the controller are not checked here, and each cell's conditional arcs are replaced by its unconditional one. This run starts from unknown register contents, without the random restarts of the RTL runs, and has no metastability model.
 - The RTL with a planted fault (``--fault``), which passes only when the simulation fails. ``make check-occ-faults`` runs all three: each synchronizer cut to one stage, the output gate's enable tied high, and a plain AND gate in place of the output gate.
 
-``make check-occ`` runs the RTL and the final netlist and fails if either fails. Results on r17:
+``make check-occ`` runs the RTL and the final netlist and fails if either fails. Results on r20:
 
 .. list-table::
    :header-rows: 1
@@ -318,27 +317,27 @@ Controller simulation
      - 0
    * - netlist, SS
      - core
-     - 485.8
+     - 486.9
      - 941.0
-     - 116.1
-     - 243.6
+     - 120.7
+     - 251.3
    * - netlist, SS
      - sample
-     - 1029.2
+     - 1029.1
      - 2034.5
-     - 93.6
-     - 248.0
+     - 93.3
+     - 256.2
    * - netlist, FF
      - core
-     - 478.8
+     - 479.6
      - 941.0
-     - 69.7
-     - 133.7
+     - 74.1
+     - 137.7
    * - netlist, FF
      - sample
      - 1022.1
      - 2034.5
-     - 50.8
-     - 138.6
+     - 50.5
+     - 143.2
 
 Every run gave 256 of 256 captures with two pulses on each controller and no runt, stray, missing or unknown pulse. Each planted fault gave ``OCC FAIL``. Cutting the synchronizers to one stage fails only through the metastability model (an unknown ``clk_out`` and captures with one pulse), and the same fault passes with the model off.

@@ -216,7 +216,7 @@ The selects are high in these shares of the core cycles:
      - 1 of 4,427 cycles
      - 0.08%
 
-Each macro's view gives 2.87 mW of clock power when it is clocked in every cycle, so on the workload the gates save about 7.7 mW in the weight banks, 5.7 mW in the floor tables and 11.4 mW in the history banks. The gate stands by the macro's clock pin in place of the buffer that the tree would put there, so the macro's insertion delay stays within the budget above.
+Each macro's view gives 2.87 mW of clock power when it is clocked in every cycle, so on the workload the gates save about 7.7 mW in the weight banks, 5.7 mW in the floor tables and 11.4 mW in the history banks. The gate stands by the macro's clock pin in place of the buffer that the tree would put there, so the macro's insertion delay stays within the budget above. The gate is fed by a buffer of its own that stands beside a branch buffer two levels above the macro's nearest leaf and drives the wire to the gate. Every macro input needs 50 ps of hold, and the write registers' clock-to-output covers it only as far as the macro's clock does not trail theirs, so the macro clock is taken from as high in the tree as its wire allows. On the far history banks the longer wire takes back part of the level.
 
 Resets
 ------

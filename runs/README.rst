@@ -222,6 +222,42 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 445,796
      - 58,866
      - 32,750, 52.6%
+   * - r18
+     - c5ce112's tree and repair files
+     - trial: tree and repair on r17's placement, macro feeds two levels up
+     - +47.5
+     - 0
+     - +9.9 (FF)
+     -
+     -
+     - 1,308 (47 to scan inputs)
+     -
+     - 58,674
+     - 32,750, 52.6%
+   * - r19
+     - r18 and a copy-gate rule, not committed
+     - trial: snapshot gates hung beside their accumulator gates; dropped
+     - -0.3
+     - -0.3
+     - +9.9 (FF)
+     -
+     -
+     - 1,727
+     -
+     - 59,200
+     - 32,750, 52.7%
+   * - r20
+     - c5ce112 (RTL da7c8e6)
+     - release 1.1 build: make signoff from an empty folder, SIGNOFF PASS, every own check passes
+     - +1.1
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 1,400 (49 to scan inputs)
+     - 445,907
+     - 58,766
+     - 32,750, 52.6%
 
 RTL freeze
 ----------

@@ -31,8 +31,11 @@ Each check the project writes was run once on a bad input, in a scratch copy, an
      - a test placement at 28.9% SLVT
      - ``VT SHARE`` fail, exit 1
    * - ``scripts/buffer_count.tcl``
-     - a buffer named outside the flow's patterns
-     - fail, exit 1
+     - a buffer named outside the flow's patterns; r17's final database against the bound of 1,500 hold buffers
+     - fail, exit 1; ``1505 hold buffers, over the limit of 1500``, ``BUFFER COUNT FAIL``
+   * - the scan order's check of the logic inputs' drivers (``flow/scan_order.tcl``)
+     - a copy of the flow with the trace depth set to 1, on r18's tree
+     - ``[ERROR FLW-0930] scan order: the driver of clkload615/A lies more than 1 buffers up``
    * - ``model/test_lbt_model.py`` and ``gen_cases.py --check``
      - truncating floor rounding, wrong threshold rounding, Mitchell padding, ceiling, cut point, staging; an edited case file
      - a self-test fails for each; ``stale case files``

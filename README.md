@@ -4,73 +4,72 @@
 
 ![layout](runs/layout.png)
 
-The picture is the floorplan of the routed block (r17, the release 1.1 build), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers and the reset synchronizers in light grey. The pins stand as marks on their edges, coloured by interface.
+The picture is the floorplan of the routed block (r20, the release 1.1 build), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers and the reset synchronizers in light grey. The pins stand as marks on their edges, coloured by interface.
 
 The RTL is frozen at commit da7c8e6, which adds a clock gate to each SRAM wrapper to the RTL of release 1.0 (eec4642); from here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needed at the first frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
 
-Release 1.0 (commit 1e7e614) is the declared release. Release 1.1 recovers power and area on the same block, and its build r17 is signed off by the `signoff` command but not yet declared. `make signoff RECORD=1` built r17 to GDS, ECO and threshold-voltage stages included, and gave **SIGNOFF PASS** (28 checks, the lock compared) and `signoff run --release` passed on it (29 checks). Every own check passed but one: the block holds 1,505 hold buffers against release 1.1's bound of 1,500, which stands open in `signoff/pending`. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit.
+Release 1.1 is the declared release: commit ebd2a85, build r20. `make signoff RECORD=1` built r20 from an empty build folder at commit c5ce112, ECO and threshold-voltage stages included, and every step passed. On the same build, `make signoff RECORD=1` at ebd2a85, whose stage inputs equal c5ce112's byte for byte and whose `signoff/pending` is empty, gave **SIGNOFF PASS** (28 checks, the lock compared) and passed every own check, `signoff run --release` passed (29 checks), and `make handoff-check` passed. r20's `make signoff` took 2 hours 1 minute on 8 threads, 1 hour 34 minutes of it to the final database. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit that built it.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +1.1 ps (func and capture), +141.7 ps (shift) | signoff slack, r17, e7cb615 | met |
-| hold in every mode and corner | slack >= 0 | +5.0 ps at FF, +17.0 ps at TT, +31.9 ps at SS (worst mode each) | signoff slack, r17, e7cb615 | met |
-| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r17, e7cb615 | met |
-| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained and clocks pass in every mode | r17, e7cb615 | met |
-| slew, capacitance, fanout; clock-pin slew | Liberty's limits; 60 ps at TT | signoff electrical 19 of 19, clocks 27 of 27 (clock slew 44.2 ps) | r17, e7cb615 | met |
-| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 328.3 ps SS, 227.8 ps FF; clk_smp 232.2 ps SS, 150.9 ps FF | `scripts/clock_report.tcl`, r17, e7cb615 | met |
-| skew within clk_core and clk_smp | <= 80 ps | clk_core 76.1 ps SS, 59.0 ps FF; clk_smp 11.8 ps SS, 9.9 ps FF | `scripts/clock_report.tcl`, r17, e7cb615 | met |
-| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r17, e7cb615 | met |
-| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r17, e7cb615 | met |
-| SLVT share | <= 28% of cells | 4.9% | `scripts/vt_share.tcl`, r17, e7cb615 | met |
-| utilization | 54% | 52.6% (9,477.1 um2 of cells and taps, 7,764.8 um2 of macros) | `scripts/utilization.tcl`, r17, e7cb615 | met |
-| outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r17, e7cb615 | met |
-| signal layers | M1 to M7 | signoff routing with top layer M7 | r17, e7cb615 | met |
-| static IR drop | <= 3% per rail | 1.39% (8.8 mV) on 37.5 mW of the sustained workload | signoff ir and power, r17, e7cb615 | met (macro power as the specification states it, an estimate) |
-| routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r17, e7cb615 | met |
-| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF, 16 phases each way; three planted faults caught | `scripts/occ_sim.sh`, r17, e7cb615 (faults: CI at 1d3732a) | met in simulation |
-| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r17, e7cb615 | met |
-| scan chains shift | every chain | SCAN PASS, 24 chains, 10,391 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r17, e7cb615 | met |
-| coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r17, e7cb615 | met |
-| mutants | 85% and 70% | 30 of 30 and 20 of 20 (90.0% by the design's own bench alone) | signoff mutants, r17, e7cb615 | met |
-| power on the sustained workload (release 1.1) | <= 40 mW | 37.5 mW, of which 18.0 mW is the macros' stated draw that the limits add | signoff power and goals, r17, e7cb615 | met |
-| standard-cell leakage at SS (release 1.1) | <= 1.52 mW, 25% below 1.0 | 1.19 mW, 41% below | signoff power, r17, e7cb615 | met |
-| hold buffers (release 1.1) | <= 1,500 in all, <= 360 to scan inputs | 1,505 in all, 46 to scan inputs | `scripts/buffer_count.tcl`, r17, e7cb615 | open: 5 over |
+| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +1.1 ps (func and capture), +142.4 ps (shift) | signoff slack, r20, c5ce112 | met |
+| hold in every mode and corner | slack >= 0 | +4.9 ps at FF, +16.5 ps at TT, +29.4 ps at SS (worst mode each) | signoff slack, r20, c5ce112 | met |
+| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r20, c5ce112 | met |
+| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained and clocks pass in every mode | r20, c5ce112 | met |
+| slew, capacitance, fanout; clock-pin slew | Liberty's limits; 60 ps at TT | signoff electrical 19 of 19, clocks 27 of 27 (clock slew 42.1 ps) | r20, c5ce112 | met |
+| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 326.2 ps SS, 231.5 ps FF; clk_smp 231.7 ps SS, 149.7 ps FF | `scripts/clock_report.tcl`, r20, c5ce112 | met |
+| skew within clk_core and clk_smp | <= 80 ps | clk_core 73.5 ps SS, 66.7 ps FF; clk_smp 11.1 ps SS, 8.3 ps FF | `scripts/clock_report.tcl`, r20, c5ce112 | met |
+| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r20, c5ce112 | met |
+| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r20, c5ce112 | met |
+| SLVT share | <= 28% of cells | 3.3% | `scripts/vt_share.tcl`, r20, c5ce112 | met |
+| utilization | 54% | 52.6% (9,466.8 um2 of cells and taps, 7,764.8 um2 of macros) | `scripts/utilization.tcl`, r20, c5ce112 | met |
+| outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r20, c5ce112 | met |
+| signal layers | M1 to M7 | signoff routing with top layer M7 | r20, c5ce112 | met |
+| static IR drop | <= 3% per rail | 1.17% (7.4 mV) on 37.4 mW of the sustained workload | signoff ir and power, r20, c5ce112 | met (macro power as the specification states it, an estimate) |
+| routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r20, c5ce112 | met |
+| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF, 16 phases each way; three planted faults caught | `scripts/occ_sim.sh`, r20, c5ce112 (faults: CI at RELEASE_COMMIT) | met in simulation |
+| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r20, c5ce112 | met |
+| scan chains shift | every chain | SCAN PASS, 24 chains, 10,391 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r20, c5ce112 | met |
+| coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r20, c5ce112 | met |
+| mutants | 85% and 70% | 30 of 30 and 20 of 20 (90.0% by the design's own bench alone) | signoff mutants, r20, c5ce112 | met |
+| power on the sustained workload (release 1.1) | <= 40 mW | 37.4 mW, of which 18.0 mW is the macros' stated draw that the limits add | signoff power and goals, r20, c5ce112 | met |
+| standard-cell leakage at SS (release 1.1) | <= 1.52 mW, 25% below 1.0 | 1.12 mW, 45% below | signoff power, r20, c5ce112 | met |
+| hold buffers (release 1.1) | <= 1,500 in all, <= 360 to scan inputs | 1,400 in all, 49 to scan inputs | `scripts/buffer_count.tcl`, r20, c5ce112 | met |
 
-The SRAM views are typical only (10% derate in every corner), so their timing, power and IR figures are estimates. Every target of the specification is met at SS, TT and FF in func, shift and capture. Setup in func and capture has 1.1 ps left, because the threshold-voltage stage spends the slack that routing leaves down to its 1 ps margin (run record r15 to r17 derives it).
+The SRAM views are typical only (10% derate in every corner), so their timing, power and IR figures are estimates. Every target of the specification is met at SS, TT and FF in func, shift and capture. Setup in func and capture has 1.1 ps left, because the threshold-voltage stage spends the slack that routing leaves down to its 1 ps margin (run records r15 to r17 and r18 to r20 derive it).
 
 ## Release 1.1 against release 1.0
 
-Release 1.1 stops the clock of every idle SRAM macro, stitches the scan chains again on the built clock tree, moves cells off SLVT where the routed slack allows, and mends two hand-off views. Run record r15 to r17 gives the cause, fix and figures of each, and what failed on the way. Figures of release 1.0 are from its build r14 at 1e7e614, and those of release 1.1 from r17.
+Release 1.1 stops the clock of every idle SRAM macro, stitches the scan chains again on the built clock tree, feeds each macro's clock from higher in the tree, moves cells off SLVT where the routed slack allows, and mends three hand-off views. Run records r15 to r17 and r18 to r20 give the cause, fix and figures of each, and what failed on the way. Figures of release 1.0 are from its build r14 at 1e7e614, and those of release 1.1 from r20. Cell power by unit is the sum over the instances of sign-off's power report, grouped by the first level of the instance name, with the clock tree's buffers and the hold buffers apart.
 
-| figure | release 1.0 (r14) | release 1.1 (r17) |
+| figure | release 1.0 (r14) | release 1.1 (r20) |
 |---|---|---|
-| power on the sustained workload, signoff | 64.31 mW | 37.47 mW |
+| power on the sustained workload, signoff | 64.31 mW | 37.35 mW |
 | of it: SRAM macros from their views | 29.98 mW | 5.24 mW |
 | of it: the macros' stated draw added by the limits | 18.00 mW | 18.00 mW |
-| of it by signoff's category: clock network, sequential, combinational | 5.31, 3.85, 7.16 mW | 5.13, 3.87, 5.23 mW |
-| leakage at SS: cells, macros | 2.03, 1.29 mW | 1.19, 1.29 mW |
-| cell power by unit: beamformer, energy, decision | 6.55, 2.75, 0.94 mW | 5.19, 2.44, 0.86 mW |
-| cell power by unit: FIFO, register file, bridge, mask | 0.37, 0.30, 0.15, 0.09 mW | 0.35, 0.28, 0.14, 0.03 mW |
-| cell power: clock tree, clock controllers, hold buffers | 4.81, 0.27, 0.04 mW | 4.59, 0.27, 0.01 mW |
-| hold buffers in all, and to scan inputs | 4,651 and 3,620 | 1,505 and 46 |
-| placed cells (taps aside) and their area | 62,083, 9,658.7 um2 | 58,866, 9,340.8 um2 |
+| of it by signoff's category: clock network, sequential, combinational | 5.31, 3.85, 7.16 mW | 5.16, 3.86, 5.09 mW |
+| leakage at SS: cells, macros | 2.03, 1.29 mW | 1.12, 1.29 mW |
+| cell power by unit: beamformer, energy, decision | 6.55, 2.75, 0.94 mW | 5.12, 2.42, 0.85 mW |
+| cell power by unit: FIFO, register file, bridge, mask | 0.37, 0.30, 0.15, 0.09 mW | 0.32, 0.28, 0.14, 0.03 mW |
+| cell power: clock tree, clock controllers, hold buffers | 4.81, 0.27, 0.04 mW | 4.61, 0.27, 0.01 mW |
+| hold buffers in all, and to scan inputs | 4,651 and 3,620 | 1,400 and 49 |
+| placed cells (taps aside) and their area | 62,083, 9,658.7 um2 | 58,766, 9,330.5 um2 |
 | utilization | 53.6% | 52.6% |
-| SLVT share | 24.2% | 4.9% |
-| wire length, and chain wiring between flops | 423,838 um, 19,495 um | 445,796 um, 45,682 um |
-| setup slack at SS: func and capture, shift | +11.8, +143.8 ps | +1.1, +141.7 ps |
-| hold slack at FF, TT, SS | +0.9, +10.6, +18.0 ps | +5.0, +17.0, +31.9 ps |
-| clk_core insertion and skew, SS and FF | 324.5 / 61.7, 228.6 / 53.4 ps | 328.3 / 76.1, 227.8 / 59.0 ps |
-| clk_smp insertion and skew, SS and FF | 237.0 / 17.1, 153.7 / 14.4 ps | 232.2 / 11.8, 150.9 / 9.9 ps |
-| macro clock pins of clk_core, SS | 272.6 to 316.4 ps | 272.1 to 328.3 ps |
-| static IR drop | 1.45% (9.2 mV) | 1.39% (8.8 mV) |
+| SLVT share | 24.2% | 3.3% |
+| wire length, and chain wiring between flops | 423,838 um, 19,495 um | 445,907 um, 45,752 um |
+| setup slack at SS: func and capture, shift | +11.8, +143.8 ps | +1.1, +142.4 ps |
+| hold slack at FF, TT, SS | +0.9, +10.6, +18.0 ps | +4.9, +16.5, +29.4 ps |
+| clk_core insertion and skew, SS and FF | 324.5 / 61.7, 228.6 / 53.4 ps | 326.2 / 73.5, 231.5 / 66.7 ps |
+| clk_smp insertion and skew, SS and FF | 237.0 / 17.1, 153.7 / 14.4 ps | 231.7 / 11.1, 149.7 / 8.3 ps |
+| macro clock pins of clk_core, SS | 272.6 to 316.4 ps | 252.7 to 326.2 ps |
+| static IR drop | 1.45% (9.2 mV) | 1.17% (7.4 mV) |
 
 Open in release 1.1:
 
-- The block holds 1,505 hold buffers, 5 over the bound. The ECO stage's shift pass added 35 of them at the AHB output ports, once it read the port budgets as sign-off does (r16 had missed hold there by 4.0 ps).
-- Setup in func and capture has 1.1 ps of margin at SS, and hold 5.0 ps at FF.
-- The chain wiring is 2.3 times longer (45.7 mm against 19.5 mm), 6% of the block's wire.
-- The threshold-voltage stage took 25 minutes in r17, which ran from the clock tree to its last own check in 1 hour 58 minutes on 8 threads (synthesis to placement took 6 minutes in r16).
-- clk_core's skew at SS grew from 61.7 to 76.1 ps, within the 80 ps budget; history bank 0's gated clock pin is the latest sink.
+- Setup in func and capture has 1.1 ps of margin at SS, and hold 4.9 ps at FF.
+- clk_core's skew is 73.5 ps at SS and 66.7 ps at FF, within the 80 ps budget, against 61.7 and 53.4 ps in release 1.0. The latest sink is history bank 1's gated clock pin and the earliest weight bank 1's.
+- The chain wiring is 2.3 times longer (45.8 mm against 19.5 mm), 6% of the block's wire.
+- The threshold-voltage stage checks SS and FF only; sign-off found TT met.
 - A chip-level OpenSTA run in shift mode on the kit's Liberty must hold the scan flops' SE pins in place of `scan_en` (integration notes).
 - The Liberty views cover functional mode only.
 
