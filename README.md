@@ -27,7 +27,7 @@ Release 1.1 is the declared release: commit ebd2a85, build r20. `make signoff RE
 | signal layers | M1 to M7 | signoff routing with top layer M7 | r20, c5ce112 | met |
 | static IR drop | <= 3% per rail | 1.17% (7.4 mV) on 37.4 mW of the sustained workload | signoff ir and power, r20, c5ce112 | met (macro power as the specification states it, an estimate) |
 | routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r20, c5ce112 | met |
-| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF, 16 phases each way; three planted faults caught | `scripts/occ_sim.sh`, r20, c5ce112 (faults: CI at RELEASE_COMMIT) | met in simulation |
+| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF, 16 phases each way; three planted faults caught | `scripts/occ_sim.sh`, r20, c5ce112 (faults: CI at 75ac00b) | met in simulation |
 | no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r20, c5ce112 | met |
 | scan chains shift | every chain | SCAN PASS, 24 chains, 10,391 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r20, c5ce112 | met |
 | coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r20, c5ce112 | met |
@@ -107,7 +107,7 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 13.2 minutes at commit 1d3732a.
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 11.1 minutes at commit 75ac00b.
 
 ## Sign-off and hand-off
 
