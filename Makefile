@@ -36,14 +36,16 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_PATHS) $(KIT) $(SETTINGS)/synthesis.tcl flo
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
-  $(SETTINGS)/placement.tcl flow/place_global.tcl flow/place_repair.tcl flow/report.tcl scripts/region_density.tcl $(wildcard flow/scan_stitch.tcl)
+  $(SETTINGS)/placement.tcl $(SETTINGS)/spares.tcl flow/place_global.tcl flow/place_repair.tcl flow/spares.tcl flow/report.tcl \
+  scripts/region_density.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesis.tcl $(SETTINGS)/floorplan.tcl \
   $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl scripts/clock_report.tcl constraints/capture.sdc \
   flow/scan_order.tcl flow/scan_stitch.tcl
 REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl flow/repair_ports.tcl constraints/shift.sdc
-ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/report.tcl \
-  flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/decap.tcl flow/report.tcl \
+  flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl flow/settings/decap.tcl \
+  flow/settings/decap_tiles.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc $(SETUP) \
   flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_extract.tcl flow/rename_nets.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl flow/settings/eco.tcl
@@ -111,6 +113,8 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.md5
 	$(OPENROAD) -log $(LOGS)/3_2_place_repair.log flow/place_repair.tcl
 
 $(BUILD_DIR)/3_place.sdc: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/spares.txt: $(BUILD_DIR)/3_place.odb
 
 # The chains are stitched again on the finished tree, in a session of their own, and the chain
 # list for test is rewritten with them
@@ -195,47 +199,59 @@ ci-early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early
 
 # Hand-off views for chip integration and test
-# The extraction rules of the kit have one corner, so one SPEF serves every corner.
+# The extraction rules of the kit have one corner, so one SPEF serves every corner. The Liberty
+# views are SS, TT and FF for functional mode and shift_SS and so on for shift. Capture has none,
+# since write_timing_model writes no arc for its clocks, which are generated inside the block.
 HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS := abstract netlist func shift capture SS TT FF
+HANDOFF_LOGS := $(LOGS)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LIBERTY := $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
+HANDOFF_VIEWS := abstract netlist func shift capture $(HANDOFF_LIBERTY)
 export HANDOFF_DIR
 
 .PHONY: handoff handoff-check
 
-handoff: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%.done) $(HANDOFF_DIR)/$(TOP).scan_chains.txt
+handoff: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%.done) $(HANDOFF_DIR)/$(TOP).scan_chains.txt $(HANDOFF_DIR)/$(TOP).spares.txt
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
 	@ls -l $(HANDOFF_DIR)
 
 # Chains traced in the final database, and held against the list written at stitching
 $(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt scripts/scan_chains.tcl
-	@mkdir -p $(HANDOFF_DIR) $(LOGS)
-	DB=$(BUILD_DIR)/6_final.odb SCAN_CHAIN_LIST=$@ $(OPENROAD) -log $(LOGS)/handoff_scan_chains.log scripts/scan_chains.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	DB=$(BUILD_DIR)/6_final.odb SCAN_CHAIN_LIST=$@ $(OPENROAD) -log $(HANDOFF_LOGS)/handoff_scan_chains.log scripts/scan_chains.tcl
+
+# Spares of the final database, written once they match the list written at insertion
+$(HANDOFF_DIR)/$(TOP).spares.txt: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/spares.txt $(BUILD_DIR)/scan_chains.txt scripts/spare_check.tcl \
+  flow/settings/spares.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	DB=$(BUILD_DIR)/6_final.odb SPARE_PLAN=$(BUILD_DIR)/spares.txt SPARE_LIST=$@ $(OPENROAD) -log $(HANDOFF_LOGS)/handoff_spares.log \
+	  scripts/spare_check.tcl
 
 $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl flow/physical_only.tcl flow/report.tcl
-	@mkdir -p $(HANDOFF_DIR) $(LOGS)
-	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	HANDOFF_VIEW=$* $(OPENROAD) -log $(HANDOFF_LOGS)/handoff_$*.log flow/handoff.tcl
 	@touch $@
 
 # The Liberty views get their supply pins after write_timing_model, which writes none
-HANDOFF_CORNERS := SS TT FF
-$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/%.done): $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl \
+$(HANDOFF_LIBERTY:%=$(HANDOFF_DIR)/%.done): $(HANDOFF_DIR)/%.done: $(BUILD_DIR)/6_final.odb flow/handoff.tcl \
   flow/physical_only.tcl flow/report.tcl scripts/liberty_pg_pins.py
-	@mkdir -p $(HANDOFF_DIR) $(LOGS)
-	HANDOFF_VIEW=$* $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
-	python3 scripts/liberty_pg_pins.py add $* $(HANDOFF_DIR)/$(TOP)_$$(tr A-Z a-z <<< $*).lib
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	HANDOFF_VIEW=$* $(OPENROAD) -log $(HANDOFF_LOGS)/handoff_$*.log flow/handoff.tcl
+	python3 scripts/liberty_pg_pins.py add $(lastword $(subst _, ,$*)) $(HANDOFF_DIR)/$(TOP)_$$(tr A-Z a-z <<< $*).lib
 	@touch $@
 
 # Each view read back once in the tool that uses it
 handoff-check: handoff scripts/handoff_check.sh scripts/handoff_check.tcl scripts/liberty_pg_pins.py
-	bash scripts/handoff_check.sh $(HANDOFF_DIR) 2>&1 | tee $(LOGS)/handoff_check.log
+	@mkdir -p $(HANDOFF_LOGS)
+	bash scripts/handoff_check.sh $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_LOGS)/handoff_check.log
 
 # Sign-off: the block rebuilt to GDS from the committed files, the signoff command, and the
 # project's own checks on the final layout. Every step runs, and the target fails if any did.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 CHECKS_DIR := $(BUILD_DIR)/checks
-OWN_CHECKS := check-utilization check-clocks check-vt check-buffers check-scan check-xprop check-occ
+OWN_CHECKS := check-utilization check-clocks check-vt check-buffers check-scan check-xprop check-occ check-spares report-decap
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
 
@@ -271,6 +287,17 @@ check-buffers: $(BUILD_DIR)/6_final.odb
 check-scan: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)
 	bash scripts/scan_shift_sim.sh $< 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+
+check-spares: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	DB=$< SPARE_PLAN=$(BUILD_DIR)/spares.txt openroad -no_init -no_splash -exit scripts/spare_check.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spare_check.log
+
+# Reads the per-instance power of signoff-run, which make signoff runs first
+report-decap: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	DB=$< POWER=build/signoff/$(TOP)/power/instances.tsv openroad -no_init -no_splash -exit scripts/decap_report.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/decap_report.log
 
 check-xprop:
 	@mkdir -p $(CHECKS_DIR)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, and rows R28 to R35 from the release 1.0 build and the layouts of release 1.1. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, rows R28 to R35 from the release 1.0 build and the layouts of release 1.1, and rows R38 to R47 from a reading of the plan for spare cells and decoupling capacitance of release 1.2 before its flow code was written. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,53 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - One reader of the shift constraints for every flow session, and the hand-off writes the shift SDC with the same pick and ``scan_en`` held at its port. On r17's layout the threshold-voltage sessions then matched sign-off's shift slack within 0.001 ps on all 44,952 checks a corner, and the stage's shift margin fell to 1 ps.
      - r20 sign-off in shift at SS and FF; ``make handoff-check``
+   * - R38
+     - The plan let the second stitch after the tree pass over the spare flops without saying how. With one spare ``SDFHx1`` whose clock is on its tie net, the scan order stops on a flop that traces to no clock root (FLW 924), and the chain list and scan netlist scripts fail on a scan flop in no chain.
+     - serious
+     - The scan order, the shift constraints' reader and the scan scripts pass over ``spare_*``. The spare check requires each spare flop's ``CLK``, ``D``, ``SI`` and ``SE`` on its group's tie net.
+     - tree stage of r21; spare check on the final layout
+   * - R39
+     - The gates and tie cells were to be marked ``dont_touch`` when placed, and ``global_connect`` passes over ``dont_touch`` cells (ODB-0383). On r20's global placement with two groups, the placement stage's health check stopped on 48 supply pins without a net.
+     - serious
+     - The groups are connected to the supplies before ``dont_touch`` is set.
+     - placement stage of r21 (health check)
+   * - R40
+     - The spare flops are registers without a clock. The flow's health check matched ``no clock``, which the timer never prints (it prints ``unclocked register/latch pins``), so it had never caught an unclocked register, and the hand-off check rejects any ``check_setup`` output.
+     - moderate
+     - The health check reads the unclocked pins and allows exactly the spare flops' ``CLK`` pins; it failed as it should with one grant register's clock disconnected. The hand-off check allows the same pins.
+     - placement stage health check; ``make handoff-check``
+   * - R41
+     - With one flop and eleven gates a group and the groups of the first plan, 97 to 99% of the likely-ECO registers had fewer than 8 spare flops within 20 um; ``u_mask/grant_mask[0]_reg`` had one group within 20 um and its eighth nearest 69 um away. About 8 flops and 60 gates within 20 um of every such register would take about 2,700 cells, far above 2%.
+     - serious
+     - Groups of 2 flops and 15 gates. Every likely-ECO register has a group within 20 um and at least four groups (8 flops, 60 gates) within 40 um, added where a register falls short. 65 groups, 1,170 cells, 2.0%.
+     - placement stage of r21; spare check
+   * - R42
+     - The plan based the SLVT spares on registers whose paths have 150 to 220 ps to spare, while the paths with about 1 ps end at the busy flags and the floor update. One SLVT ``NAND2x1`` with 20 um of wire adds about 39 ps, so no flavour makes a fix on a 1 ps path possible.
+     - serious
+     - The threshold-voltage stage's swaps keep 40 ps more setup on the paths into the busy flags and the grant logic. The SLVT spares stand within 20 um of the compare-to-grant registers.
+     - threshold-voltage report of r21; sign-off setup
+   * - R43
+     - The count of groups depended on the k-means start, which the plan left open, and came to 81 to 87 groups, not the stated 90.
+     - minor
+     - The clusters start from registers evenly spaced in x, and the count is the one the build gives.
+     - placement stage of r21
+   * - R44
+     - A used spare keeps its master and its place, so a ``[frozen]`` base-layer comparison with ``except = ["spare*"]`` finds no change to excuse, and sign-off fails an exception that matches nothing.
+     - moderate
+     - The integration notes give ``spare*`` as an exception only for the netlist and logic comparisons, and none for the base layers.
+     - integration notes
+   * - R45
+     - The decap rule tied the amount to a share of free sites scaled by density, with no target, so decap against switched capacitance ran from 0.19 to 1.24 across tiles (17.3 pF against 30.8 pF switched over the block).
+     - moderate
+     - Decap per tile is half its switched capacitance, up to 40% of its free sites; partial tiles use their own switching and sites.
+     - decap report of r21
+   * - R46
+     - One free site kept at each end of a gap cannot hold a hold buffer (4 or 5 sites), and decaps are ``CORE SPACER`` cells, which ``remove_fillers`` would delete and detailed placement counts as fill.
+     - minor
+     - Gaps are filled left-aligned, so the rest stays in one piece, with 60% of every tile's free sites kept. Decaps are placed FIRM.
+     - ECO stage of r21; decap report
+   * - R47
+     - The keep-out around the spare groups was argued from the decaps' first-metal shapes blocking pin access, but those shapes lie inside the decap's outline and abutting logic cells carry first metal too.
+     - minor
+     - The keep-out stays, for the reason that a fix lands tens of new connections on a group's pins and fillers carry no first metal. Its effect on a real fix is not measured.
+     - none

@@ -368,6 +368,67 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the blo
 
 Each macro's clock runs only in the cycles in which it is selected (clock section). Synthesis and repair use SLVT cells where timing needs them, and after the ECO stage every SLVT data cell whose paths keep their margin on the extracted layout moves to LVT or RVT, which has the same footprint, so no wire moves. The clock tree, its gates and the controllers stay SLVT.
 
+Spare cells
+-----------
+
+After tape-out the block is expected to take small functional fixes in the metal layers only: a few register bits in the register file or the bridge, or a gate in the path from the compare to the grant register. Such a fix needs cells that are already in the base layers, so the block carries groups of spare cells whose inputs are tied off and whose outputs are open. A fix rewires a group's cells to its logic in metal and leaves the base layers as they are.
+
+Each group holds the 18 cells below, in two parts that stand in one row each. The kit has no two-input multiplexer, so a multiplexer is built from an ``AO22x1`` and one of the group's inverters. The drives are the smallest that carry a net of about 20 um at the slow corner without a slew violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - for
+   * - ``SDFHx1``
+     - 2
+     - register bits, scan flops so that a used spare can be stitched into its domain's chain in metal
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - enables, decodes and clears
+   * - ``INVx2``
+     - 3
+     - inversions and the select of a multiplexer
+   * - ``BUFx2``
+     - 2
+     - a local net, or a delay on a hold path
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term added to an existing condition
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer, with an inverter
+   * - ``XOR2x1``
+     - 1
+     - a compare or a polarity fix
+   * - ``TIELOx1``
+     - 1
+     - drives all 37 inputs of the group
+
+The flops are LVT, like every functional register. The gates are SLVT in groups within 20 um of a register of the compare-to-grant logic (the busy flags ``u_decision/busy*``, the thresholds ``u_decision/g_threshold*``, the decision coverage ``u_regfile/decision_coverage*`` and the grant logic ``u_mask``), and LVT elsewhere. A fix there lands on the block's tightest paths, and at SS an SLVT gate is 15 to 20% faster than LVT at the same load (``NAND2x1`` 23.7 against 27.9 ps at 20 ps slew and 2.9 fF). No flavour makes room on a path with 1 ps of margin, though: one added SLVT ``NAND2x1`` with 20 um of wire costs about 39 ps. The threshold-voltage stage therefore keeps 40 ps more setup on the paths into the busy flags and the grant logic than elsewhere, so that such a fix still meets timing.
+
+The likely-ECO registers are the flops of the register file, the bridge, the decision unit and the mask unit (5,015 in the released layout). Within 20 um (in x plus y) of every one of them lies a group, and within 40 um lie at least four groups, which hold 8 flops and 60 gates between them. Spares make up about 2% of the placed cells, the figure commonly kept for a block that expects a few metal fixes and small enough to leave the utilization target in place. The groups are placed in three steps, from the global placement and by query of the registers' places:
+
+1. The likely-ECO registers are clustered by location into 40 clusters (k-means along x plus y, 30 rounds, started from registers evenly spaced in x so that the result repeats), and a group is placed at each cluster's centre. The groups are therefore densest where that logic is densest.
+2. While any likely-ECO register has no group within 20 um or fewer than four within 40 um, a group is placed at the register worst off.
+3. A grid of 36 um pitch covers the rest of the core. A grid point in the standard-cell area gets a group when no group lies within 18 um of it, so that a fix in the datapath band can still find spares.
+
+On r20's global placement these steps gave 65 groups of 18, 1,170 cells (2.0% of 58,766), 38 of them with SLVT gates, and every likely-ECO register had a group within 17.1 um. Each part of a group stands in the nearest free span of its row that touches no macro, halo blockage, tap or other group, and the cells are set FIRM before repair and detailed placement, so that the placer legalizes the other cells around them.
+
+Every input of a group is tied to its ``TIELOx1``, the flops' clock pins included, so a spare flop is on no clock tree and its data, scan input and scan enable are held low. Outputs are left open. Spare flops are on no chain, because the groups are placed after the chains are stitched, and the second stitch after the tree, the shift constraints and the scan scripts pass over ``spare_*``. The spare flops are the only registers without a clock, and the flow's health check allows exactly their clock pins. Instances are named ``spare_<group>_<index>_<cell>`` and tie nets ``spare_<group>_tie``.
+
+The groups are connected to the supplies first, since ``global_connect`` passes over ``dont_touch`` cells, and then the gates, the tie cells and the tie nets are marked ``dont_touch``. The flops are left free of it, since the tree builder stops on a ``dont_touch`` flop, and no repair touches a flop whose clock is tied and whose output is open. The threshold-voltage stage keeps ``spare_*`` in their flavour, and fill goes around them. ``make signoff`` counts the spares by master and group against the list written when they were placed, and fails if one is missing, moved, resized, connected to anything but its group's tie net, on a chain or on a clock net. ``make handoff`` writes the spare list (integration notes).
+
+Decoupling capacitance
+----------------------
+
+The block had no decoupling capacitance beyond its cells, and the beamformer's multipliers and the energy unit switch in every cycle next to the clock tree's leaves. Decap cells (``DECAPx*``) are placed after the repair stage and before global routing, since decaps added after routing would break spacing to the wires, in the free sites of the tiles with the most switching charge per cycle.
+
+The core is divided into tiles of 20 by 20 um (the last column and row are narrower). The switching power of each tile (internal and switching power of the standard cells whose centres lie in it) is read from sign-off's per-instance power on the sustained workload at SS, on the released layout, and kept as a generated table. Its switched capacitance per cycle is that power divided by the square of 0.63 V and by 1.0625 GHz, 30.8 pF over the block. Each tile gets decap worth half its switched capacitance, up to 40% of its free sites, so that every tile keeps at least 60% of its free sites for the ECO stage's hold buffers and for fill. Half is the largest round share that the densest tile (0.78 mW, 1.86 pF switched) holds within that 40%. Within a tile every gap takes the same share of its sites, left-aligned so that the rest of the gap stays in one piece, with the widest decap that fits first. Each decap takes the threshold flavour of its left neighbour, as the filler does, and decaps are placed FIRM, so that the later detailed placements treat them as placed cells rather than fill. No decap comes within 1 um of a spare group, because a fix concentrates tens of new connections on a group's pins and decaps carry first-metal shapes, while the fillers left there carry none. The filler stage fills the rest as before.
+
+The kit's Liberty has no decap cell, so sign-off counts neither their capacitance nor their leakage. A ``DECAPxN`` holds N times the two 3-fin transistors of an ``INVx1`` (the kit's cell netlists), so its capacitance is estimated as N times the input capacitance of ``INVx1`` (0.599 fF at SS). On r20's repaired placement the rule placed 14,464 decaps, 16.4 pF by that estimate. Sign-off checks static IR drop only, so the dynamic drop that the decaps reduce is not computed.
+
 Test
 ----
 

@@ -444,8 +444,6 @@ foreach entry $macro_clocks {
     puts [format "  feed of %s beside %s, %d levels above the leaf" [[$macro_pin getInst] getName] \
       [$branch_driver getName] $level]
     set feed $feed_net
-  } else {
-    set feed [[$leaf_driver findITerm A] getNet]
   }
   if {$iterm ne $macro_pin} {
     set gate [$iterm getInst]
@@ -472,7 +470,7 @@ foreach entry $macro_clocks {
 proc leaf_arrivals {clock_names} {
   set leaves [dict create]
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-    if {[string match u_occ_* [get_full_name $pin]]} {
+    if {[regexp {^(u_occ_|spare_)} [get_full_name $pin]]} {
       continue
     }
     if {![regexp {^(DFF|SDF|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {

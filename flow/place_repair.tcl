@@ -6,6 +6,7 @@ load_design 3_1_global_place.odb
 load_sdc $func_sdc
 set_flow_layers
 set_dont_use $dont_use_cells
+source $flow_dir/spares.tcl
 estimate_parasitics -placement
 
 repair_design

@@ -59,11 +59,10 @@ proc report_setup_paths {file {count 30}} {
   puts $channel ""
 
   set endpoints [dict create]
-  foreach pin [get_pins -hierarchical */D] {
-    dict lappend endpoints [unit_of [get_full_name $pin]] $pin
-  }
-  foreach pin [get_pins -hierarchical */SI] {
-    dict lappend endpoints [unit_of [get_full_name $pin]] $pin
+  foreach pin [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SI]] {
+    if {![string match spare_* [get_full_name $pin]]} {
+      dict lappend endpoints [unit_of [get_full_name $pin]] $pin
+    }
   }
   print_path_header $channel "endpoint unit"
   foreach unit [lsort [dict keys $endpoints]] {
@@ -196,11 +195,12 @@ proc read_sdc_strict {file} {
 # port budgets count from a register clock pin near the mean clock arrival, which the SDC picks when
 # it is read. Picked with the gated registers left out, it landed 8.9 ps earlier than sign-off's on
 # r16, where hresp showed +4.9 ps of hold at FF against sign-off's -4.0 ps.
+# Returns the held SE pins, so that a caller can free them again.
 proc read_shift_sdc {file} {
   global mode_pin_max_delay_ps
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend pins [get_pins [$inst getName]/SE]
     }
   }
@@ -223,17 +223,35 @@ proc read_shift_sdc {file} {
   set port [get_ports scan_en]
   set_max_delay $mode_pin_max_delay_ps -from $port
   set_false_path -hold -from $port
+  return $pins
 }
 
 proc check_flow_health {} {
   set problems {}
 
+  # The spare flops' clocks are tied off, so they are the only unclocked registers allowed
   utl::redirectStringBegin
   check_setup -unconstrained_endpoints -no_clock -verbose
   set text [utl::redirectStringEnd]
   puts -nonewline $text
-  if {[regexp {unconstrained endpoint|no clock} $text]} {
-    lappend problems "unconstrained endpoints or unclocked registers"
+  if {[regexp {unconstrained endpoint} $text]} {
+    lappend problems "unconstrained endpoints"
+  }
+  set unclocked {}
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {unclocked register/latch pin} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line - pin]} {
+      if {![regexp {^spare_[0-9]+_[0-9]+_SDFHx1/CLK$} $pin]} {
+        lappend unclocked $pin
+      }
+    } else {
+      set listing 0
+    }
+  }
+  if {[llength $unclocked] > 0} {
+    lappend problems "[llength $unclocked] unclocked registers, for example [lindex $unclocked 0]"
   }
 
   set block [ord::get_db_block]

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 load_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+source $flow_dir/decap.tcl
 
 # Layers and capacity
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]

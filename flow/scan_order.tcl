@@ -307,7 +307,7 @@ proc scan_order {} {
   set scan_times [dict create]
   set domain_flops [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set domain [scan_clock_domain [[$inst findITerm CLK] getNet]]

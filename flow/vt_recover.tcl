@@ -147,6 +147,29 @@ proc load_session {corner database mode} {
   }
 }
 
+# Setup kept for a metal-only fix on the compare-to-grant registers, as a larger setup uncertainty
+# on their clock pins, which takes the place of the clock's own there. Only the swaps see it, so
+# the check sessions still hold every endpoint to sign-off's own figures.
+proc reserve_setup {mode} {
+  global vt_reserve_registers vt_reserve_modes vt_reserve_ps vt_reserve_clock_uncertainty_ps
+  if {$mode ni $vt_reserve_modes} {
+    return
+  }
+  set pins {}
+  foreach pattern $vt_reserve_registers {
+    foreach inst [get_cells -hierarchical -quiet $pattern] {
+      if {[string match SDFH* [get_property $inst ref_name]] && ![string match spare_* [get_full_name $inst]]} {
+        lappend pins [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no register matches $vt_reserve_registers"
+  }
+  set_clock_uncertainty -setup [expr {$vt_reserve_clock_uncertainty_ps + $vt_reserve_ps}] $pins
+  puts "Setup reserve of $vt_reserve_ps ps on [llength $pins] registers"
+}
+
 proc worst_slack {pins side} {
   set worst 1e30
   foreach pin $pins {
@@ -218,6 +241,7 @@ switch $role {
     set mode $::env(VT_MODE)
     set margin [dict get $vt_setup_margin_ps $mode]
     load_session SS $build_dir/5_eco.odb $mode
+    reserve_setup $mode
     set candidates {}
     foreach inst [get_cells *] {
       set master [get_property $inst ref_name]

@@ -31,6 +31,7 @@ set purposes {
   {hold repair}        {(^|/)hold[0-9]+$}
   {clock tree}         {(^|/)clkbuf_ (^|/)clkload[0-9]+$ (^|/)delaybuf_ (^|/)clkpad_[0-9]+$ (^|/)clk_[a-z]+_trunk_[0-9]+$}
   {synthesis}          {(^|/)_[0-9]+_$}
+  {spares}             {^spare_[0-9]+_[0-9]+_}
 }
 
 set counts [dict create]
@@ -38,11 +39,14 @@ foreach {purpose patterns} $purposes {
   dict set counts $purpose [dict create buffers 0 inverters 0]
 }
 dict set counts {tie cells} [dict create buffers 0 inverters 0 ties 0]
+dict set counts spares ties 0
+set spare_pattern [lindex [dict get $purposes spares] 0]
 set unknown {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set name [string map {\\ ""} [$inst getName]]
   if {[string match TIE* $master]} {
-    dict update counts {tie cells} entry { dict incr entry ties }
+    dict update counts [expr {[regexp $spare_pattern $name] ? "spares" : "tie cells"}] entry { dict incr entry ties }
     continue
   }
   if {[regexp {^(BUF|HB)} $master]} {
@@ -52,7 +56,6 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set name [string map {\\ ""} [$inst getName]]
   set found ""
   foreach {purpose patterns} $purposes {
     foreach pattern $patterns {

@@ -235,12 +235,14 @@ proc is_unscanned_allowed {name} {
 
 check scan_flops {
   set scan 0
+  set spares 0
   set kept 0
   set plain {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       incr scan
+      incr spares [string match spare_* [$inst getName]]
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
       if {[is_unscanned_allowed [$inst getName]]} {
         incr kept
@@ -250,7 +252,7 @@ check scan_flops {
     }
   }
   item scan_flops [expr {[llength $plain] == 0 && $scan > 0 ? "PASS" : "FAIL"}] \
-    "$scan scan flops, $kept unscanned by design, [llength $plain] others[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+    "$scan scan flops ($spares of them spares), $kept unscanned by design, [llength $plain] others[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 }
 
 # Chains, traced back from each scan output through buffers, inverters and lockup latches
@@ -281,7 +283,9 @@ proc trace_chain {bterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+      return [list $flops "spare [$inst getName]"]
+    } elseif {[string match SDF* $master]} {
       incr flops
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB|INV|DLL|DHL)} $master]} {

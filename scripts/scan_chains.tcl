@@ -65,8 +65,9 @@ proc repeater_output {inst} {
   return ""
 }
 
-# Everything a chain net reaches through buffers and inverters: SI pins of scan flops and scan_out
-# ports, each with the numbers of repeaters and of inverters on the way
+# Everything a chain net reaches through buffers and inverters: SI pins of scan flops, scan_out
+# ports, and spare flops and repeaters, which no chain may pass, each with the numbers of
+# repeaters and of inverters on the way
 proc chain_targets {net} {
   set targets {}
   set queue [list [list $net 0 0]]
@@ -88,8 +89,11 @@ proc chain_targets {net} {
         continue
       }
       set inst [$iterm getInst]
+      set spare [string match spare_* [plain_name $inst]]
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend targets [list flop $inst $repeaters $inversions]
+        lappend targets [list [expr {$spare ? "spare" : "flop"}] $inst $repeaters $inversions]
+      } elseif {[is_repeater $inst] && $spare} {
+        lappend targets [list spare $inst $repeaters $inversions]
       } elseif {[is_repeater $inst]} {
         set output [repeater_output $inst]
         if {$output ne "" && [$output getNet] ne "NULL"} {
@@ -177,7 +181,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set targets [chain_targets $net]
     if {[llength $targets] != 1} {
       set names [lmap target $targets {
-        expr {[lindex $target 0] eq "flop" ? [plain_name [lindex $target 1]] : [lindex $target 1]}
+        expr {[lindex $target 0] eq "port" ? [lindex $target 1] : [plain_name [lindex $target 1]]}
       }]
       lappend problems "chain $chain: after $last the chain reaches [llength $targets] ends, not one: [lrange $names 0 4]"
       break
@@ -187,6 +191,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr repeater_count $path_repeaters
     if {$kind eq "port"} {
       set end $target
+      break
+    }
+    if {$kind eq "spare"} {
+      lappend problems "chain $chain: after $last the chain reaches spare [plain_name $target]"
       break
     }
     set name [plain_name $target]
@@ -238,10 +246,10 @@ dict for {chain traced} $chains {
   }
 }
 
-# Every scan flop of the database stands in a chain
+# Every scan flop of the database but the spares stands in a chain
 set unchained {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && ![dict exists $chained [plain_name $inst]]} {
+  if {[is_scan_flop $inst] && ![dict exists $chained [plain_name $inst]] && ![string match spare_* [plain_name $inst]]} {
     lappend unchained [plain_name $inst]
   }
 }

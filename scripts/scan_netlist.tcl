@@ -8,11 +8,12 @@ set work $::env(SCAN_WORK)
 set physical_only [physical_only_masters]
 write_verilog -remove_cells $physical_only $work/lbt_engine.v
 
-# Scan flops and ports of the database
+# Scan flops and ports of the database. Spare flops are on no chain.
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set flops [string map {\\ ""} [$inst getName]] 0
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* $name]} {
+    dict set flops $name 0
   }
 }
 set port_count 0

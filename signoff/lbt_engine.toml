@@ -136,8 +136,9 @@ top = "lbt_engine_tb"
 files = ["tb/lbt_engine_tb.sv"]
 plusargs = ["+test=long_run"]
 
-# The staggered-reset run places hresetn and rst_smp_n against rst_core_n at 213 offsets each way
-# (852 reset pairs, 657 us), which gate simulation would take hours to repeat
+# The staggered-reset run places hresetn and rst_smp_n against rst_core_n, and rst_smp_n against
+# hresetn, at 213 offsets each way (1,278 reset pairs, 913 us), which gate simulation would take
+# hours to repeat
 [[extra_bench]]
 top = "lbt_engine_tb"
 files = ["tb/lbt_engine_tb.sv"]

@@ -1465,11 +1465,11 @@ module lbt_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // reset_stagger: hresetn and rst_smp_n each against rst_core_n, the second reset asserted
-  // from 100 ns before to 100 ns after the first one's release, in core-cycle steps, in both
-  // orders. Vectors and AHB writes and reads run through the resets. The vector in the first
-  // clk_smp cycle after the later release is a one-vector window, and an AHB read follows that
-  // release at once.
+  // reset_stagger: hresetn and rst_smp_n each against rst_core_n, then rst_smp_n against hresetn,
+  // the second reset asserted from 100 ns before to 100 ns after the first one's release, in
+  // core-cycle steps, in both orders. Vectors and AHB writes and reads run through the resets. In
+  // the pairs with the core reset, the vector in the first clk_smp cycle after the later release
+  // is a one-vector window, and an AHB read follows that release at once.
 
   localparam real STAGGER_SPAN = 100.0;
   localparam int STAGGER_STEPS = 213;
@@ -1705,8 +1705,304 @@ module lbt_engine_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // reset_stagger, third pair: rst_smp_n against hresetn, with the core out of reset. The two
+  // domains share no state, so every window is decided as configured, the drop count holds
+  // exactly the lines dropped in rst_smp_n, and every access the master completes gets OKAY with
+  // the register's value and the usual wait states. The core-cycle steps are under half a clk_smp
+  // cycle, and the 200 ns span holds a register access of seven hclk cycles many times over. The
+  // line captured at the second clk_smp edge after rst_smp_n rises, the first that the sample
+  // side writes, opens a window, and a read has its address phase in the first hclk cycle after
+  // hresetn's synchronizer releases.
+
+  localparam int PAIR_LEAD_LINES = 8;
+  localparam int PAIR_REFERENCE_LINE = 2;
+  localparam real PAIR_LEAD = 80.0;
+  localparam real PAIR_TAIL = 64.0;
+  localparam int PAIR_CUT_MIN = 24;
+
+  // AHB bookkeeping of the pair's cases
+  bit pair_ahb_released;
+  logic [31:0] pair_floor;
+  logic [31:0] pair_floor_late;
+  bit pair_late_pending;
+  logic [15:0] pair_drops_seen;
+  logic [15:0] pair_drops_limit;
+  int pair_write_count;
+  int pair_wait_limit;
+  int pair_worst_waits;
+
+  // FLOOR_CONTROL values of the pair's writes
+  function automatic logic [31:0] pair_value(input int n);
+    return {5'd0, 11'(12'h100 + n % 1536), 12'd0, 4'd7};
+  endfunction
+
+  // line captured at the first clk_smp edge after a moment
+  function automatic int pair_line_after(input realtime moment);
+    return PAIR_REFERENCE_LINE + int'($floor((moment - capture_time[PAIR_REFERENCE_LINE]) / smp_period)) + 1;
+  endfunction
+
+  // Kinds: 0 writes FLOOR_CONTROL, 1 reads it, 2 reads DROP_COUNT. A write that the master
+  // abandons in hresetn may or may not have reached the core, and the next read of FLOOR_CONTROL
+  // settles which, because the bridge finishes it before it starts another access.
+  task automatic pair_access(input int kind, input string what, output bit aborted);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    string access;
+    value = pair_value(pair_write_count);
+    case (kind)
+      0: begin
+        access = $sformatf("write FLOOR_CONTROL = %h", value);
+        pair_write_count++;
+        ahb_transfer(1'b1, REG_FLOOR_CONTROL, 3'd2, value, 1'b0, error, data, aborted);
+      end
+      1: begin
+        access = "read FLOOR_CONTROL";
+        ahb_transfer(1'b0, REG_FLOOR_CONTROL, 3'd2, 32'd0, 1'b0, error, data, aborted);
+      end
+      default: begin
+        access = "read DROP_COUNT";
+        ahb_transfer(1'b0, REG_DROP_COUNT, 3'd2, 32'd0, 1'b0, error, data, aborted);
+      end
+    endcase
+    if (aborted) begin
+      if (kind == 0) begin
+        pair_floor_late = value;
+        pair_late_pending = 1'b1;
+      end
+      return;
+    end
+
+    check(!error, $sformatf("%s: %s got ERROR", what, access));
+    check(request_waits <= pair_wait_limit, $sformatf("%s: %s took %0d wait states, limit %0d", what, access,
+                                                      request_waits, pair_wait_limit));
+    pair_worst_waits = (request_waits > pair_worst_waits) ? request_waits : pair_worst_waits;
+    case (kind)
+      0: begin
+        if (!error) begin
+          pair_floor = value;
+          pair_late_pending = 1'b0;
+        end
+      end
+      1: begin
+        check(error || data == pair_floor || (pair_late_pending && data == pair_floor_late),
+              $sformatf("%s: %s = %h, expected %h%s", what, access, data, pair_floor,
+                        pair_late_pending ? $sformatf(" or the abandoned write's %h", pair_floor_late) : ""));
+        if (!error) begin
+          if (pair_late_pending && data == pair_floor_late) begin
+            pair_floor = data;
+          end
+          pair_late_pending = 1'b0;
+        end
+      end
+      default: begin
+        check(error || (data[15:0] >= pair_drops_seen && data[15:0] <= pair_drops_limit),
+              $sformatf("%s: %s = %0d, expected %0d to %0d", what, access, data[15:0], pair_drops_seen,
+                        pair_drops_limit));
+        if (!error) begin
+          pair_drops_seen = data[15:0];
+        end
+      end
+    endcase
+  endtask
+
+  task automatic stagger_pair_case(input bit ahb_first, input int step);
+    string what;
+    string first_reset;
+    real offset;
+    real ahb_fall;
+    real smp_fall;
+    real jitter;
+    realtime origin;
+    realtime reference;
+    realtime smp_down;
+    realtime later_rise;
+    realtime stop_time;
+    int first;
+    int last;
+    int cut;
+    int cut_length;
+    int windows;
+    int rise_line;
+    int cut_decision;
+    int counted;
+    int kind;
+    int errors_before;
+    bit probed;
+    bit aborted;
+    bit error;
+    logic [31:0] data;
+    logic [15:0] drops_before;
+
+    first_reset = "rst_smp_n";
+    if (ahb_first) begin
+      first_reset = "hresetn";
+    end
+    offset = -STAGGER_SPAN + real'(step) * core_period;
+    what = $sformatf("rst_smp_n against hresetn, %s first, second asserted %0.3f ns after the first's release",
+                     first_reset, offset);
+    errors_before = error_count;
+
+    // the second reset asserts offset ns after the first one's release
+    if (ahb_first) begin
+      ahb_fall = 0.0;
+      smp_fall = RESET_LENGTH + offset;
+    end else begin
+      smp_fall = 0.0;
+      ahb_fall = RESET_LENGTH + offset;
+    end
+    if (ahb_fall < 0.0) begin
+      smp_fall -= ahb_fall;
+      ahb_fall = 0.0;
+    end
+    if (smp_fall < 0.0) begin
+      ahb_fall -= smp_fall;
+      smp_fall = 0.0;
+    end
+    jitter = 0.5 + 0.5 * real'(step % 8);
+
+    // every case starts the stream buffer and the decision list again
+    wait_stream_done();
+    vector_count = 0;
+    next_line = 0;
+    lines_presented = 0;
+    decision_count = 0;
+    strobes_seen = 0;
+
+    // the state the case finds, with the toggles in either state
+    ahb_read(REG_FLOOR_CONTROL, pair_floor, error);
+    check(!error, {what, ": FLOOR_CONTROL read got ERROR"});
+    ahb_read(REG_DROP_COUNT, data, error);
+    check(!error, {what, ": DROP_COUNT read got ERROR"});
+    drops_before = data[15:0];
+    pair_drops_seen = drops_before;
+    pair_late_pending = 1'b0;
+    pair_ahb_released = 1'b0;
+    if (step % 2 == 1) begin
+      read_check(REG_ID, ID_VALUE, '1);
+    end
+
+    // Idle lead-in lines give the time to lay out the rest of the stream once the reference line
+    // is captured, which fixes the capture time of every later line.
+    push_idle(PAIR_LEAD_LINES);
+    wait_line(PAIR_REFERENCE_LINE);
+    ahb_align();
+    origin = $realtime + jitter + PAIR_LEAD;
+    reference = capture_time[PAIR_REFERENCE_LINE];
+    smp_down = origin + smp_fall;
+    later_rise = origin + RESET_LENGTH + (ahb_fall > smp_fall ? ahb_fall : smp_fall);
+    stop_time = later_rise + PAIR_TAIL;
+    cut = pair_line_after(smp_down) - 1;
+    rise_line = pair_line_after(smp_down + RESET_LENGTH);
+
+    // windows, then the one rst_smp_n cuts, with any idle lines first
+    cut_length = cut - vector_count + 1;
+    check(cut_length >= PAIR_CUT_MIN, $sformatf("%s: %0d lines before rst_smp_n", what, cut_length));
+    windows = (cut_length - PAIR_CUT_MIN) / TEST_WINDOW;
+    cut_length -= windows * TEST_WINDOW;
+    if (cut_length >= TEST_WINDOW) begin
+      push_idle(cut_length - TEST_WINDOW + 1);
+      cut_length = TEST_WINDOW - 1;
+    end
+    repeat (windows) begin
+      push_window(TEST_WINDOW, 1'b1, first, last);
+      expect_decision(config_mask(1), 1'b0, '0, 1'b1, last);
+      expected_window_count++;
+    end
+    push_window(cut_length, 1'b0, first, last);
+    cut_decision = decision_count;
+    expect_decision('0, 1'b0, '0, 1'b0, NO_LINE);
+    expected_malformed_count++;
+
+    // The lines right after the fall are idle, because the synchronizers decide their fate. Every
+    // valid line from there to the first edge after the rise is dropped and counted, and its flags
+    // would make a window of their own if the sample side wrote it.
+    push_idle(4);
+    counted = 0;
+    for (int line = cut + 5; line <= rise_line; line++) begin
+      push_line(vector_line(1'b1, line == cut + 5, line == cut + 12, 3'(line % 8), window_sample(line % 8)));
+      counted++;
+    end
+    pair_drops_limit = drops_before + 16'(counted);
+
+    // windows from the first line the sample side writes until after the later release
+    do begin
+      push_window(TEST_WINDOW, 1'b1, first, last);
+      expect_decision(config_mask(1), 1'b0, '0, 1'b1, last);
+      expected_window_count++;
+    end while (reference + real'(last - PAIR_REFERENCE_LINE) * smp_period < stop_time);
+
+    fork
+      begin
+        // Writes and reads back to back through both resets, starting with another kind in each
+        // case so that every kind meets rst_smp_n. The master abandons the access that meets
+        // hresetn, and the next one starts right after the second hclk edge after the rise.
+        probed = 1'b0;
+        kind = step % 3;
+        while ($realtime < stop_time) begin
+          pair_access(kind, what, aborted);
+          kind = (kind + 1) % 3;
+          if (aborted) begin
+            check(!probed, {what, ": access abandoned after hresetn's release"});
+            wait (pair_ahb_released);
+            #(HCLK_DRIVE);
+            check(hreadyout === 1'b1, {what, ": hreadyout low in the first hclk cycle after hresetn's release"});
+            pair_access(1, {what, ", first cycle after hresetn's release"}, aborted);
+            check(!aborted, {what, ": read in the first cycle after hresetn's release ended without response"});
+            probed = 1'b1;
+          end
+          bus_step();
+        end
+        check(probed, {what, ": no access met hresetn"});
+      end
+      begin
+        #(origin + ahb_fall - $realtime);
+        hresetn = 1'b0;
+        #(RESET_LENGTH);
+        hresetn = 1'b1;
+        repeat (2) begin
+          @(posedge hclk);
+        end
+        pair_ahb_released = 1'b1;
+      end
+      begin
+        #(smp_down - $realtime);
+        check(strobes_seen == cut_decision, $sformatf("%s: %0d of %0d windows decided at rst_smp_n", what,
+                                                      strobes_seen, cut_decision));
+        rst_smp_n = 1'b0;
+        #(STAGGER_CLOSE);
+        check(strobes_seen == cut_decision + 1,
+              $sformatf("%s: window open at rst_smp_n not closed within %0.0f ns", what, STAGGER_CLOSE));
+        #(RESET_LENGTH - STAGGER_CLOSE);
+        rst_smp_n = 1'b1;
+      end
+    join
+
+    // every window decided, and no strobe after them
+    wait_stream_done();
+    wait_decisions(decision_count, what);
+    repeat (12) begin
+      bus_step();
+    end
+
+    ahb_read(REG_DROP_COUNT, data, error);
+    check(!error && data[15:0] == pair_drops_limit, $sformatf("%s: DROP_COUNT %0d (%s), expected %0d + %0d", what,
+                                                              data[15:0], response_text(error), drops_before,
+                                                              counted));
+    pair_access(1, {what, ", after the resets"}, aborted);
+    check_counts();
+
+    if (error_count > errors_before) begin
+      stagger_failed_cases++;
+      $display("stagger case failed: %s", what);
+    end
+  endtask
+
   task automatic run_reset_stagger();
     int cases;
+    logic [31:0] data;
+    bit error;
     initial_setup();
     stagger_failed_cases = 0;
     cases = 0;
@@ -1718,6 +2014,25 @@ module lbt_engine_tb;
         end
       end
     end
+
+    // usual wait states of a register access, with no reset near
+    pair_wait_limit = 0;
+    for (int i = 0; i < 12; i++) begin
+      ahb_read((i % 2 == 0) ? REG_FLOOR_CONTROL : REG_DROP_COUNT, data, error);
+      check(!error, "register read before the third pair got ERROR");
+      pair_wait_limit = (request_waits > pair_wait_limit) ? request_waits : pair_wait_limit;
+      bus_step();
+    end
+    pair_worst_waits = 0;
+    pair_write_count = 0;
+    for (int order = 0; order < 2; order++) begin
+      for (int step = 0; step < STAGGER_STEPS; step++) begin
+        stagger_pair_case(order == 0, step);
+        cases++;
+      end
+    end
+    $display("reset_stagger: rst_smp_n against hresetn, %0d wait states with no reset, at most %0d in the cases",
+             pair_wait_limit, pair_worst_waits);
     $display("reset_stagger: %0d cases, %0d failed", cases, stagger_failed_cases);
   endtask
 
@@ -2273,7 +2588,7 @@ module lbt_engine_tb;
       watchdog += real'(FLOOD_WINDOWS) * smp_period * 1.5;
     end
     if (test_name == "reset_stagger") begin
-      watchdog += real'(4 * STAGGER_STEPS) * 2000.0;
+      watchdog += real'(6 * STAGGER_STEPS) * 2000.0;
     end
     fork
       begin

@@ -31,8 +31,8 @@ set trunk_buffer BUFx12_ASAP7_75t_SL
 set trunk_spacing 150.0
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
-# Every macro input needs 50 ps of hold, which its write registers' clock-to-output covers only when
-# the macro's clock arrives no later than theirs. Fed from one level above its nearest leaf, each
+# Every macro input needs 50 ps of hold, which its write registers' clock-to-output covers only as
+# far as the macro's clock does not trail theirs. Fed from one level above its nearest leaf, each
 # gated macro clock arrived after its write registers' (history bank 3 by 25 ps at FF on r17's tree),
 # and 556 hold buffers stood on the decision unit's macro inputs. Fed from two levels above, on the
 # same placement, the macro clock pins moved from 279.1-319.5 ps to 254.7-310.9 ps at SS, clk_core's

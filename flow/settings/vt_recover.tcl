@@ -10,6 +10,14 @@
 set vt_setup_margin_ps {func 1 capture 1 shift 1}
 set vt_hold_margin_ps {func 1 capture 1 shift 1}
 
+# The compare-to-grant registers keep this much more, so that a metal-only fix there can add a
+# spare SLVT gate and its wire (NAND2x1 with 20 um of wire, about 39 ps at SS). clk_core's setup
+# uncertainty is 3% of 941 ps, and the reserve is added to it on those registers' clock pins.
+set vt_reserve_registers {u_decision/busy* u_mask/*}
+set vt_reserve_modes {func capture}
+set vt_reserve_ps 40
+set vt_reserve_clock_uncertainty_ps 28.23
+
 # An endpoint under the margin may lose this much slack, in ps. Slews merge at every cell input,
 # so a swap anywhere in the fan-in cone of a side input moves the path a little. One such path
 # lost 0.005 ps of hold in shift at FF.
@@ -25,9 +33,10 @@ set vt_check_corners {SS FF}
 # Rounds of checks and undone swaps, the last of which must undo nothing
 set vt_check_rounds 4
 
-# Clock tree, clock gates and the clock controllers stay SLVT whatever their slack. Any cell with
-# a clock pin in the mode of a session is kept as well.
-set vt_keep_instances {clk* u_occ_*}
+# Clock tree, clock gates and the clock controllers stay SLVT whatever their slack, and the spare
+# cells keep the flavour they were placed with. Any cell with a clock pin in the mode of a session
+# is kept as well.
+set vt_keep_instances {clk* u_occ_* spare_*}
 set vt_keep_masters {ICG*}
 
 # Passes of swaps: every candidate to LVT first, then the swapped ones on to RVT with the slack
