@@ -150,6 +150,9 @@ Hand-off views
    * - timing in functional mode, SS, TT and FF
      - ``lbt_engine_ss.lib``, ``lbt_engine_tt.lib``, ``lbt_engine_ff.lib``
      - OpenROAD, on a top that holds the block alone
+   * - timing in shift mode, SS, TT and FF
+     - ``lbt_engine_shift_ss.lib``, ``lbt_engine_shift_tt.lib``, ``lbt_engine_shift_ff.lib``
+     - OpenROAD, on a top that holds the block alone
    * - scan-inserted netlist
      - ``lbt_engine.v``
      - Yosys, with the kit's Liberty as black boxes
@@ -162,14 +165,33 @@ Hand-off views
    * - scan chains
      - ``lbt_engine.scan_chains.txt``
      -
+   * - spare cells
+     - ``lbt_engine.spares.txt``
+     -
 
-The abstract has the pins, the supply straps, and one obstruction over the whole die on each of M1 to M7. The netlist leaves out the taps and fill cells, which have no Liberty or model. The GDS holds them.
+The abstract has the pins, the supply straps, and one obstruction over the whole die on each of M1 to M7. The netlist leaves out the taps, decaps and fill cells, which have no Liberty or model. The GDS holds them.
 
 The timing views are written from the functional constraints without their driving cells, because the view generator would otherwise count the port's driver into every arc. Each corner is written in a session with only that corner loaded, so that the fast view keeps the fast clock-to-output delays. The SRAM macros have typical views only, so every corner's view is built on their typical timing. In the views ``test_mode``, ``scan_en``, ``htrans[0]`` and ``tclk`` have no arc, because functional mode ties the first two, never reads the third, and clocks only the controllers' own registers with ``tclk``.
+
+The shift views are written in the same way from the shift constraints, read with ``scan_en``'s constant moved to the scan flops' ``SE`` pins so that the registers behind clock gates are clocked, and with the ``scan_en`` port cut. Every arc in them is related to ``tclk``, and ``test_mode``, ``scan_en``, ``htrans[0]``, ``hclk``, ``clk_core`` and ``clk_smp`` have none: the chip holds the first two at 1 through the shift, the block never reads the third, the test mux leaves ``hclk`` unused, and the PLL clocks reach only the controllers. Capture mode has no Liberty view. Its clocks are generated on the controllers' output gates inside the block, and the view generator writes no arc for such a clock: under ``capture.sdc`` it wrote 149 arcs, all on ``tclk`` (the AHB side), and left 639 of the 730 signal pins bare, the grant, sample and core scan ports among them. The hand-off therefore refuses the capture view with an error, and capture is timed at the chip level through the netlist, the SPEF and ``lbt_engine.capture.sdc``.
 
 Each timing view carries the supplies as the kit's Liberty does: a ``voltage_map`` for ``VDD`` at the corner's nominal supply (0.63 V at SS, 0.7 V at TT, 0.77 V at FF) and for ``VSS`` at 0 V, the ``pg_pin`` groups ``VDD`` (``primary_power``) and ``VSS`` (``primary_ground``), and ``related_power_pin : VDD`` and ``related_ground_pin : VSS`` on every signal pin and bus. The view generator writes none of these and gives ``VDD`` and ``VSS`` as plain input pins, so the hand-off rule adds them with ``scripts/liberty_pg_pins.py``, which notes this in the first line of each view. The read-back checks them in every view. It also builds two bad copies of the SS view, one stripped of every supply group and one without the related ground pin of ``scan_en``, and fails unless the check rejects both.
 
 The kit has one set of extraction rules, so the one SPEF serves every corner, and a timer reads the same file for each. The mode SDCs are written by the timer after each mode's constraints are read on the final database. The port budgets appear in them as plain numbers, each referred to one register clock pin near the mean arrival (``-reference_pin``), so they apply to the block's own netlist. The writer prints some values slightly low (941 ps as 940.9999 ps, 2034.5 ps as 2034.4999 ps).
+
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries groups of spare cells so that a small functional fix can be made in the metal layers alone, on the base layers of this release. Each group holds two ``SDFHx1`` scan flops, three ``NAND2x1``, three ``NOR2x1``, three ``INVx2``, two ``BUFx2``, an ``AOI21x1``, an ``OAI21x1``, an ``AO22x1`` (a multiplexer with one of the inverters) and an ``XOR2x1``, with every input on the group's ``TIELOx1`` and every output open. Within 20 um of every register of the register file, the bridge, the decision unit and the mask unit there is a group, and within 40 um there are at least four (8 flops and 60 gates). Groups near the compare-to-grant logic have SLVT gates. ``make handoff`` writes ``lbt_engine.spares.txt``, which lists every spare with its master, its place in um, its orientation, its group, its group's tie net and the group's gate flavour, after checking them against the list written when they were placed.
+
+A metal-only change is a script on this release's final database:
+
+1. Pick the nearest group with the cells needed. Move the inputs that the fix uses from the tie net to their new nets, and leave every unused input on the tie net. The gates, tie cells and tie nets are ``dont_touch`` in the database, so clear it on the cells and nets that change first.
+2. A spare flop that becomes a register takes its clock from the nearest leaf net of its domain's tree and its ``SE`` from the scan enable net of its neighbours. To keep full scan, it goes between two neighbouring flops of a chain of the same domain (``SI`` from the first one's ``QN``, its own ``QN`` to the second one's ``SI``). The chain's length changes by one and its parity with it, because every ``SDFH`` inverts, so the chain list for test must be written again.
+3. Route only the changed nets: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each changed net, ``global_route -end_incremental``, then ``detailed_route``. No cell may be added, moved or resized and the fill stays as it is, so no repair command may run.
+4. Sign the result off with a configuration of its own that holds the same limits and a ``[frozen]`` table with this release's ``6_final.odb`` as its start and ``keep = ["base_layers", "pins", "outline"]``. A used spare keeps its master and its place, so the base layers need no exception. Sign-off fails an exception that matches no change, so ``except = ["spare*"]`` belongs only with a comparison in which spares do change, such as ``clock_tree`` when a spare flop joins the tree.
+
+The threshold-voltage stage keeps 40 ps more setup on the paths into the busy flags and the grant logic than elsewhere, so that a fix there can add one SLVT gate and its wire. Elsewhere the worst paths keep about 1 ps, and a fix on them must replace a gate rather than add one.
 
 Open items
 ----------
@@ -178,9 +200,11 @@ These points of r20 and of its hand-off views stand:
 
 - In shift mode, OpenSTA with the kit's Liberty leaves every register behind an RTL clock gate untimed when ``scan_en`` is held at 1 at its port, as the shift constraints hold it. On the release 1.0 build, ``check_setup`` then finds no unclocked register but 11,676 unconstrained endpoints (8,094 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 19 ``scan_out`` ports), and only 2,045 of the 10,391 ``SI`` pins have a setup and a hold slack (the other 252 are not listed, but no timed path reaches them). The cause is in the kit's ``ICG`` views, not in the timing session. Each view has two conditional falling ``CLK`` to ``GCLK`` arcs and one default arc, which is the only one with a rising edge. With ``SE`` at 1 the condition ``(ENA) + (!ENA * SE)`` is true, so OpenSTA turns off the default arc and only the falling edge of ``tclk`` passes the gate. We timed the final database in one-corner OpenROAD sessions that each differed from the first in one setting (two corners with ``define_corners`` as in the flow, the netlist read from Verilog, the flavours read RVT first, no SPEF, ideal clocks, the FF corner), and every one gave the same 11,676 and 2,045. Turning off OpenSTA's default-arc rule (``sta_cond_default_arcs_enabled`` 0) leaves 10,284 register clock pins without a clock. The sign-off's timing reads its own copies of the kit's ``SEQ`` files, in which the ``ICG`` cells' first falling arc has no condition. With those copies the same session has no unconstrained endpoint, times all 10,391 ``SI`` pins, and gives the sign-off's worst shift hold at SS (18.0 ps at ``u_energy/snapshot_inverted[919]_reg/SI``).
 
-  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell), so that the gates' ``SE`` pins stay free. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On release 1.0's views at SS this gave ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again, and on r20's the worst ``SI`` hold is 32.5 ps. The port budgets in ``lbt_engine.shift.sdc`` count from the register clock pin that sign-off picks near the mean ``tclk`` arrival over every register (``u_regfile/decision_coverage[208]_reg/CLK`` on r20, sign-off's pick at SS), so paths from and to the ports read as in sign-off. That register stands behind a clock gate, so a run that holds ``scan_en`` at its port leaves the port paths untimed as well.
+  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell but the spares, whose ``SE`` is tied low), so that the gates' ``SE`` pins stay free. Moved so, the constant no longer hides the paths from ``scan_en`` into the controllers' ``scan_en`` synchronizers (``u_occ_core/u_scan_en_sync`` and ``u_occ_smp/u_scan_en_sync``), which then miss setup by about 4.5 ns against the port's 4 ns input delay. ``scan_en`` changes only while the clocks it selects are stopped, and the synchronizers are there for it, so such a run should give those paths one ``tclk`` period and no hold check, as the flow does. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On release 1.0's views at SS this gave ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again, and on r20's the worst ``SI`` hold is 32.5 ps. The port budgets in ``lbt_engine.shift.sdc`` count from the register clock pin that sign-off picks near the mean ``tclk`` arrival over every register (``u_regfile/decision_coverage[208]_reg/CLK`` on r20, sign-off's pick at SS), so paths from and to the ports read as in sign-off. That register stands behind a clock gate, so a run that holds ``scan_en`` at its port leaves the port paths untimed as well.
+
+  Sign-off's FF run picks another reference register (``u_energy/snapshot_inverted[893]_reg/CLK`` on r20), since the mean arrival differs between corners. A chip-level FF run on ``lbt_engine.shift.sdc`` as delivered, with the constant moved to the ``SE`` pins, gave the port paths of r20 +5.350 ns of setup at the inputs and +5.463 ns at the outputs, and +21.4 and +34.2 ps of hold, against sign-off's FF figures on the same paths of +5.349 and +5.465 ns and +22.8 and +32.7 ps. The worst paths are the same four in both. The SS reference therefore moves every budget by 1.4 to 1.7 ps at FF, and the one file serves every corner.
 - Setup at SS is met by 1.1 ps in functional and capture modes, and hold at FF by 4.9 ps in every mode.
-- The Liberty views cover functional mode only. Shift and capture are timed at the chip level only through the netlist, the SPEF and the mode SDCs.
+- Capture mode has no Liberty view (hand-off views above), so it is timed at the chip level only through the netlist, the SPEF and ``lbt_engine.capture.sdc``.
 - The SRAM macros have no slow or fast timing view.
 
 Test

@@ -9,6 +9,7 @@ top=${TOP:-lbt_engine}
 work=$handoff/check
 corners=(SS TT FF)
 modes=(func shift capture)
+liberty_modes=(func shift)
 
 fail() {
   echo "$1"
@@ -22,9 +23,21 @@ done
 [[ -n "${FLOW_HOME:-}" ]] || fail "FLOW_HOME is not set"
 [[ -d $handoff ]] || fail "missing hand-off folder: $handoff"
 
+# Liberty views: lbt_engine_ss.lib for functional mode, lbt_engine_shift_ss.lib for shift
+liberty_views=()
+for mode in "${liberty_modes[@]}"; do
+  for corner in "${corners[@]}"; do
+    if [[ $mode == func ]]; then
+      liberty_views+=("${corner,,}")
+    else
+      liberty_views+=("${mode}_${corner,,}")
+    fi
+  done
+done
+
 views=("$top.gds" "$top.lef" "$top.v" "$top.spef" "$top.scan_chains.txt")
-for corner in "${corners[@]}"; do
-  views+=("${top}_${corner,,}.lib")
+for liberty in "${liberty_views[@]}"; do
+  views+=("${top}_$liberty.lib")
 done
 for mode in "${modes[@]}"; do
   views+=("$top.$mode.sdc")
@@ -62,8 +75,8 @@ run() {
 export HANDOFF_DIR=$handoff HANDOFF_WORK=$work TOP=$top
 openroad_check=(openroad -no_init -no_splash -threads 1 -exit "$root/scripts/handoff_check.tcl")
 
-for corner in "${corners[@]}"; do
-  HANDOFF_CHECK=abstract HANDOFF_CORNER=$corner run "abstract_${corner,,}" "${openroad_check[@]}"
+for liberty in "${liberty_views[@]}"; do
+  HANDOFF_CHECK=abstract HANDOFF_LIBERTY=$liberty run "abstract_$liberty" "${openroad_check[@]}"
 done
 
 # Netlist in Yosys, with the kit's cells and the macros as black boxes from their Liberty
@@ -89,9 +102,9 @@ done
 
 # Supply pins of the Liberty views, which OpenSTA has read above
 supply_check=(python3 "$root/scripts/liberty_pg_pins.py" check)
-for corner in "${corners[@]}"; do
-  name=supply_${corner,,}
-  if "${supply_check[@]}" "$handoff/${top}_${corner,,}.lib" > "$work/$name.log" 2>&1; then
+for liberty in "${liberty_views[@]}"; do
+  name=supply_$liberty
+  if "${supply_check[@]}" "$handoff/${top}_$liberty.lib" > "$work/$name.log" 2>&1; then
     echo "$name: PASS"
     cat "$work/$name.log"
   else

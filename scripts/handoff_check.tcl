@@ -1,5 +1,6 @@
 # Read-back of the hand-off views in OpenROAD, one check a session
-# Run: HANDOFF_CHECK=abstract HANDOFF_CORNER=SS|TT|FF or HANDOFF_CHECK=mode HANDOFF_MODE=func|shift|capture,
+# Run: HANDOFF_CHECK=abstract HANDOFF_LIBERTY=ss|tt|ff|shift_ss|shift_tt|shift_ff or
+#      HANDOFF_CHECK=mode HANDOFF_MODE=func|shift|capture,
 #      with HANDOFF_DIR, HANDOFF_WORK, TOP and FLOW_HOME set
 
 source [file dirname [file normalize [info script]]]/../flow/settings.tcl
@@ -9,9 +10,12 @@ set top $::env(TOP)
 set check $::env(HANDOFF_CHECK)
 file mkdir $work
 
-# Abstract and one corner's Liberty, on a top that holds the block alone
+# Abstract and one Liberty view, on a top that holds the block alone
 if {$check eq "abstract"} {
-  set corner $::env(HANDOFF_CORNER)
+  set liberty_view $::env(HANDOFF_LIBERTY)
+  if {![regexp {^(?:(shift)_)?(ss|tt|ff)$} $liberty_view -> liberty_mode corner]} {
+    error "unknown Liberty view $liberty_view"
+  }
   read_lef $tech_lef
   read_lef $handoff_dir/$top.lef
   set master [[ord::get_db] findMaster $top]
@@ -92,7 +96,7 @@ if {$check eq "abstract"} {
   puts $channel "endmodule"
   close $channel
 
-  set liberty $handoff_dir/${top}_[string tolower $corner].lib
+  set liberty $handoff_dir/${top}_$liberty_view.lib
   read_liberty $liberty
   read_verilog $wrapper
   link_design ${top}_wrapper
@@ -104,15 +108,29 @@ if {$check eq "abstract"} {
     error "LEF pins without a Liberty pin in $liberty: [lrange $missing 0 9]"
   }
 
-  # Every port in a timing arc, but those that functional mode leaves without one:
-  # test_mode and scan_en are held at 0 by case analysis, htrans[0] is not read (the slave
-  # treats NONSEQ and SEQ alike), and tclk clocks only the controllers' tclk registers.
-  set without_arcs {test_mode scan_en htrans[0] tclk}
+  # Every port in a timing arc, but those that the mode leaves without one, and every arc
+  # related to one of the mode's clocks. htrans[0] is not read in any mode (the slave treats
+  # NONSEQ and SEQ alike). In functional mode test_mode and scan_en are held at 0, and tclk
+  # clocks only the controllers' tclk registers. In shift test_mode is held at 1, scan_en is cut
+  # at its port, the test mux leaves hclk unused, and the PLL clocks reach only the controllers.
+  if {$liberty_mode eq ""} {
+    set without_arcs {test_mode scan_en htrans[0] tclk}
+    set clocks {clk_core clk_smp hclk}
+  } else {
+    set without_arcs {test_mode scan_en htrans[0] hclk clk_core clk_smp}
+    set clocks {tclk}
+  }
   set touched [dict create]
+  set related [dict create]
   set edges [concat {*}[get_timing_edges -of_objects [get_cells u_block]]]
   foreach edge $edges {
-    dict set touched [get_property [get_property $edge from_pin] lib_pin_name] 1
+    set from [get_property [get_property $edge from_pin] lib_pin_name]
+    dict set touched $from 1
     dict set touched [get_property [get_property $edge to_pin] lib_pin_name] 1
+    dict set related $from 1
+  }
+  if {[lsort [dict keys $related]] ne [lsort $clocks]} {
+    error "timing arcs of $liberty related to {[lsort [dict keys $related]]}, expected {[lsort $clocks]}"
   }
   set no_arc {}
   foreach name $signal_pins {
@@ -123,8 +141,8 @@ if {$check eq "abstract"} {
   if {[llength $no_arc] > 0} {
     error "[llength $no_arc] ports without a timing arc in $liberty: [lrange $no_arc 0 9]"
   }
-  puts [format "handoff check: Liberty %s, %d timing arcs, every port in one but %s" \
-    [file tail $liberty] [llength $edges] $without_arcs]
+  puts [format "handoff check: Liberty %s, %d timing arcs related to %s, every port in one but %s" \
+    [file tail $liberty] [llength $edges] $clocks $without_arcs]
   exit
 }
 
@@ -184,7 +202,8 @@ if {$mode eq "shift"} {
   if {[llength $scan_enable] != 1} {
     error "no port scan_en in the netlist"
   }
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  # Spare flops (spare_*) have CLK, D, SI and SE tied low and belong to no chain
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH* && name !~ spare_*"]
   if {[llength $scan_flops] == 0} {
     error "no scan flops in the netlist"
   }
@@ -213,11 +232,31 @@ if {$mode eq "shift"} {
     [llength $scan_flops] $worst_hold $plain_unconstrained $plain_timed]
 }
 
+# check_setup clean, but for the clock pins of spare flops, which are tied low
 set setup_report $work/check_setup_$mode.txt
 check_setup -verbose > $setup_report
-if {[file size $setup_report] > 0} {
+set channel [open $setup_report]
+set report_lines [split [read $channel] \n]
+close $channel
+set unclocked 0
+set spare_clocks 0
+set problems 0
+foreach line $report_lines {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> unclocked]} {
+    continue
+  }
+  if {[regexp {^\s+spare_[^/]*/CLK$} $line]} {
+    incr spare_clocks
+  } elseif {$line ne ""} {
+    incr problems
+  }
+}
+if {$problems > 0 || $spare_clocks != $unclocked} {
   puts [exec head -n 20 $setup_report]
   error "check_setup found problems in mode $mode ($setup_report)"
+}
+if {$spare_clocks > 0} {
+  append check_note ", $spare_clocks spare flops unclocked"
 }
 
 set path_report $work/report_checks_$mode.txt
