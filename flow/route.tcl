@@ -55,7 +55,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_max_buffer_percent
+  repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_max_buffer_percent
   detailed_placement
   set overflow [route_and_count_overflow -end_incremental -allow_congestion -verbose]
 
