@@ -78,8 +78,13 @@ proc route_unwired_nets {drc_report maze_log end_iteration} {
     }
   }
 
+  # Nets marked before, the spare tie nets among them, stay marked after the route
+  set marked {}
   foreach net $to_hold {
-    $net setDoNotTouch 1
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend marked $net
+    }
   }
   file delete -force $drc_report
   set failed 0
@@ -91,7 +96,7 @@ proc route_unwired_nets {drc_report maze_log end_iteration} {
   } else {
     close [open $drc_report w]
   }
-  foreach net $to_hold {
+  foreach net $marked {
     $net setDoNotTouch 0
   }
   if {$failed} {
