@@ -414,7 +414,7 @@ The likely-ECO registers are the flops of the register file, the bridge, the dec
 2. While any likely-ECO register has no group within 20 um or fewer than four within 40 um, a group is placed at the register worst off.
 3. A grid of 36 um pitch covers the rest of the core. A grid point in the standard-cell area gets a group when no group lies within 18 um of it, so that a fix in the datapath band can still find spares.
 
-On r20's global placement these steps gave 65 groups of 18, 1,170 cells (2.0% of 58,766), 38 of them with SLVT gates, and every likely-ECO register had a group within 17.1 um. Each part of a group stands in the nearest free span of its row that touches no macro, halo blockage, tap or other group, and the cells are set FIRM before repair and detailed placement, so that the placer legalizes the other cells around them.
+On r20's global placement these steps gave 65 groups of 18, 1,170 cells (2.0% of 58,766), 39 of them with SLVT gates, and every likely-ECO register had a group within 17.1 um. Each part of a group stands in the nearest free span of its row that touches no macro, halo blockage, tap or other group, and the cells are set FIRM before repair and detailed placement, so that the placer legalizes the other cells around them.
 
 Every input of a group is tied to its ``TIELOx1``, the flops' clock pins included, so a spare flop is on no clock tree and its data, scan input and scan enable are held low. Outputs are left open. Spare flops are on no chain, because the groups are placed after the chains are stitched, and the second stitch after the tree, the shift constraints and the scan scripts pass over ``spare_*``. The spare flops are the only registers without a clock, and the flow's health check allows exactly their clock pins. Instances are named ``spare_<group>_<index>_<cell>`` and tie nets ``spare_<group>_tie``.
 

@@ -223,7 +223,7 @@ if {[llength $stray_nets]} {
   lappend problems "nets named spare_* that are no tie net of the plan: [llength $stray_nets], such as [lrange [lsort -dictionary $stray_nets] 0 4]"
 }
 
-# dont_touch of the gates, ties and tie nets is counted, not judged: the checks above hold what it protects
+# dont_touch on the gates, ties and tie nets, which keeps repair and routing off them
 set marked 0
 set markable 0
 dict for {name entry} $plan {
@@ -256,6 +256,9 @@ set complete [llength [lmap {group count} $found_groups { expr {$count == $group
 puts [format "  groups %d of %d cells, %d of them whole in the database, by flavour of the gates: %s" [dict size $groups] \
   $group_size $complete [join [lmap {flavour count} [lsort -stride 2 $by_flavour] { string cat "$count $flavour" }] ", "]]
 puts "  dont_touch: $marked of $markable gates and ties, $marked_nets of [dict size $groups] tie nets"
+if {$marked != $markable || $marked_nets != [dict size $groups]} {
+  lappend problems "dont_touch is off on [expr {$markable - $marked}] gates and ties and [expr {[dict size $groups] - $marked_nets}] tie nets"
+}
 
 if {[llength $problems]} {
   foreach problem [lrange $problems 0 49] {
