@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, rows R28 to R35 from the release 1.0 build and the layouts of release 1.1, and rows R38 to R47 from a reading of the plan for spare cells and decoupling capacitance of release 1.2 before its flow code was written. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, rows R28 to R35 from the release 1.0 build and the layouts of release 1.1, rows R38 to R47 from a reading of the plan for spare cells and decoupling capacitance of release 1.2 before its flow code was written, and rows R48 to R54 from the work of release 1.2 and its trial build. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,38 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The keep-out stays, for the reason that a fix lands tens of new connections on a group's pins and fillers carry no first metal. Its effect on a real fix is not measured.
      - none
+   * - R48
+     - With no spare cells, any functional fix after tape-out needs new base layers.
+     - serious
+     - Groups of spare cells placed from the global placement (specification, spare cells), fixed, tied off, kept out of the tree, the chains and every repair.
+     - spare check in ``make signoff``; placement stage report
+   * - R49
+     - The block had no decoupling capacitance beyond its cells, next to multipliers that switch every cycle.
+     - moderate
+     - Decaps before global routing, by each tile's switched capacitance (specification, decoupling capacitance). Dynamic drop is not computed.
+     - decap report in ``make signoff``
+   * - R50
+     - The staggered-reset run paired ``hresetn`` and ``rst_smp_n`` each with ``rst_core_n`` and never with each other. A FIFO write side that ``rst_smp_n`` does not flush, and a core-side drop count that ``rst_smp_n`` clears, both passed every run of the bench on planted copies of the RTL.
+     - moderate
+     - ``reset_stagger`` also pairs ``rst_smp_n`` with ``hresetn`` at the minimum 64 ns, both orders, at 213 offsets, with the core out of reset, an access in the first ``hclk`` cycle after ``hresetn``'s release and a window opened at the first ``clk_smp`` edge written after ``rst_smp_n``'s. Both planted faults fail it (in 426 and 146 of the 426 cases).
+     - ``reset_stagger``
+   * - R51
+     - The Liberty views covered functional mode only, so a chip team could not time the block hierarchically in shift or capture.
+     - moderate
+     - Shift views at SS, TT and FF. The view generator writes no arc for a clock generated inside the block, so a capture view would leave 639 of 730 pins bare, and the hand-off refuses it with an error instead (integration notes).
+     - ``make handoff-check``
+   * - R52
+     - In the trial of the new flow a setup miss at global route (-27.3 ps) sent the route stage into repair, whose 10 ps hold margin added 248 buffers for one endpoint at -0.1 ps. The block ended with 1,626 hold buffers against the bound of 1,500.
+     - serious
+     - Hold at global route is repaired only where it is missed. The ECO stage mends what extraction finds.
+     - hold buffer count of r21
+   * - R53
+     - The ECO stage marked every net that it held ``dont_touch`` for its route and then cleared the mark on all of them, so the spare tie nets lost theirs. The spare check only counted the mark.
+     - minor
+     - Only nets that the route marked are cleared. The spare check fails where the mark is off, as it did on the trial's final database.
+     - spare check of r21
+   * - R54
+     - Release 1.1's leftovers: the hand-off undid the shift reader with its own ``SE`` pin query, the tree stage kept a branch that did nothing, and the clock settings described the macro hold in looser words than the specification.
+     - minor
+     - The shift reader returns the pins it holds and the hand-off frees those. The branch is gone and the comment uses the specification's words.
+     - ``make handoff-check``; r21 build

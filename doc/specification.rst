@@ -406,7 +406,7 @@ Each group holds the 18 cells below, in two parts that stand in one row each. Th
      - 1
      - drives all 37 inputs of the group
 
-The flops are LVT, like every functional register. The gates are SLVT in groups within 20 um of a register of the compare-to-grant logic (the busy flags ``u_decision/busy*``, the thresholds ``u_decision/g_threshold*``, the decision coverage ``u_regfile/decision_coverage*`` and the grant logic ``u_mask``), and LVT elsewhere. A fix there lands on the block's tightest paths, and at SS an SLVT gate is 15 to 20% faster than LVT at the same load (``NAND2x1`` 23.7 against 27.9 ps at 20 ps slew and 2.9 fF). No flavour makes room on a path with 1 ps of margin, though: one added SLVT ``NAND2x1`` with 20 um of wire costs about 39 ps. The threshold-voltage stage therefore keeps 40 ps more setup on the paths into the busy flags and the grant logic than elsewhere, so that such a fix still meets timing.
+The flops are LVT, like every functional register. The gates are SLVT in groups within 20 um of a register of the compare-to-grant logic (the busy flags ``u_decision/busy*``, the thresholds ``u_decision/g_threshold*``, the decision coverage ``u_regfile/decision_coverage*`` and the grant logic ``u_mask``), and LVT elsewhere. A fix there lands on the block's tightest paths, and at SS an SLVT gate is 15 to 20% faster than LVT at the same load (``NAND2x1`` 23.7 against 27.9 ps at 20 ps slew and 2.9 fF). No flavour makes room on a path with 1 ps of margin, though: one added SLVT ``NAND2x1`` with 20 um of wire costs about 39 ps. The threshold-voltage stage therefore keeps 40 ps more setup on the paths into the busy flags and the grant logic than elsewhere, so that such a fix still meets timing. In r22 the busy flags kept 42.2 ps and the grant registers 172.5 ps, while the worst path of the block kept 1.1 ps.
 
 The likely-ECO registers are the flops of the register file, the bridge, the decision unit and the mask unit (5,015 in the released layout). Within 20 um (in x plus y) of every one of them lies a group, and within 40 um lie at least four groups, which hold 8 flops and 60 gates between them. Spares make up about 2% of the placed cells, the figure commonly kept for a block that expects a few metal fixes and small enough to leave the utilization target in place. The groups are placed in three steps, from the global placement and by query of the registers' places:
 
@@ -427,7 +427,7 @@ The block had no decoupling capacitance beyond its cells, and the beamformer's m
 
 The core is divided into tiles of 20 by 20 um (the last column and row are narrower). The switching power of each tile (internal and switching power of the standard cells whose centres lie in it) is read from sign-off's per-instance power on the sustained workload at SS, on the released layout, and kept as a generated table. Its switched capacitance per cycle is that power divided by the square of 0.63 V and by 1.0625 GHz, 30.8 pF over the block. Each tile gets decap worth half its switched capacitance, up to 40% of its free sites, so that every tile keeps at least 60% of its free sites for the ECO stage's hold buffers and for fill. Half is the largest round share that the densest tile (0.78 mW, 1.86 pF switched) holds within that 40%. Within a tile every gap takes the same share of its sites, left-aligned so that the rest of the gap stays in one piece, with the widest decap that fits first. Each decap takes the threshold flavour of its left neighbour, as the filler does, and decaps are placed FIRM, so that the later detailed placements treat them as placed cells rather than fill. No decap comes within 1 um of a spare group, because a fix concentrates tens of new connections on a group's pins and decaps carry first-metal shapes, while the fillers left there carry none. The filler stage fills the rest as before.
 
-The kit's Liberty has no decap cell, so sign-off counts neither their capacitance nor their leakage. A ``DECAPxN`` holds N times the two 3-fin transistors of an ``INVx1`` (the kit's cell netlists), so its capacitance is estimated as N times the input capacitance of ``INVx1`` (0.599 fF at SS). On r20's repaired placement the rule placed 14,464 decaps, 16.4 pF by that estimate. Sign-off checks static IR drop only, so the dynamic drop that the decaps reduce is not computed.
+The kit's Liberty has no decap cell, so sign-off counts neither their capacitance nor their leakage. A ``DECAPxN`` holds N times the two 3-fin transistors of an ``INVx1`` (the kit's cell netlists), so its capacitance is estimated as N times the input capacitance of ``INVx1`` (0.599 fF at SS). In the release 1.2 build (r22) the rule placed 14,363 decaps, 1,215.5 um2 and 16.4 pF by that estimate, against 30.8 pF switched per cycle. Sign-off checks static IR drop only, so the dynamic drop that the decaps reduce is not computed.
 
 Test
 ----

@@ -258,6 +258,30 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 445,907
      - 58,766
      - 32,750, 52.6%
+   * - r21
+     - d39dcb6 (RTL da7c8e6)
+     - trial of release 1.2's stages from r20's floorplan, to the final database: the tree stage stopped once on a spare clock pin; 1,626 hold buffers and the tie nets' dont_touch lost
+     - +1.1
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 1,626 (59 to scan inputs)
+     -
+     - 60,161
+     - 32,750, 53.1%
+   * - r22
+     - 1cf47e2 (RTL da7c8e6)
+     - release 1.2 build: make signoff, SIGNOFF PASS, every own check passes
+     - +1.1
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 1,453 (49 to scan inputs)
+     - 447,062
+     - 59,988
+     - 32,750, 53.1%
 
 RTL freeze
 ----------

@@ -4,41 +4,81 @@
 
 ![layout](runs/layout.png)
 
-The picture is the floorplan of the routed block (r20, the release 1.1 build), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers and the reset synchronizers in light grey. The pins stand as marks on their edges, coloured by interface.
+The picture is the floorplan of the routed block (r22, the release 1.2 build), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers, the reset synchronizers and the spare cells in light grey. Taps, decaps and fill are not drawn. The pins stand as marks on their edges, coloured by interface.
 
 The RTL is frozen at commit da7c8e6, which adds a clock gate to each SRAM wrapper to the RTL of release 1.0 (eec4642); from here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needed at the first frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
 
-Release 1.1 is the declared release: commit ebd2a85, build r20. `make signoff RECORD=1` built r20 from an empty build folder at commit c5ce112, ECO and threshold-voltage stages included, and every step passed. On the same build, `make signoff RECORD=1` at ebd2a85, whose stage inputs equal c5ce112's byte for byte and whose `signoff/pending` is empty, gave **SIGNOFF PASS** (28 checks, the lock compared) and passed every own check, `signoff run --release` passed (29 checks), and `make handoff-check` passed. r20's `make signoff` took 2 hours 1 minute on 8 threads, 1 hour 34 minutes of it to the final database. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit that built it.
+Release 1.2 is the declared release: commit DECLCOMMIT, build r22. It adds spare cells and decoupling capacitance to the base layers, so that a later functional fix can be made in metal only, pairs the last two resets in the staggered-reset run, and adds shift-mode timing views. r22 was synthesized and floorplanned in an empty build folder (byte for byte as r20), built from placement with the content-stamped stages at d39dcb6 and again from routing at 1cf47e2, and `make signoff RECORD=1` at 1cf47e2's stage inputs gave **SIGNOFF PASS** (28 checks, the lock compared) with every own check passing, the spare check and the decap report included. `signoff run --release` passed RELEASECHECKS, and `make handoff` and `make handoff-check` passed. The stages from placement to the final database took 2 hours 19 minutes on 8 threads, slowed by a trial build and CI on the same machine. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit whose stage inputs built it (1cf47e2, whose stage inputs the declared commit keeps).
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +1.1 ps (func and capture), +142.4 ps (shift) | signoff slack, r20, c5ce112 | met |
-| hold in every mode and corner | slack >= 0 | +4.9 ps at FF, +16.5 ps at TT, +29.4 ps at SS (worst mode each) | signoff slack, r20, c5ce112 | met |
-| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r20, c5ce112 | met |
-| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained and clocks pass in every mode | r20, c5ce112 | met |
-| slew, capacitance, fanout; clock-pin slew | Liberty's limits; 60 ps at TT | signoff electrical 19 of 19, clocks 27 of 27 (clock slew 42.1 ps) | r20, c5ce112 | met |
-| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 326.2 ps SS, 231.5 ps FF; clk_smp 231.7 ps SS, 149.7 ps FF | `scripts/clock_report.tcl`, r20, c5ce112 | met |
-| skew within clk_core and clk_smp | <= 80 ps | clk_core 73.5 ps SS, 66.7 ps FF; clk_smp 11.1 ps SS, 8.3 ps FF | `scripts/clock_report.tcl`, r20, c5ce112 | met |
-| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r20, c5ce112 | met |
-| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r20, c5ce112 | met |
-| SLVT share | <= 28% of cells | 3.3% | `scripts/vt_share.tcl`, r20, c5ce112 | met |
-| utilization | 54% | 52.6% (9,466.8 um2 of cells and taps, 7,764.8 um2 of macros) | `scripts/utilization.tcl`, r20, c5ce112 | met |
-| outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r20, c5ce112 | met |
-| signal layers | M1 to M7 | signoff routing with top layer M7 | r20, c5ce112 | met |
-| static IR drop | <= 3% per rail | 1.17% (7.4 mV) on 37.4 mW of the sustained workload | signoff ir and power, r20, c5ce112 | met (macro power as the specification states it, an estimate) |
-| routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r20, c5ce112 | met |
-| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF, 16 phases each way; three planted faults caught | `scripts/occ_sim.sh`, r20, c5ce112 (faults: CI at 75ac00b) | met in simulation |
-| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r20, c5ce112 | met |
-| scan chains shift | every chain | SCAN PASS, 24 chains, 10,391 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r20, c5ce112 | met |
-| coverage | 90% of lines and branches | 99.6% and 98.7% (98.9% and 95.6% by the design's own bench alone) | signoff coverage, r20, c5ce112 | met |
-| mutants | 85% and 70% | 30 of 30 and 20 of 20 (90.0% by the design's own bench alone) | signoff mutants, r20, c5ce112 | met |
-| power on the sustained workload (release 1.1) | <= 40 mW | 37.4 mW, of which 18.0 mW is the macros' stated draw that the limits add | signoff power and goals, r20, c5ce112 | met |
-| standard-cell leakage at SS (release 1.1) | <= 1.52 mW, 25% below 1.0 | 1.12 mW, 45% below | signoff power, r20, c5ce112 | met |
-| hold buffers (release 1.1) | <= 1,500 in all, <= 360 to scan inputs | 1,400 in all, 49 to scan inputs | `scripts/buffer_count.tcl`, r20, c5ce112 | met |
+| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +1.1 ps (func and capture), +143.9 ps (shift) | signoff slack, r22, 1cf47e2 | met |
+| hold in every mode and corner | slack >= 0 | +5.0 ps at FF, +16.0 ps at TT, +29.6 ps at SS (worst mode each) | signoff slack, r22, 1cf47e2 | met |
+| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r22, 1cf47e2 | met |
+| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained and clocks pass in every mode | r22, 1cf47e2 | met |
+| slew, capacitance, fanout; clock-pin slew | Liberty's limits; 60 ps at TT | signoff electrical 19 of 19, clocks 27 of 27 | r22, 1cf47e2 | met |
+| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 317.3 ps SS, 223.6 ps FF; clk_smp 232.8 ps SS, 151.9 ps FF | `scripts/clock_report.tcl`, r22, 1cf47e2 | met |
+| skew within clk_core and clk_smp | <= 80 ps | clk_core 73.2 ps SS, 66.6 ps FF; clk_smp 12.8 ps SS, 10.8 ps FF | `scripts/clock_report.tcl`, r22, 1cf47e2 | met |
+| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r22, 1cf47e2 | met |
+| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r22, 1cf47e2 | met |
+| SLVT share | <= 28% of cells | 4.1% | `scripts/vt_share.tcl`, r22, 1cf47e2 | met |
+| utilization | 54% | 53.1% with the spares (52.6% without them, 56.8% with spares and decaps) | `scripts/utilization.tcl`, r22, 1cf47e2 | met |
+| outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r22, 1cf47e2 | met |
+| signal layers | M1 to M7 | signoff routing with top layer M7 | r22, 1cf47e2 | met |
+| static IR drop | <= 3% per rail | 1.14% (7.2 mV) on 37.4 mW of the sustained workload | signoff ir and power, r22, 1cf47e2 | met (macro power as the specification states it, an estimate) |
+| routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r22, 1cf47e2 | met |
+| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF | `scripts/occ_sim.sh`, r22, 1cf47e2 | met in simulation |
+| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r22, 1cf47e2 | met |
+| scan chains shift | every chain | SCAN PASS, 24 chains, 10,391 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r22, 1cf47e2 | met |
+| coverage | 90% of lines and branches | 99.6% and 98.7% | signoff coverage, r22, 1cf47e2 | met |
+| mutants | 85% and 70% | 30 of 30 and 20 of 20 | signoff mutants, r22, 1cf47e2 | met |
+| power on the sustained workload (release 1.1) | <= 40 mW | 37.4 mW, of which 18.0 mW is the macros' stated draw that the limits add | signoff power and goals, r22, 1cf47e2 | met |
+| standard-cell leakage at SS (release 1.1) | <= 1.52 mW | 1.16 mW, 0.04 mW of it in the spares | signoff power, r22, 1cf47e2 | met |
+| hold buffers (release 1.1) | <= 1,500 in all, <= 360 to scan inputs | 1,453 in all, 49 to scan inputs | `scripts/buffer_count.tcl`, r22, 1cf47e2 | met |
+| spare cells (release 1.2) | about 2% of the cells; a group within 20 um and 8 flops and 60 gates within 40 um of every likely-ECO register | 1,170 (2.0%) in 65 groups, every one as placed, tied off, on no chain or clock net; worst nearest group 17.1 um, at least 4 groups within 40 um | spare check, r22, 1cf47e2 | met |
+| decoupling capacitance (release 1.2) | half of each tile's switched capacitance, up to 40% of its free sites | 14,363 decaps, 1,215.5 um2, 16.4 pF estimated against 30.8 pF switched | decap report, r22, 1cf47e2 | met as the rule places it; dynamic drop not computed |
 
-The SRAM views are typical only (10% derate in every corner), so their timing, power and IR figures are estimates. Every target of the specification is met at SS, TT and FF in func, shift and capture. Setup in func and capture has 1.1 ps left, because the threshold-voltage stage spends the slack that routing leaves down to its 1 ps margin (run records r15 to r17 and r18 to r20 derive it).
+The SRAM views are typical only (10% derate in every corner), so their timing, power and IR figures are estimates. Every target of the specification is met at SS, TT and FF in func, shift and capture. Setup in func and capture has 1.1 ps left, because the threshold-voltage stage spends the slack that routing leaves down to its 1 ps margin, except on the busy flags and the grant registers, which keep 42.2 ps and 172.5 ps for a metal-only fix (run record r21 and r22). Sign-off checks static IR drop only, so the dynamic drop that the decaps reduce is not computed, and the kit's Liberty has no decap cell, so their capacitance is an estimate from `INVx1`'s input capacitance and their leakage is not counted.
 
-## Release 1.1 against release 1.0
+Open in release 1.2:
+
+- Setup in func and capture has 1.1 ps of margin at SS outside the busy and grant paths, and hold 5.0 ps at FF.
+- clk_core's skew is 73.2 ps at SS and 66.6 ps at FF, within the 80 ps budget.
+- The spare groups cost the datapath some wire: setup at global route was -27.3 ps against r20's +27.4 ps, and the route stage's repair and the ECO stage made it up. The ECO stage's shift pass added 107 hold buffers, against 18 in r20.
+- The keep-out of decaps around the spare groups is kept for the wiring of a fix, but its effect on a real fix is not measured, and no metal-only change has yet been made on these base layers.
+- Capture mode has no Liberty view, since the view generator writes no arc for a clock generated inside the block (integration notes).
+- The threshold-voltage stage checks SS and FF only; sign-off found TT met.
+- A chip-level OpenSTA run in shift mode on the kit's Liberty must hold the scan flops' SE pins in place of `scan_en` (integration notes).
+
+## Release 1.2 against release 1.1
+
+Figures of release 1.1 are from r20 (c5ce112), those of release 1.2 from r22 (1cf47e2). Cells are placed cells without taps, fill and decaps.
+
+| figure | release 1.1 (r20) | release 1.2 (r22) |
+|---|---|---|
+| placed cells and their area | 58,766, 9,330.5 um2 | 59,988, 9,476.5 um2 |
+| spare cells | none | 1,170 in 65 groups of 18: 130 SDFHx1, 195 each of NAND2x1, NOR2x1 and INVx2, 130 BUFx2, 65 each of AOI21x1, OAI21x1, AO22x1, XOR2x1 and TIELOx1; gates SLVT in 39 groups, LVT in 26 |
+| decaps | none | 14,363, 1,215.5 um2, 16.4 pF estimated |
+| utilization: judged (cells, spares, taps, macros); without spares; with spares and decaps | 52.6% | 53.1%; 52.6%; 56.8% |
+| power on the sustained workload, signoff | 37.35 mW | 37.39 mW |
+| leakage at SS: cells (of it spares), macros | 1.12, 1.29 mW | 1.16 (0.04), 1.29 mW |
+| SLVT share | 3.3% | 4.1% |
+| setup slack at SS: func and capture, shift | +1.1, +142.4 ps | +1.1, +143.9 ps |
+| setup slack into the busy flags at SS | +1.7 ps | +42.2 ps |
+| hold slack at FF, TT, SS | +4.9, +16.5, +29.4 ps | +5.0, +16.0, +29.6 ps |
+| clk_core insertion and skew, SS and FF | 326.2 / 73.5, 231.5 / 66.7 ps | 317.3 / 73.2, 223.6 / 66.6 ps |
+| clk_smp insertion and skew, SS and FF | 231.7 / 11.1, 149.7 / 8.3 ps | 232.8 / 12.8, 151.9 / 10.8 ps |
+| wire length | 445,907 um | 447,062 um |
+| hold buffers in all, and to scan inputs | 1,400 and 49 | 1,453 and 49 |
+| static IR drop | 1.17% (7.4 mV) | 1.14% (7.2 mV) |
+
+The staggered-reset run now also pairs `rst_smp_n` with `hresetn` at the minimum 64 ns, in both orders and at 213 offsets of the second reset from 100 ns before to 100 ns after the first one's release, with the core out of reset: windows are decided as configured, the drop count gains exactly the vectors dropped in the sample reset, AHB accesses get OKAY with their values and usual wait states, the vector at the second `clk_smp` edge after `rst_smp_n` rises opens a decided window, and a read in the first `hclk` cycle after `hresetn`'s synchronizer releases returns the register's value (1,278 cases, 913 us, about 16 s). A FIFO write side not flushed by `rst_smp_n`, and a core-side drop count cleared by it, had passed every run of the bench and fail this one.
+
+## Release 1.1
+
+Release 1.1 is commit ebd2a85, build r20 (`make signoff RECORD=1` from an empty build folder at c5ce112; SIGNOFF PASS with 28 checks and the lock compared, `signoff run --release` with 29, `make handoff-check`). It met every target above with r20's figures in the table below.
+
+### Release 1.1 against release 1.0
 
 Release 1.1 stops the clock of every idle SRAM macro, stitches the scan chains again on the built clock tree, feeds each macro's clock from higher in the tree, moves cells off SLVT where the routed slack allows, and mends three hand-off views. Run records r15 to r17 and r18 to r20 give the cause, fix and figures of each, and what failed on the way. Figures of release 1.0 are from its build r14 at 1e7e614, and those of release 1.1 from r20. Cell power by unit is the sum over the instances of sign-off's power report, grouped by the first level of the instance name, with the clock tree's buffers and the hold buffers apart.
 
@@ -71,7 +111,7 @@ Open in release 1.1:
 - The chain wiring is 2.3 times longer (45.8 mm against 19.5 mm), 6% of the block's wire.
 - The threshold-voltage stage checks SS and FF only; sign-off found TT met.
 - A chip-level OpenSTA run in shift mode on the kit's Liberty must hold the scan flops' SE pins in place of `scan_en` (integration notes).
-- The Liberty views cover functional mode only.
+- The Liberty views cover functional mode only (shift views added in release 1.2).
 
 ## Release 1.0
 
@@ -80,7 +120,7 @@ Release 1.0 is commit 1e7e614. It signs off `lbt_engine` at the specification's 
 - Hold at FF is met by 0.9 ps, on one history bank address input.
 - The Liberty views cover functional mode only, and list the supplies without `pg_pin` groups.
 - A chip-level OpenSTA run in shift mode must hold the scan flops' SE pins in place of `scan_en`, or it leaves the registers behind the clock gates without a clock.
-- The staggered-reset runs pair `hresetn` and `rst_smp_n` each with `rst_core_n`, and not with each other.
+- The staggered-reset runs pair `hresetn` and `rst_smp_n` each with `rst_core_n`, and not with each other (paired in release 1.2).
 
 ## Layout of the repository
 
