@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r20, the build of release 1.1 (run records r15 to r17 and r18 to r20), unless a row names another run.
+``lbt_engine`` is placed on the chip as one flat hard macro per antenna panel. The die is 164.106 um wide and 204.390 um tall, with the core 1.08 um inside it on every side. The block's ports and registers are in the interface document and its behaviour is in the specification. The figures below are from run r20, the build of release 1.1 (run records r15 to r17 and r18 to r20), unless they name another run. Those that release 1.2 changed name its build, r22 (run record r21 and r22). The README gives release 1.2's clock, timing and power figures against release 1.1's.
 
 Ports
 -----
@@ -124,9 +124,9 @@ Power
    * - grid inside the block
      - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch, twice as dense over the weight banks), M6 straps (0.288 um, 5.4 um pitch), M6 to M7 vias
    * - power on the sustained workload
-     - 37.4 mW (sign-off power, r20), of which 18.0 mW is the macros' draw as the specification states it
+     - 37.4 mW (sign-off power, r22), of which 18.0 mW is the macros' draw as the specification states it
    * - static IR drop
-     - 1.17% (7.4 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r20)
+     - 1.14% (7.2 mV) of 0.63 V on the worse rail, against a limit of 3% (19 mV) on each (sign-off, r22)
 
 The chip's M8 straps must cross the M7 straps and drop onto every one of them with V7 vias. The drop figure counts the macros at the power that the specification states (3 mW a weight bank, 1 mW a history bank or floor table). Any drop of the chip's own grid comes on top of it.
 
@@ -196,14 +196,14 @@ The threshold-voltage stage keeps 40 ps more setup on the paths into the busy fl
 Open items
 ----------
 
-These points of r20 and of its hand-off views stand:
+These points of r22 and of its hand-off views stand:
 
 - In shift mode, OpenSTA with the kit's Liberty leaves every register behind an RTL clock gate untimed when ``scan_en`` is held at 1 at its port, as the shift constraints hold it. On the release 1.0 build, ``check_setup`` then finds no unclocked register but 11,676 unconstrained endpoints (8,094 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 19 ``scan_out`` ports), and only 2,045 of the 10,391 ``SI`` pins have a setup and a hold slack (the other 252 are not listed, but no timed path reaches them). The cause is in the kit's ``ICG`` views, not in the timing session. Each view has two conditional falling ``CLK`` to ``GCLK`` arcs and one default arc, which is the only one with a rising edge. With ``SE`` at 1 the condition ``(ENA) + (!ENA * SE)`` is true, so OpenSTA turns off the default arc and only the falling edge of ``tclk`` passes the gate. We timed the final database in one-corner OpenROAD sessions that each differed from the first in one setting (two corners with ``define_corners`` as in the flow, the netlist read from Verilog, the flavours read RVT first, no SPEF, ideal clocks, the FF corner), and every one gave the same 11,676 and 2,045. Turning off OpenSTA's default-arc rule (``sta_cond_default_arcs_enabled`` 0) leaves 10,284 register clock pins without a clock. The sign-off's timing reads its own copies of the kit's ``SEQ`` files, in which the ``ICG`` cells' first falling arc has no condition. With those copies the same session has no unconstrained endpoint, times all 10,391 ``SI`` pins, and gives the sign-off's worst shift hold at SS (18.0 ps at ``u_energy/snapshot_inverted[919]_reg/SI``).
 
-  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell but the spares, whose ``SE`` is tied low), so that the gates' ``SE`` pins stay free. Moved so, the constant no longer hides the paths from ``scan_en`` into the controllers' ``scan_en`` synchronizers (``u_occ_core/u_scan_en_sync`` and ``u_occ_smp/u_scan_en_sync``), which then miss setup by about 4.5 ns against the port's 4 ns input delay. ``scan_en`` changes only while the clocks it selects are stopped, and the synchronizers are there for it, so such a run should give those paths one ``tclk`` period and no hold check, as the flow does. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On release 1.0's views at SS this gave ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again, and on r20's the worst ``SI`` hold is 32.5 ps. The port budgets in ``lbt_engine.shift.sdc`` count from the register clock pin that sign-off picks near the mean ``tclk`` arrival over every register (``u_regfile/decision_coverage[208]_reg/CLK`` on r20, sign-off's pick at SS), so paths from and to the ports read as in sign-off. That register stands behind a clock gate, so a run that holds ``scan_en`` at its port leaves the port paths untimed as well.
+  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell but the spares, whose ``SE`` is tied low), so that the gates' ``SE`` pins stay free. Moved so, the constant no longer hides the paths from ``scan_en`` into the controllers' ``scan_en`` synchronizers (``u_occ_core/u_scan_en_sync`` and ``u_occ_smp/u_scan_en_sync``), which then miss setup by about 4.5 ns against the port's 4 ns input delay. ``scan_en`` changes only while the clocks it selects are stopped, and the synchronizers are there for it, so such a run should give those paths one ``tclk`` period and no hold check, as the flow does. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On release 1.0's views at SS this gave ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again, and on r20's the worst ``SI`` hold is 32.5 ps. The port budgets in ``lbt_engine.shift.sdc`` count from the register clock pin that sign-off picks near the mean ``tclk`` arrival over every register (``u_regfile/active_coverage[167]_reg/CLK`` on r22, sign-off's pick at SS), so paths from and to the ports read as in sign-off. That register stands behind a clock gate, so a run that holds ``scan_en`` at its port leaves the port paths untimed as well.
 
-  Sign-off's FF run picks another reference register (``u_energy/snapshot_inverted[893]_reg/CLK`` on r20), since the mean arrival differs between corners. A chip-level FF run on ``lbt_engine.shift.sdc`` as delivered, with the constant moved to the ``SE`` pins, gave the port paths of r20 +5.350 ns of setup at the inputs and +5.463 ns at the outputs, and +21.4 and +34.2 ps of hold, against sign-off's FF figures on the same paths of +5.349 and +5.465 ns and +22.8 and +32.7 ps. The worst paths are the same four in both. The SS reference therefore moves every budget by 1.4 to 1.7 ps at FF, and the one file serves every corner.
-- Setup at SS is met by 1.1 ps in functional and capture modes, and hold at FF by 4.9 ps in every mode.
+  Sign-off's FF run picks another reference register, since the mean arrival differs between corners. On r22 the delivered file refers the budgets to ``u_regfile/active_coverage[167]_reg/CLK`` (sign-off's pick at SS), while sign-off's FF run picks ``u_regfile/memory_request_reg/CLK``. A chip-level FF run on ``lbt_engine.shift.sdc`` as delivered, with the constant moved to the ``SE`` pins, gave r22's port paths +5.348 ns of setup at the inputs and +5.472 ns at the outputs, and +21.6 and +32.8 ps of hold, against sign-off's FF figures on the same paths of +5.348 and +5.472 ns and +23.0 and +31.4 ps. The worst paths are the same four in both (``htrans[1]``, ``scan_out[23]``, ``smp_iq[42]`` and ``grant_mask[221]``). The SS reference therefore moves the budgets by at most 1.4 ps at FF, and the one file serves every corner.
+- Setup at SS is met by 1.1 ps in functional and capture modes outside the busy and grant paths (42.2 ps into the busy flags), and hold at FF by 5.0 ps in every mode.
 - Capture mode has no Liberty view (hand-off views above), so it is timed at the chip level only through the netlist, the SPEF and ``lbt_engine.capture.sdc``.
 - The SRAM macros have no slow or fast timing view.
 
