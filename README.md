@@ -8,7 +8,7 @@ The picture is the floorplan of the routed block (r22, the release 1.2 build), d
 
 The RTL is frozen at commit da7c8e6, which adds a clock gate to each SRAM wrapper to the RTL of release 1.0 (eec4642); from here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needed at the first frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
 
-Release 1.2 is the declared release: commit DECLCOMMIT, build r22. It adds spare cells and decoupling capacitance to the base layers, so that a later functional fix can be made in metal only, pairs the last two resets in the staggered-reset run, and adds shift-mode timing views. r22 was synthesized and floorplanned in an empty build folder (byte for byte as r20), built from placement with the content-stamped stages at d39dcb6 and again from routing at 1cf47e2, and `make signoff RECORD=1` at 1cf47e2's stage inputs gave **SIGNOFF PASS** (28 checks, the lock compared) with every own check passing, the spare check and the decap report included. `signoff run --release` passed RELEASECHECKS, and `make handoff` and `make handoff-check` passed. The stages from placement to the final database took 2 hours 19 minutes on 8 threads, slowed by a trial build and CI on the same machine. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit whose stage inputs built it (1cf47e2, whose stage inputs the declared commit keeps).
+Release 1.2 is the declared release: commit 6dbe9bb, build r22. It adds spare cells and decoupling capacitance to the base layers, so that a later functional fix can be made in metal only, pairs the last two resets in the staggered-reset run, and adds shift-mode timing views. r22 was synthesized and floorplanned in an empty build folder (byte for byte as r20), built from placement with the content-stamped stages at d39dcb6 and again from routing at 1cf47e2, and `make signoff RECORD=1` at 1cf47e2's stage inputs gave **SIGNOFF PASS** (28 checks, the lock compared) with every own check passing, the spare check and the decap report included. `signoff run --release` passed with 29 checks, and `make handoff` and `make handoff-check` passed. The stages from placement to the final database took 2 hours 19 minutes on 8 threads, slowed by a trial build and CI on the same machine. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit whose stage inputs built it (1cf47e2, whose stage inputs the declared commit keeps).
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
@@ -157,4 +157,4 @@ make handoff
 make handoff-check
 ```
 
-`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch, clock tree with its own budget check and the scan chains stitched again on it, repair in functional and shift modes and at the scan inputs, routing, the ECO stage on the routed database, the threshold-voltage stage, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the hold buffer count, the scan shift simulation of the final netlist, the four-state reset simulation, and the controller capture simulation on the RTL and on the final netlist's controller cells with the layout's delays. Every step runs, and the target fails if any did. `make eco-null` runs the ECO stage's steps on the routed database with no edit and fails if any wire of the block changes. `make handoff` writes the views for chip integration into `build/handoff/` (integration notes in `doc/integration.rst`), and `make handoff-check` reads each of them back in the tool that uses it. `make picture` draws the README's picture from the final DEF.
+`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch and the spare cells, clock tree with its own budget check and the scan chains stitched again on it, repair in functional and shift modes and at the scan inputs, decaps and routing, the ECO stage on the routed database, the threshold-voltage stage, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the hold buffer count, the scan shift simulation of the final netlist, the four-state reset simulation, the controller capture simulation on the RTL and on the final netlist's controller cells with the layout's delays, the spare check (every spare as placed, tied off, on no chain or clock net) and the decap report by region. Every step runs, and the target fails if any did. `make eco-null` runs the ECO stage's steps on the routed database with no edit and fails if any wire of the block changes. `make handoff` writes the views for chip integration into `build/handoff/` (with Liberty for functional and shift modes and the spare cell list) (integration notes in `doc/integration.rst`), and `make handoff-check` reads each of them back in the tool that uses it. `make picture` draws the README's picture from the final DEF.
