@@ -147,7 +147,7 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 11.1 minutes at commit 75ac00b.
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 16.2 minutes at commit 6dbe9bb, partly beside a sign-off run (11.1 minutes at 75ac00b on an idle machine).
 
 ## Sign-off and hand-off
 
