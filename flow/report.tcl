@@ -197,7 +197,6 @@ proc read_sdc_strict {file} {
 # r16, where hresp showed +4.9 ps of hold at FF against sign-off's -4.0 ps.
 # Returns the held SE pins, so that a caller can free them again.
 proc read_shift_sdc {file} {
-  global mode_pin_max_delay_ps
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
@@ -219,11 +218,40 @@ proc read_shift_sdc {file} {
     error $message
   }
 
-  # The tester changes scan_en only while the clocks are stopped
-  set port [get_ports scan_en]
-  set_max_delay $mode_pin_max_delay_ps -from $port
-  set_false_path -hold -from $port
+  constrain_mode_pins 0
   return $pins
+}
+
+# Paths from the mode pins where the flow leaves them free. Sign-off's modes hold both pins by case
+# analysis; scripts/scan_en_timing.tcl times scan_en at sign-off.
+# - test_mode is set before the first shift and held to the last capture: one tclk period, no hold.
+# - scan_en into each controller's scan_en synchronizer (u_scan_en_sync), which samples it on the
+#   PLL clock, to which it has no clock relation: one tclk period, no hold, so that it arrives
+#   within the tclk cycle in which it moved.
+# - scan_en into each controller's tclk_enable register, on the falling edge of tclk: half a tclk
+#   period from the launching rise, the port's 4.0 ns budget included, less margin_ps. The
+#   register samples scan_en while tclk runs, so this is a real half-cycle path.
+# - scan_en into the SE pins of the scan flops and clock gates, and every other load: settled
+#   before the first capture pulse (scan_en_settle_ps), which comes before the next shift edge.
+#   No hold check here, where those registers run on the PLL clocks; the sign-off check times the
+#   SE pins' hold against tclk.
+proc constrain_mode_pins {margin_ps} {
+  global mode_pin_max_delay_ps scan_en_enable_max_delay_ps scan_en_settle_ps
+  set test_mode [get_ports test_mode]
+  set_max_delay $mode_pin_max_delay_ps -from $test_mode
+  set_false_path -hold -from $test_mode
+
+  set scan_en [get_ports scan_en]
+  set synchronizers [get_pins {u_occ_core/u_scan_en_sync/stage1*/D u_occ_smp/u_scan_en_sync/stage1*/D}]
+  set enables [get_pins {u_occ_core/tclk_enable*/D u_occ_smp/tclk_enable*/D}]
+  if {[llength $synchronizers] != 2 || [llength $enables] != 2} {
+    error "constrain_mode_pins: expected two scan_en synchronizers and two tclk_enable registers,\
+      found [llength $synchronizers] and [llength $enables]"
+  }
+  set_max_delay $scan_en_settle_ps -from $scan_en
+  set_max_delay $mode_pin_max_delay_ps -from $scan_en -to $synchronizers
+  set_max_delay [expr {$scan_en_enable_max_delay_ps - $margin_ps}] -from $scan_en -to $enables
+  set_false_path -hold -from $scan_en
 }
 
 proc check_flow_health {} {

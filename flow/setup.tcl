@@ -48,14 +48,10 @@ proc set_layer_parasitics {} {
 # Scan enable and test mode stay free in the flow, so that the scan inputs' paths are timed
 # and get their hold repair; the mode SDCs hold them at their values for sign-off.
 proc load_sdc {file} {
-  global free_mode_ports mode_pin_max_delay_ps
+  global free_mode_ports scan_en_enable_func_margin_ps
   read_sdc_strict $file
-  set ports [get_ports $free_mode_ports]
-  unset_case_analysis $ports
-  # The tester drives the mode pins on tclk, and they change only while the clocks that they
-  # select are stopped. Their paths get one tclk period here, and no hold check.
-  set_max_delay $mode_pin_max_delay_ps -from $ports
-  set_false_path -hold -from $ports
+  unset_case_analysis [get_ports $free_mode_ports]
+  constrain_mode_pins $scan_en_enable_func_margin_ps
   set_layer_parasitics
 }
 

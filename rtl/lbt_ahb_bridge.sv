@@ -5,7 +5,6 @@
 module lbt_ahb_bridge (
   // hclk side
   input  logic        hclk,
-  input  logic        hresetn,
   input  logic        ahb_reset,
   input  logic        ahb_core_reset,
   input  logic        hsel,
@@ -60,9 +59,13 @@ module lbt_ahb_bridge (
   );
 
   // address phase
-  // The raw hresetn keeps transfers out while the bus is in reset. The synchronized reset
-  // stays asserted for two more cycles, and a transfer that the master starts in them is
-  // taken and held with wait states. htrans is IDLE whenever hresetn changes.
+  // An access is taken at its address phase and passed to the core (request toggle flipped) only
+  // once hresetn is known to have stayed high from the address phase until after the data-phase
+  // edge that loaded the payload. hresetn reaches this logic only through its synchronizer
+  // (ahb_reset): at any hclk edge, ahb_reset shows hresetn as sampled two edges earlier. So the
+  // payload is loaded at edge C and the access is passed at C + 3, when ahb_reset shows the sample
+  // taken at C + 1. An access that meets ahb_reset between its address phase and its pass is not
+  // carried out, whatever the master drove after hresetn fell.
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ = 2'b11;
 
@@ -71,7 +74,7 @@ module lbt_ahb_bridge (
   logic        phase_write;
   logic [2:0]  phase_size;
 
-  assign transfer = hsel && hready && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ) && hresetn;
+  assign transfer = hsel && hready && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ);
 
   always_ff @(posedge hclk) begin
     if (transfer) begin
@@ -82,9 +85,13 @@ module lbt_ahb_bridge (
   end
 
   // data phase
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     BUS_IDLE,
-    BUS_LAUNCH,
+    BUS_ADDRESS,
+    BUS_WAIT,
+    BUS_HELD_FIRST,
+    BUS_HELD_SECOND,
+    BUS_HELD_LAST,
     BUS_RESPONSE,
     BUS_ERROR_FIRST,
     BUS_ERROR_LAST,
@@ -94,19 +101,38 @@ module lbt_ahb_bridge (
   bus_state_t bus_state;
   bus_state_t bus_next;
   logic       handshake_idle;
+  logic       load_payload;
   logic       launch;
   logic       taken_in_reset;
 
   assign handshake_idle = acknowledge_synchronized == request_toggle;
 
+  // Used only while ahb_reset is low: the reset branch below sets the state itself.
   always_comb begin
     bus_next = bus_state;
+    load_payload = 1'b0;
     launch = 1'b0;
     case (bus_state)
-      BUS_LAUNCH: begin
+      BUS_ADDRESS, BUS_WAIT: begin
         if (ahb_core_reset) begin
           bus_next = BUS_ERROR_FIRST;
         end else if (handshake_idle) begin
+          bus_next = BUS_HELD_FIRST;
+          load_payload = 1'b1;
+        end else begin
+          bus_next = BUS_WAIT;
+        end
+      end
+      BUS_HELD_FIRST: begin
+        bus_next = ahb_core_reset ? BUS_ERROR_FIRST : BUS_HELD_SECOND;
+      end
+      BUS_HELD_SECOND: begin
+        bus_next = ahb_core_reset ? BUS_ERROR_FIRST : BUS_HELD_LAST;
+      end
+      BUS_HELD_LAST: begin
+        if (ahb_core_reset) begin
+          bus_next = BUS_ERROR_FIRST;
+        end else begin
           bus_next = BUS_RESPONSE;
           launch = 1'b1;
         end
@@ -125,7 +151,7 @@ module lbt_ahb_bridge (
       end
       default: begin
         if (transfer) begin
-          bus_next = BUS_LAUNCH;
+          bus_next = BUS_ADDRESS;
         end else begin
           bus_next = BUS_IDLE;
         end
@@ -133,8 +159,10 @@ module lbt_ahb_bridge (
     endcase
   end
 
-  // In reset the response logic only takes a transfer from the two cycles after hresetn
-  // rises, and holds it for at most one more cycle until the reset ends.
+  // While ahb_reset shows hresetn low, whatever the bridge held is dropped, and an access already
+  // passed to the core completes there unanswered. ahb_reset stays asserted for two edges after
+  // hresetn rises, so an address phase taken at this edge or the one before is kept for the
+  // states above; one held longer came while hresetn was low and is dropped with the rest.
   always_ff @(posedge hclk) begin
     if (ahb_reset) begin
       taken_in_reset <= transfer;
@@ -142,7 +170,7 @@ module lbt_ahb_bridge (
       hresp <= 1'b0;
       hrdata <= '0;
       if (transfer || taken_in_reset) begin
-        bus_state <= BUS_LAUNCH;
+        bus_state <= BUS_ADDRESS;
       end else begin
         bus_state <= BUS_IDLE;
       end
@@ -170,7 +198,7 @@ module lbt_ahb_bridge (
   end
 
   always_ff @(posedge hclk) begin
-    if (launch && !ahb_reset) begin
+    if (load_payload && !ahb_reset) begin
       payload_address <= phase_address;
       payload_write <= phase_write;
       payload_size <= phase_size;

@@ -323,7 +323,6 @@ module lbt_engine
 
   lbt_ahb_bridge u_bridge (
     .hclk              (ahb_clock),
-    .hresetn           (hresetn),
     .ahb_reset         (ahb_reset),
     .ahb_core_reset    (ahb_core_reset),
     .hsel              (hsel),

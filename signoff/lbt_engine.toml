@@ -113,11 +113,6 @@ to = ["u_reset_ahb.reset_n_stage1_reg"]
 modes = ["shift", "capture"]
 reason = "the same reset synchronizer, clocked by tclk, since no reset is bypassed in test"
 
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-reason = "the bridge also qualifies new transfers with hresetn itself, and the bus keeps htrans IDLE whenever hresetn changes, so that term holds at every hclk edge"
-
 # Activity for power from the sustained run
 [power]
 workload = "test=workload"

@@ -180,6 +180,9 @@ module lbt_engine_tb;
   realtime bus_edge_time;
   int core_edges_in_reset;
   int hclk_edges_in_reset;
+  int hclk_idle_edges;
+  int cut_carried;
+  realtime request_address_edge;
 
   // AHB bookkeeping
   bit request_pending = 1'b0;
@@ -280,6 +283,13 @@ module lbt_engine_tb;
       hclk_edges_in_reset++;
     end else begin
       hclk_edges_in_reset = 0;
+    end
+    // edges in a row at which the bench drove no transfer, the only case in which AHB-Lite
+    // lets a master in reset leave htrans
+    if (hsel && hready && htrans[1]) begin
+      hclk_idle_edges = 0;
+    end else begin
+      hclk_idle_edges++;
     end
   end
 
@@ -407,10 +417,12 @@ module lbt_engine_tb;
     end
   end
 
-  // the bridge answers no transfer while in reset
+  // From the third hclk edge of a reset, hreadyout is high while the master keeps the bus idle,
+  // as AHB-Lite asks of a master in reset. A transfer started in the reset may be held for two
+  // cycles and is never carried out (the reset_ahb runs read its register back).
   always @(negedge hclk) begin
-    if (monitors_on && !hresetn && hclk_edges_in_reset >= 3 && hreadyout !== 1'b1) begin
-      fail($sformatf("hreadyout low %0d hclk cycles into hresetn", hclk_edges_in_reset));
+    if (monitors_on && !hresetn && hclk_edges_in_reset >= 3 && hclk_idle_edges >= 2 && hreadyout !== 1'b1) begin
+      fail($sformatf("hreadyout low %0d hclk cycles into hresetn with the bus idle", hclk_edges_in_reset));
     end
   end
 
@@ -478,6 +490,7 @@ module lbt_engine_tb;
         end
         bus_step();
         if (ready) begin
+          request_address_edge = $realtime - HCLK_DRIVE;
           break;
         end
         cycles++;
@@ -1300,6 +1313,10 @@ module lbt_engine_tb;
     bit in_reset_aborted;
     logic [31:0] in_reset_data;
     realtime fall_time;
+    realtime commit_edge;
+    realtime passed_edge;
+    bit commit_passed;
+    bit commit_either;
     logic [31:0] probe_value;
     string what;
     what = $sformatf("hresetn at offset %0d", offset);
@@ -1317,7 +1334,7 @@ module lbt_engine_tb;
       begin
         ahb_transfer(1'b1, REG_COMMIT, 3'd2, 32'd1, 1'b0, error, data, aborted);
         check(aborted || !error, {what, ": commit got ERROR"});
-        crossed_count += aborted ? 1 : 0;
+        commit_edge = request_address_edge;
       end
       begin
         #(HCLK_PERIOD * real'(1 + offset) - HCLK_DRIVE - 1.5 * smp_period);
@@ -1339,6 +1356,15 @@ module lbt_engine_tb;
         hresetn = 1'b1;
       end
     join
+    // The commit is passed to the core at the second hclk edge after its address phase (no
+    // earlier access is in flight) if hresetn has not fallen by then, and is otherwise dropped.
+    // A fall within 0.1 ns of that edge may go either way.
+    passed_edge = commit_edge + 2.0 * HCLK_PERIOD;
+    commit_passed = fall_time > passed_edge + 0.1;
+    commit_either = fall_time > passed_edge - 0.1 && fall_time <= passed_edge + 0.1;
+    if (aborted && commit_passed) begin
+      crossed_count++;
+    end
 
     // right after: a read that must be held and carried out, then a write
     read_check(REG_COVERAGE + ((configuration == 1) ? 16'd0 : 16'd4),
@@ -1346,9 +1372,18 @@ module lbt_engine_tb;
     probe_after_reset(1'b0, FLOOR_CONTROL_RESET, probe_value, 1'b0, what);
 
     wait_decisions(decision_count, what);
-    if (took_alternate[decision_count - 1]) begin
+    ahb_read(REG_STATUS, data, error);
+    check(!error, {what, ": STATUS read got ERROR"});
+    if (!commit_passed && (!commit_either || (data[0] == 1'b0 && took_alternate[decision_count - 1]))) begin
+      // the commit was dropped: the window kept the previous set, nothing is pending, and
+      // software commits again
+      check(took_alternate[decision_count - 1], {what, ": window took a commit that was not passed"});
+      check(data[0] == 1'b0, {what, ": commit pending although it was not passed"});
+      write_check(REG_COMMIT, 32'd1, 1'b0);
+      decide_window(configuration, {what, ": window after the commit again"});
+    end else if (took_alternate[decision_count - 1]) begin
       // the commit applies at the next start
-      read_check(REG_STATUS, 32'd1, 32'h1);
+      check(data[0] == 1'b1, {what, ": commit not pending after the window that missed it"});
       decide_window(configuration, {what, ": window after the late commit"});
     end
     read_check(REG_STATUS, 32'd0, 32'h1);
@@ -1387,6 +1422,107 @@ module lbt_engine_tb;
     for (int offset = 1; offset <= 8; offset++) begin
       ahb_reset_trial(offset, (offset % 2 == 1) ? 2 : 1);
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset_ahb_cut: hresetn falls in the data phase of a write, from just after its address phase
+  // to three hclk cycles later, and the master in reset then drives other write data, address and
+  // control. The written word must keep its old value or take the issued one (interface, Resets;
+  // AHB-Lite lets HRESETn assert at any time). Nothing else is in flight, so the write is passed
+  // to the core at the second hclk edge after its address phase if hresetn has not fallen by then,
+  // and is otherwise not carried out: that decides which of the two values it must hold, except
+  // within 0.1 ns of the edge. A second word, named by the address driven in reset, must keep its
+  // value.
+
+  localparam int CUT_TRIALS = 96;
+  localparam real CUT_SPAN = 3.0 * HCLK_PERIOD;
+
+  task automatic ahb_cut_trial(input int trial);
+    logic [15:0] address;
+    logic [15:0] other_address;
+    logic [31:0] old_value;
+    logic [31:0] issued;
+    logic [31:0] junk;
+    logic [31:0] other_value;
+    logic [31:0] data;
+    bit error;
+    real offset;
+    realtime edge_time;
+    string what;
+    offset = 0.1 + (CUT_SPAN - 0.2) * real'(trial) / real'(CUT_TRIALS - 1);
+    address = MEM_FLOOR + 16'(4 * (8 + 3 * trial));
+    other_address = MEM_FLOOR + 16'(4 * (300 + 2 * trial));
+    old_value = $urandom;
+    issued = $urandom;
+    junk = $urandom;
+    other_value = $urandom;
+    what = $sformatf("hresetn %0.2f ns into the data phase of a write to %h", offset, address);
+    write_check(address, old_value, 1'b0);
+    write_check(other_address, other_value, 1'b0);
+
+    // address phase, taken at the next edge
+    ahb_align();
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(posedge bus_clock);
+    edge_time = $realtime;
+    check(hreadyout === 1'b1, {what, ": the bridge was busy at the address phase"});
+    // data phase with no next transfer
+    #(0.05);
+    hwdata = issued;
+    htrans = 2'b00;
+    hsel = 1'b0;
+    #(edge_time + offset - $realtime);
+    // the master enters reset: bus idle, other address, control and data
+    hresetn = 1'b0;
+    hsel = 1'b1;
+    htrans = 2'b00;
+    haddr = other_address;
+    hwrite = 1'b0;
+    hsize = 3'd0;
+    hwdata = junk;
+    #(RESET_LENGTH);
+    bus_step();
+    hresetn = 1'b1;
+    bus_idle();
+    hwdata = 32'd0;
+    repeat (2) begin
+      bus_step();
+    end
+
+    ahb_read(address, data, error);
+    check(!error, {what, ": read of the word got ERROR"});
+    check(data == old_value || data == issued,
+          $sformatf("%s: word = %h, expected %h (not carried out) or %h (carried out)", what, data,
+                    old_value, issued));
+    if (offset > 2.0 * HCLK_PERIOD + 0.1) begin
+      check(data == issued, $sformatf("%s: word = %h, expected %h, since the write was passed to the core",
+                                      what, data, issued));
+    end else if (offset < 2.0 * HCLK_PERIOD - 0.1) begin
+      check(data == old_value, $sformatf("%s: word = %h, expected %h, since the write was not passed",
+                                         what, data, old_value));
+    end
+    if (data == issued) begin
+      cut_carried++;
+    end
+    ahb_read(other_address, data, error);
+    check(!error && data == other_value,
+          $sformatf("%s: word at %h = %h, expected %h", what, other_address, data, other_value));
+  endtask
+
+  task automatic run_reset_ahb_cut();
+    initial_setup();
+    cut_carried = 0;
+    for (int trial = 0; trial < CUT_TRIALS; trial++) begin
+      ahb_cut_trial(trial);
+    end
+    $display("reset_ahb_cut: %0d of %0d cut writes carried out as issued, the rest not carried out",
+             cut_carried, CUT_TRIALS);
+    decide_window(1, "window after the cut writes");
+    check_counts();
   endtask
 
   // ------------------------------------------------------------------
@@ -2445,6 +2581,14 @@ module lbt_engine_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "reset_ahb_cut") begin
+      run_reset_ahb_cut();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "reset_all") begin
       run_reset_all();
       run_finished = 1'b1;
@@ -2532,6 +2676,7 @@ module lbt_engine_tb;
     bus_period = HCLK_PERIOD;
     core_edges_in_reset = 0;
     hclk_edges_in_reset = 0;
+    hclk_idle_edges = 0;
     request_pending = 1'b0;
     request_beats = 1;
     crossed_count = 0;
@@ -2562,7 +2707,7 @@ module lbt_engine_tb;
         model_run = 1'b1;
         load_case();
       end
-      "reset_core", "reset_smp", "reset_ahb", "reset_all", "reset_stagger", "long_run", "test_mode": begin
+      "reset_core", "reset_smp", "reset_ahb", "reset_ahb_cut", "reset_all", "reset_stagger", "long_run", "test_mode": begin
         stream_released = 1'b1;
       end
       default: begin

@@ -49,6 +49,19 @@ proc macro_lefs {} {
   return [lmap master $macro_masters { format %s/%s.lef $lef_dir $master }]
 }
 
-# Mode pins left free by the flow
+# Mode pins left free by the flow, and the bounds of their paths there (constrain_mode_pins in
+# flow/report.tcl). One tclk period: test_mode's paths and scan_en into the controllers' scan_en
+# synchronizers.
 set free_mode_ports {test_mode scan_en}
 set mode_pin_max_delay_ps 10000
+# scan_en into the controllers' tclk_enable registers, clocked on the falling edge of tclk: half a
+# tclk period from the rising edge that launches it
+set scan_en_enable_max_delay_ps 5000
+# The functional view counts the test pins' budget from the controllers' own tclk registers, which
+# r22-like trees clock about 250 ps ahead of the shift tree's mean arrival that sign-off's count
+# starts from, so that view keeps this much more on the path into tclk_enable.
+set scan_en_enable_func_margin_ps 300
+# scan_en into the SE pins: the first capture pulse comes no earlier than four clk_core periods
+# after the falling tclk edge at which tclk_enable reads scan_en low (5000 + 4 x 941 ps), earlier
+# than the next shift edge one tclk period after the launch
+set scan_en_settle_ps 8764
