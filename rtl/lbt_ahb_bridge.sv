@@ -124,10 +124,18 @@ module lbt_ahb_bridge (
         end
       end
       BUS_HELD_FIRST: begin
-        bus_next = ahb_core_reset ? BUS_ERROR_FIRST : BUS_HELD_SECOND;
+        if (ahb_core_reset) begin
+          bus_next = BUS_ERROR_FIRST;
+        end else begin
+          bus_next = BUS_HELD_SECOND;
+        end
       end
       BUS_HELD_SECOND: begin
-        bus_next = ahb_core_reset ? BUS_ERROR_FIRST : BUS_HELD_LAST;
+        if (ahb_core_reset) begin
+          bus_next = BUS_ERROR_FIRST;
+        end else begin
+          bus_next = BUS_HELD_LAST;
+        end
       end
       BUS_HELD_LAST: begin
         if (ahb_core_reset) begin
