@@ -103,9 +103,9 @@ Each reset is asynchronous, asserted low, and synchronized inside the block in e
    * - reset
      - asserted alone
    * - ``rst_core_n``
-     - Every core register, the FIFO read side and the bridge's core side are reset, and every register returns to its reset value. The grant mask goes to zero with no strobe. The FIFO write side is flushed and vectors are dropped without being counted, ``DROP_COUNT`` is cleared, and AHB accesses get ERROR.
+     - Every core register, the FIFO read side and the bridge's core side are reset, and every register returns to its reset value. The grant mask goes to zero with no strobe. The FIFO write side is flushed and vectors are dropped without being counted while the core is in reset and at the first two ``clk_smp`` edges after ``rst_core_n`` rises, ``DROP_COUNT`` is cleared, and AHB accesses get ERROR.
    * - ``rst_smp_n``
-     - The input control and the FIFO write side are reset. The FIFO read side is flushed and an open window is closed as malformed, which clears the grant mask with a strobe. Valid vectors taken meanwhile and in the two ``clk_smp`` cycles after the release are dropped and counted.
+     - The input control and the FIFO write side are reset. The FIFO read side is flushed and an open window is closed as malformed, which clears the grant mask with a strobe. Valid vectors from the second ``clk_smp`` edge after ``rst_smp_n`` falls to the first edge after it rises are dropped and counted. One at the first edge after the fall can instead be written and then flushed, uncounted.
    * - ``hresetn``
      - The AHB response logic is reset. An access already passed to the core completes there once, and its response is discarded. Nothing else changes.
 

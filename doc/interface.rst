@@ -231,14 +231,14 @@ RW fields read back what was written. A write to an RO register gets ERROR. Rese
      - count
      - RO
      - 0
-     - well-formed windows decided, wraps at 2^32
+     - well-formed windows decided, wraps at 2^32; counts a window one core cycle before its strobe
    * - 0x0018
      - ``MALFORMED_COUNT``
      - 31:0
      - count
      - RO
      - 0
-     - malformed windows decided, wraps at 2^32
+     - malformed windows decided, wraps at 2^32; counts a window one core cycle before its strobe
    * - 0x001C
      - ``DROP_COUNT``
      - 15:0
@@ -268,7 +268,7 @@ RW fields read back what was written. A write to an RO register gets ERROR. Rese
      - 0
      - shadow coverage of sensing beam *k*, transmit beams 63 to 32
 
-Reads of ``SELECT`` and ``COVERAGE`` return the shadow set, never the active one. ``SELECT`` and ``COVERAGE`` beyond beam 3 (0x0050 to 0x007C, 0x00C0 to 0x00FC) get ERROR. The weight staging register (32 bits, reset 0) is not addressable.
+Reads of ``SELECT`` and ``COVERAGE`` return the shadow set, never the active one. ``SELECT`` and ``COVERAGE`` beyond beam 3 (0x0050 to 0x007C, 0x00A0 to 0x00FC) get ERROR. The weight staging register (32 bits, reset 0) is not addressable.
 
 Memories
 --------
@@ -367,10 +367,10 @@ The decision unit has priority over AHB at the floor tables and history banks, a
    * - AHB access during ``rst_smp_n``
      - Served as usual.
      - ``reset_smp``
-   * - valid vector during ``rst_smp_n`` or in the two ``clk_smp`` cycles after it rises
-     - Dropped and counted in ``DROP_COUNT``. An open window is closed as malformed.
+   * - valid vector from the second ``clk_smp`` edge after ``rst_smp_n`` falls to the first edge after it rises
+     - Dropped and counted in ``DROP_COUNT``. One at the first edge after the fall can instead be written and then flushed, uncounted. An open window is closed as malformed.
      - ``reset_smp``: the exact count
-   * - valid vector while the core is in reset
+   * - valid vector while the core is in reset and at the first two ``clk_smp`` edges after ``rst_core_n`` rises
      - Dropped, not counted.
      - ``reset_core``
    * - valid vector while the FIFO is full

@@ -43,7 +43,7 @@ Every closed window is decided in order. A well-formed window is decided by its 
 Configuration sets
 ------------------
 
-Beam selection ``sel[k]`` and coverage ``cov[k]`` (64 bits, bit *t* set when sensing beam *k* covers transmit beam *t*) are kept in four sets.
+Beam selection ``sel[k]`` and coverage ``cov[k]`` (64 bits, bit *t* set when sensing beam *k* covers transmit beam *t*) are kept in four sets. A core reset clears every set to selection 0 and no coverage, so every grant bit is zero until the first commit applies.
 
 .. list-table::
    :header-rows: 1
@@ -102,12 +102,12 @@ Each update is an atomic read-modify-write: the entry is read, and the new word 
 History
 ~~~~~~~
 
-After the compare, the log energies of every sensing beam are written to its history bank as one 128-bit row, subband *s* in bits 16s+15..16s. The *n*-th well-formed window since the core reset (counting from 0) writes row *n* mod 256.
+After the compare, the log energies of every sensing beam are written to its history bank as one 128-bit row, subband *s* in bits 16s+15..16s. The *n*-th well-formed window since the core reset (counting from 0) writes row *n* mod 256. The row is written within eight core cycles after ``WINDOW_COUNT`` counts the window. At the rated clocks, a history read issued after a read that shows the new count therefore returns the new row.
 
 Work after a window
 ~~~~~~~~~~~~~~~~~~~
 
-The decision unit's work after a well-formed window takes about 70 core cycles: snapshot and compare, 32 read-modify-writes in two parallel tables, history writes, then the threshold prefetch of the next window. A window of the minimum 64 vectors lasts at least 128 core cycles, because the core takes at most one vector every two cycles. The prefetch of a window is requested when its start flag leaves the FIFO and begins once the previous window's floor update has been written back. The decision unit has priority over AHB at the floor tables and history banks.
+The decision unit's work after a well-formed window takes about 70 core cycles: snapshot and compare, 32 read-modify-writes in two parallel tables, history writes, then the threshold prefetch of the next window. A window of the minimum 64 vectors lasts at least 128 core cycles, because the core takes at most one vector every two cycles. The prefetch of a window is requested when its start flag leaves the FIFO and begins once the previous window's floor update has been written back. After the strobe the floor update ends within 36 core cycles and the history write within 8. The prefetch ends within 24 core cycles after the later of its start flag leaving the FIFO and the end of the floor update before it. The decision unit has priority over AHB at the floor tables and history banks.
 
 Latency and rate
 ----------------
@@ -231,7 +231,7 @@ Each domain has its own reset input, asserted low. Every reset is synchronized i
      - effect elsewhere
    * - ``rst_core_n``
      - every core register, the FIFO read side, the bridge core side; grant mask zero, no strobe
-     - FIFO write side flushed and vectors dropped uncounted; drop count cleared; the bridge's request toggle cleared and AHB accesses answered with ERROR
+     - FIFO write side flushed and vectors dropped uncounted, up to the second ``clk_smp`` edge after it rises; drop count cleared; the bridge's request toggle cleared and AHB accesses answered with ERROR
    * - ``rst_smp_n``
      - input control and FIFO write side
      - FIFO read side flushed, an open window closed as malformed; vectors taken meanwhile are dropped and counted
@@ -242,7 +242,7 @@ Each domain has its own reset input, asserted low. Every reset is synchronized i
 Sample side
 ~~~~~~~~~~~
 
-A reset of either side flushes the FIFO on both sides. The write side holds its pointer at zero while ``rst_smp_n`` or the observed ``rst_core_n`` is asserted, and the read side holds its pointer at zero while ``rst_core_n`` or the observed ``rst_smp_n`` is asserted, so both sides hold for as long as either reset lasts. The core side sees either reset within three core cycles, sooner than the sample side does, so it clears its pointer first and leaves its hold first. By then the write pointer has been zero for most of the reset, and the read pointer is zero before the write side leaves its hold. In the cycles before the sample side sees a reset, it can read the read pointer while it jumps to zero, which at worst turns a vector of those cycles into a drop instead of a write that the flush discards. The sample side leaves reset at the second ``clk_smp`` edge after ``rst_smp_n`` rises. Valid vectors captured before then are dropped and counted, and the first vector taken after it is written normally. The drop count counts valid vectors that were not written while the core was out of reset, because the FIFO was full or the sample side was in reset. It lives in the ``clk_smp`` domain as a Gray code, is cleared only by the observed ``rst_core_n``, and saturates at 65,535.
+A reset of either side flushes the FIFO on both sides. The write side holds its pointer at zero while ``rst_smp_n`` or the observed ``rst_core_n`` is asserted, and the read side holds its pointer at zero while ``rst_core_n`` or the observed ``rst_smp_n`` is asserted, so both sides hold for as long as either reset lasts. The core side sees either reset within three core cycles, sooner than the sample side does, so it clears its pointer first and leaves its hold first. By then the write pointer has been zero for most of the reset, and the read pointer is zero before the write side leaves its hold. In the cycles before the sample side sees a reset, it can read the read pointer while it jumps to zero, which at worst turns a vector of those cycles into a drop instead of a write that the flush discards. The sample side leaves reset at the second ``clk_smp`` edge after ``rst_smp_n`` rises. Valid vectors captured from the second ``clk_smp`` edge after ``rst_smp_n`` falls to the first edge after it rises are dropped and counted, and the vector at the second edge after the rise is the first written. The drop count counts valid vectors that were not written while the core was out of reset, because the FIFO was full or the sample side was in reset. It lives in the ``clk_smp`` domain as a Gray code, is cleared only by the observed ``rst_core_n``, and saturates at 65,535.
 
 AHB bridge
 ~~~~~~~~~~
@@ -269,7 +269,7 @@ Two resets that do not overlap act as if each came alone. When they overlap, or 
    * - ``rst_core_n`` and ``hresetn``
      - The core reset clears both toggles, whatever ``hresetn`` does. An access outstanding at ``hresetn`` completes in the core once, or is dropped by a core reset that reaches the core first, and its response is discarded. An access outstanding at the core reset while ``hresetn`` is high ends with ERROR. An access right after the later release is held and carried out if ``hresetn`` was the later. It gets ERROR with no effect instead, or a normal response, while the bridge may still see the core reset end, which is the case if ``rst_core_n`` was the later or rose less than three ``hclk`` cycles earlier.
    * - ``rst_core_n`` and ``rst_smp_n``
-     - Both FIFO sides hold from the first reset's start until the later release is seen. A window open when ``rst_smp_n`` reaches a core that is out of reset is closed as malformed at once. The drop count holds the vectors dropped while the sample side was in reset after the core reset ended. A vector in the first ``clk_smp`` cycle after the later release is dropped, and counted only if ``rst_smp_n`` was the later.
+     - Both FIFO sides hold from the first reset's start until the later release is seen. A window open when ``rst_smp_n`` reaches a core that is out of reset is closed as malformed at once. The drop count holds the vectors dropped while the sample side was in reset after the core reset ended. A vector at the first two ``clk_smp`` edges after ``rst_core_n`` rises is dropped and not counted. Otherwise a vector at the first edge after ``rst_smp_n`` rises is dropped and counted.
    * - ``rst_smp_n`` and ``hresetn``
      - independent, since the two domains share no state
 
