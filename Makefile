@@ -42,7 +42,8 @@ CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SETUP) $(SETTINGS)/synthesi
   $(SETTINGS)/placement.tcl $(SETTINGS)/clock.tcl flow/cts.tcl flow/report.tcl scripts/clock_report.tcl constraints/capture.sdc \
   flow/scan_order.tcl flow/scan_stitch.tcl
 REPAIR_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SETUP) flow/repair.tcl flow/report.tcl \
-  flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl flow/repair_ports.tcl constraints/shift.sdc
+  flow/timing_summary.tcl flow/settings/routing.tcl scripts/buffer_count.tcl flow/repair_shift.tcl flow/repair_ports.tcl \
+  flow/repair_scan_en.tcl constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD_DIR)/4_repair.odb $(FUNC_SDC) $(SETUP) flow/route.tcl flow/decap.tcl flow/report.tcl \
   flow/timing_summary.tcl flow/settings/routing.tcl flow/settings/detail_route.tcl flow/settings/decap.tcl \
   flow/settings/decap_tiles.tcl
@@ -127,6 +128,7 @@ $(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.md5
 	$(OPENROAD) -log $(LOGS)/4_repair_shift.log flow/repair_shift.tcl
 	PORT_REPAIR_SDC=$(FUNC_SDC) $(OPENROAD) -log $(LOGS)/4_repair_ports_func.log flow/repair_ports.tcl
 	PORT_REPAIR_SDC=constraints/shift.sdc $(OPENROAD) -log $(LOGS)/4_repair_ports_shift.log flow/repair_ports.tcl
+	$(OPENROAD) -log $(LOGS)/4_repair_scan_en.log flow/repair_scan_en.tcl
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl

@@ -390,6 +390,25 @@ proc leaf_nets {net} {
 # gate gets a buffer there instead.
 set taken {}
 set index 0
+# Buffers between a tree cell and the first cell above it that is no buffer (the output gate)
+proc tree_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+# Each macro's nearest leaf first, then the feeds. A macro is fed macro_feed_levels above its leaf,
+# but no higher in the tree than the deepest of those feed points: a leaf on a short branch put a
+# weight bank's feed one level nearer the root than the other macros' on one placement, 87 ps ahead
+# of the latest register at SS, past the skew budget.
+set macro_leaves {}
+set feed_depth 0
 foreach entry $macro_clocks {
   lassign $entry iterm driver driver_pin macro_pin
   set net [[$driver findITerm $driver_pin] getNet]
@@ -412,6 +431,17 @@ foreach entry $macro_clocks {
     }
   }
   lappend taken [$best getName]
+  lappend macro_leaves $best
+  set leaf_driver [[$best getFirstOutput] getInst]
+  if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set feed_depth [expr {max($feed_depth, [tree_depth $leaf_driver] - $macro_feed_levels)}]
+  }
+}
+puts "Macro feeds no nearer the root than tree depth $feed_depth"
+
+foreach entry $macro_clocks best $macro_leaves {
+  lassign $entry iterm driver driver_pin macro_pin
+  lassign [$macro_pin getAvgXY] - pin_x pin_y
   set leaf_driver [[$best getFirstOutput] getInst]
   if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
     $iterm connect $best
@@ -427,6 +457,9 @@ foreach entry $macro_clocks {
   for {set level 0} {$level < $macro_feed_levels} {incr level} {
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    if {[tree_depth [$driver getInst]] < $feed_depth} {
       break
     }
     set branch_driver [$driver getInst]

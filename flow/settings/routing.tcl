@@ -11,6 +11,8 @@ set hold_margin_ps 10
 # the port side has no clock to move with it. These paths are therefore repaired to 65 ps.
 set port_hold_ports {scan_in[*]}
 set port_hold_margin_ps 65
+# scan_en into the SE pins (flow/repair_scan_en.tcl), a port path like those above
+set scan_en_hold_margin_ps 65
 set setup_margin_ps 0
 set hold_max_buffer_percent 20
 
