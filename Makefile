@@ -253,7 +253,7 @@ handoff-check: handoff scripts/handoff_check.sh scripts/handoff_check.tcl script
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 CHECKS_DIR := $(BUILD_DIR)/checks
-OWN_CHECKS := check-utilization check-clocks check-vt check-buffers check-scan check-xprop check-occ check-spares report-decap
+OWN_CHECKS := check-utilization check-clocks check-vt check-buffers check-scan check-scan-en check-xprop check-occ check-spares report-decap
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
 
@@ -289,6 +289,11 @@ check-buffers: $(BUILD_DIR)/6_final.odb
 check-scan: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)
 	bash scripts/scan_shift_sim.sh $< 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+
+# Paths from scan_en, which every mode of sign-off holds constant, at SS and FF
+check-scan-en: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	DB=$< openroad -no_init -no_splash -exit scripts/scan_en_timing.tcl 2>&1 | tee $(CHECKS_DIR)/scan_en_timing.log
 
 check-spares: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)

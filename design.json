@@ -51,7 +51,6 @@
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_ahb",
-      "+test=reset_ahb_cut",
       "+test=reset_all"
     ]
   },

@@ -499,6 +499,53 @@ foreach entry $macro_clocks best $macro_leaves {
   incr index
 }
 
+# Clock gates whose registers capture straight from registers behind other gates hang on the net
+# above their leaf, so that their branch runs a level ahead of the launching one (early_clock_gates).
+# A leaf buffer left without loads is taken out.
+set emptied {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set early 0
+  foreach pattern $early_clock_gates {
+    if {[string match $pattern $name]} {
+      set early 1
+    }
+  }
+  if {!$early} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set driver [expr {$leaf eq "NULL" ? "NULL" : [$leaf getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "early clock gate $name is not on a leaf buffer"
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  $clock_pin connect $parent
+  incr moved
+  dict set emptied [[$driver getInst] getName] [$driver getInst]
+}
+set removed 0
+dict for {name leaf_buffer} $emptied {
+  set net [[$leaf_buffer findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "Early clock gates one level above their leaf: $moved, emptied leaf buffers taken out: $removed"
+
 # Leaf buffers and their latest register or macro clock pin, for each clock
 proc leaf_arrivals {clock_names} {
   set leaves [dict create]

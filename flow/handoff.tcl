@@ -85,8 +85,8 @@ if {$mode eq ""} {
   # so the view gives it no arc, like test_mode. Held at the port in this session, the constant
   # would shut the ICGs' rising arcs, so the SE pins stay held (read_shift_sdc) and the port is cut
   # instead. Left free, it would get setup arcs against clk_core, clk_smp and tclk, into the
-  # controllers' scan_en synchronizers among others, for a pin that the tester moves only while
-  # tclk is stopped.
+  # controllers' scan_en synchronizers among others. The chip times scan_en's paths from the
+  # netlist (integration notes, Open items), as make signoff does (scripts/scan_en_timing.tcl).
   read_shift_sdc $constraints/shift.sdc
   set_disable_timing [get_ports scan_en]
 } else {

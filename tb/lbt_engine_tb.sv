@@ -1422,10 +1422,11 @@ module lbt_engine_tb;
     for (int offset = 1; offset <= 8; offset++) begin
       ahb_reset_trial(offset, (offset % 2 == 1) ? 2 : 1);
     end
+    run_reset_ahb_cut();
   endtask
 
   // ------------------------------------------------------------------
-  // reset_ahb_cut: hresetn falls in the data phase of a write, from just after its address phase
+  // reset_ahb, cut writes: hresetn falls in the data phase of a write, from just after its address phase
   // to three hclk cycles later, and the master in reset then drives other write data, address and
   // control. The written word must keep its old value or take the issued one (interface, Resets;
   // AHB-Lite lets HRESETn assert at any time). Nothing else is in flight, so the write is passed
@@ -1514,12 +1515,11 @@ module lbt_engine_tb;
   endtask
 
   task automatic run_reset_ahb_cut();
-    initial_setup();
     cut_carried = 0;
     for (int trial = 0; trial < CUT_TRIALS; trial++) begin
       ahb_cut_trial(trial);
     end
-    $display("reset_ahb_cut: %0d of %0d cut writes carried out as issued, the rest not carried out",
+    $display("reset_ahb: %0d of %0d cut writes carried out as issued, the rest not carried out",
              cut_carried, CUT_TRIALS);
     decide_window(1, "window after the cut writes");
     check_counts();
@@ -2581,14 +2581,6 @@ module lbt_engine_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "reset_ahb_cut") begin
-      run_reset_ahb_cut();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
     if (test_name == "reset_all") begin
       run_reset_all();
       run_finished = 1'b1;
@@ -2707,7 +2699,7 @@ module lbt_engine_tb;
         model_run = 1'b1;
         load_case();
       end
-      "reset_core", "reset_smp", "reset_ahb", "reset_ahb_cut", "reset_all", "reset_stagger", "long_run", "test_mode": begin
+      "reset_core", "reset_smp", "reset_ahb", "reset_all", "reset_stagger", "long_run", "test_mode": begin
         stream_released = 1'b1;
       end
       default: begin

@@ -40,6 +40,13 @@ set macro_clock_buffer BUFx12_ASAP7_75t_SL
 # the far history banks takes back part of the level.
 set macro_feed_levels 2
 set macro_pin_buffer BUFx12f_ASAP7_75t_SL
+# The energy snapshot registers take the accumulators with no logic between, so any lead of the
+# accumulators' gated branches over the snapshot's costs a hold buffer on each of about 1,000 bits.
+# On one placement the snapshot gates' leaves came 10 to 15 ps after the accumulators' at FF, and the
+# repair put 1,311 hold buffers on the energy unit's D pins (456 on another). Their gates hang one
+# level above their leaf (flow/cts.tcl), a buffer earlier, which costs the snapshot's own loads
+# nothing: its paths to the compare are long.
+set early_clock_gates {u_energy/g_snapshot*u_gate/u_icg}
 
 # Scan re-order on the built tree: the branches below a tree cell, and the flops of a leaf, are
 # taken earliest first within these windows of fast-corner arrival, the nearest first inside one
