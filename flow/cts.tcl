@@ -499,11 +499,11 @@ foreach entry $macro_clocks best $macro_leaves {
   incr index
 }
 
-# Clock gates whose registers capture straight from registers behind other gates hang on the net
-# above their leaf, so that their branch runs a level ahead of the launching one (early_clock_gates).
-# A leaf buffer left without loads is taken out.
-set emptied {}
-set moved 0
+# Clock gates whose registers capture straight from registers behind other gates (early_clock_gates)
+# get a leaf buffer of their own for each leaf that held them, at their centre and fed from the net
+# above that leaf's driver, as the macro feeds are, so that their branch runs a level ahead of the
+# launching one. A leaf buffer left without loads is taken out.
+set early_by_leaf {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -524,13 +524,37 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     error "early clock gate $name is not on a leaf buffer"
   }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  $clock_pin connect $parent
-  incr moved
-  dict set emptied [[$driver getInst] getName] [$driver getInst]
+  dict lappend early_by_leaf [[$driver getInst] getName] $clock_pin
 }
+set moved 0
 set removed 0
-dict for {name leaf_buffer} $emptied {
+set early_index 0
+dict for {leaf_name clock_pins} $early_by_leaf {
+  set leaf_buffer [$block findInst $leaf_name]
+  set branch [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
+  if {$branch eq "NULL" || ![string match BUF* [[[$branch getInst] getMaster] getName]]} {
+    error "leaf $leaf_name of early clock gates hangs on no branch buffer"
+  }
+  set feed [[[$branch getInst] findITerm A] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $clock_pins {
+    lassign [$pin getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] clkbuf_early_$early_index]
+  set early_net [odb::dbNet_create $block clknet_early_$early_index]
+  $early_net setSigType CLOCK
+  [$early_buffer findITerm A] connect $feed
+  [$early_buffer findITerm Y] connect $early_net
+  $early_buffer setLocation [expr {$sum_x / [llength $clock_pins]}] [expr {$sum_y / [llength $clock_pins]}]
+  $early_buffer setPlacementStatus PLACED
+  foreach pin $clock_pins {
+    $pin connect $early_net
+    incr moved
+  }
+  incr early_index
   set net [[$leaf_buffer findITerm Y] getNet]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -544,7 +568,7 @@ dict for {name leaf_buffer} $emptied {
     incr removed
   }
 }
-puts "Early clock gates one level above their leaf: $moved, emptied leaf buffers taken out: $removed"
+puts "Early clock gates on leaf buffers of their own, a level up: $moved gates, $early_index buffers, emptied leaf buffers taken out: $removed"
 
 # Leaf buffers and their latest register or macro clock pin, for each clock
 proc leaf_arrivals {clock_names} {

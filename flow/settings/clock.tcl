@@ -43,9 +43,11 @@ set macro_pin_buffer BUFx12f_ASAP7_75t_SL
 # The energy snapshot registers take the accumulators with no logic between, so any lead of the
 # accumulators' gated branches over the snapshot's costs a hold buffer on each of about 1,000 bits.
 # On one placement the snapshot gates' leaves came 10 to 15 ps after the accumulators' at FF, and the
-# repair put 1,311 hold buffers on the energy unit's D pins (456 on another). Their gates hang one
-# level above their leaf (flow/cts.tcl), a buffer earlier, which costs the snapshot's own loads
-# nothing: its paths to the compare are long.
+# repair put 1,311 hold buffers on the energy unit's D pins (456 on another). Their gates get leaf
+# buffers of their own fed one level higher (flow/cts.tcl), a buffer earlier, which costs the
+# snapshot's own loads nothing: its paths to the compare are long. Hung straight on the net above
+# their leaves, the 32 gates loaded those nets so that an accumulator leaf reached 345.3 ps at SS
+# and clk_core's skew 94.0 ps.
 set early_clock_gates {u_energy/g_snapshot*u_gate/u_icg}
 
 # Scan re-order on the built tree: the branches below a tree cell, and the flops of a leaf, are
