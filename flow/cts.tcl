@@ -500,9 +500,9 @@ foreach entry $macro_clocks best $macro_leaves {
 }
 
 # Clock gates whose registers capture straight from registers behind other gates (early_clock_gates)
-# get a leaf buffer of their own for each leaf that held them, at their centre and fed from the net
-# above that leaf's driver, as the macro feeds are, so that their branch runs a level ahead of the
-# launching one. A leaf buffer left without loads is taken out.
+# get a leaf buffer of their own for each leaf that held them, beside that leaf's driver and fed from
+# the net above it, as the macro feeds are: a buffer less on the way, and the long wire to the gates
+# on the new buffer's own net. A leaf buffer left without loads is taken out.
 set early_by_leaf {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -536,19 +536,13 @@ dict for {leaf_name clock_pins} $early_by_leaf {
     error "leaf $leaf_name of early clock gates hangs on no branch buffer"
   }
   set feed [[[$branch getInst] findITerm A] getNet]
-  set sum_x 0
-  set sum_y 0
-  foreach pin $clock_pins {
-    lassign [$pin getAvgXY] - x y
-    incr sum_x $x
-    incr sum_y $y
-  }
   set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] clkbuf_early_$early_index]
   set early_net [odb::dbNet_create $block clknet_early_$early_index]
   $early_net setSigType CLOCK
   [$early_buffer findITerm A] connect $feed
   [$early_buffer findITerm Y] connect $early_net
-  $early_buffer setLocation [expr {$sum_x / [llength $clock_pins]}] [expr {$sum_y / [llength $clock_pins]}]
+  lassign [[$branch getInst] getLocation] x y
+  $early_buffer setLocation $x $y
   $early_buffer setPlacementStatus PLACED
   foreach pin $clock_pins {
     $pin connect $early_net

@@ -47,7 +47,8 @@ set macro_pin_buffer BUFx12f_ASAP7_75t_SL
 # buffers of their own fed one level higher (flow/cts.tcl), a buffer earlier, which costs the
 # snapshot's own loads nothing: its paths to the compare are long. Hung straight on the net above
 # their leaves, the 32 gates loaded those nets so that an accumulator leaf reached 345.3 ps at SS
-# and clk_core's skew 94.0 ps.
+# and clk_core's skew 94.0 ps; with the new buffers at the gates' centre, the long wire on the shared
+# net raised the latest register to 340.9 ps (skew 93.7 ps). They stand beside the branch buffer.
 set early_clock_gates {u_energy/g_snapshot*u_gate/u_icg}
 
 # Scan re-order on the built tree: the branches below a tree cell, and the flops of a leaf, are
