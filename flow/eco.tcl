@@ -114,6 +114,14 @@ foreach net [$block getNets] {
   dict set terms_before [$net getName] [net_terms $net]
 }
 
+# Hold misses on the extracted timing, for the fallback below
+set hold_misses {}
+if {$hold_failed} {
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend hold_misses [get_property $end endpoint]
+  }
+}
+
 # Repair
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -142,6 +150,27 @@ foreach inst [$block getInsts] {
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  }
+}
+# repair_timing -hold judges on the incremental global route's estimates, and can leave a miss of
+# the extracted timing alone: r23's ECO found u_energy/snapshot_inverted[1005]_reg/D at -3.0 ps at FF,
+# repaired nothing and reported +5.1 ps. Each such miss then gets one delay cell in front of its pin,
+# where its setup slack allows.
+if {[llength $added] == 0 && [llength $resized] == 0 && [llength $hold_misses] > 0} {
+  foreach pin $hold_misses {
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $eco_hold_fallback_setup_ps} {
+      puts "Hold miss at $name left: setup slack $setup ps"
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    # insert_buffer appends a number to the names that it is given
+    set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_hold_fallback_cell -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name hold -net_name net_hold]]
+    lappend added "[$cell getName] ([[$cell getMaster] getName]) before $name"
   }
 }
 puts "New cells: [llength $added]"

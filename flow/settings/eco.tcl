@@ -7,6 +7,11 @@ set eco_hold_margin_ps 5
 # A round that needs more than 1% of the cells as new buffers belongs to the repair stage
 set eco_max_buffer_percent 1
 
+# A hold miss that repair_timing leaves gets this delay cell in front of its pin, if the pin has at
+# least this much setup slack (flow/eco.tcl)
+set eco_hold_fallback_cell HB1xp67_ASAP7_75t_R
+set eco_hold_fallback_setup_ps 100
+
 # Passes of one mode at most, each on the last one's extracted result, and sweeps over the modes
 set eco_passes 3
 set eco_sweeps 3
