@@ -200,7 +200,7 @@ These points of r22 and of its hand-off views stand:
 
 - In shift mode, OpenSTA with the kit's Liberty leaves every register behind an RTL clock gate untimed when ``scan_en`` is held at 1 at its port, as the shift constraints hold it. On the release 1.0 build, ``check_setup`` then finds no unclocked register but 11,676 unconstrained endpoints (8,094 ``SI`` and 2,539 ``D`` pins, 512 history bank data pins, the 512 grant mask ports and 19 ``scan_out`` ports), and only 2,045 of the 10,391 ``SI`` pins have a setup and a hold slack (the other 252 are not listed, but no timed path reaches them). The cause is in the kit's ``ICG`` views, not in the timing session. Each view has two conditional falling ``CLK`` to ``GCLK`` arcs and one default arc, which is the only one with a rising edge. With ``SE`` at 1 the condition ``(ENA) + (!ENA * SE)`` is true, so OpenSTA turns off the default arc and only the falling edge of ``tclk`` passes the gate. We timed the final database in one-corner OpenROAD sessions that each differed from the first in one setting (two corners with ``define_corners`` as in the flow, the netlist read from Verilog, the flavours read RVT first, no SPEF, ideal clocks, the FF corner), and every one gave the same 11,676 and 2,045. Turning off OpenSTA's default-arc rule (``sta_cond_default_arcs_enabled`` 0) leaves 10,284 register clock pins without a clock. The sign-off's timing reads its own copies of the kit's ``SEQ`` files, in which the ``ICG`` cells' first falling arc has no condition. With those copies the same session has no unconstrained endpoint, times all 10,391 ``SI`` pins, and gives the sign-off's worst shift hold at SS (18.0 ps at ``u_energy/snapshot_inverted[919]_reg/SI``).
 
-  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell but the spares, whose ``SE`` is tied low), so that the gates' ``SE`` pins stay free. Moved so, the constant no longer hides the paths from ``scan_en`` into the controllers' ``scan_en`` synchronizers (``u_occ_core/u_scan_en_sync`` and ``u_occ_smp/u_scan_en_sync``), which then miss setup by about 4.5 ns against the port's 4 ns input delay. ``scan_en`` changes only while the clocks it selects are stopped, and the synchronizers are there for it, so such a run should give those paths one ``tclk`` period and no hold check, as the flow does. ``make handoff-check`` does so. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On release 1.0's views at SS this gave ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again, and on r22's the worst ``SI`` hold is 32.9 ps. The port budgets in ``lbt_engine.shift.sdc`` count from the register clock pin that sign-off picks near the mean ``tclk`` arrival over every register (``u_regfile/active_coverage[167]_reg/CLK`` on r22, sign-off's pick at SS), so paths from and to the ports read as in sign-off. That register stands behind a clock gate, so a run that holds ``scan_en`` at its port leaves the port paths untimed as well.
+  A chip-level run of OpenSTA on the kit's Liberty must therefore move the constant of ``scan_en`` from the port to the ``SE`` pins of the scan flops (``unset_case_analysis`` on the port, then ``set_case_analysis 1`` on ``SE`` of every ``SDFH`` cell but the spares, whose ``SE`` is tied low), so that the gates' ``SE`` pins stay free. Moved so, the constant no longer hides the paths from ``scan_en`` into the controllers' ``scan_en`` synchronizers (``u_occ_core/u_scan_en_sync`` and ``u_occ_smp/u_scan_en_sync``), which then miss setup by about 4.5 ns against the port's 4 ns input delay. The synchronizers sample ``scan_en`` on the PLL clocks, with which it has no clock relation, so such a run should give those two paths one ``tclk`` period and no hold check, as the flow does. No other path from ``scan_en`` may be bounded so. The tester moves ``scan_en`` up to 4.0 ns after a rise of ``tclk`` while ``tclk`` runs, and each controller's ``tclk_enable`` register samples it at the next falling edge, half a period after that rise, so the path into it has about 1 ns less the register's setup and the tree's offset. The ``SE`` pins must settle before the next shift edge and before the first capture pulse. A chip-level run should time these paths with the port's budget and without an exception; ``make signoff`` does so in ``scripts/scan_en_timing.tcl`` (Shift and capture, below). ``make handoff-check`` moves the constant to the ``SE`` pins as above. It first counts what ``lbt_engine.shift.sdc`` as delivered leaves untimed, and fails unless the hold at the ``SE`` pins gives every ``SI`` pin a setup and a hold slack and leaves no endpoint unconstrained. On release 1.0's views at SS this gave ``u_energy/snapshot_inverted[919]_reg/SI`` the sign-off's 18.0 ps again, and on r22's the worst ``SI`` hold is 32.9 ps. The port budgets in ``lbt_engine.shift.sdc`` count from the register clock pin that sign-off picks near the mean ``tclk`` arrival over every register (``u_regfile/active_coverage[167]_reg/CLK`` on r22, sign-off's pick at SS), so paths from and to the ports read as in sign-off. That register stands behind a clock gate, so a run that holds ``scan_en`` at its port leaves the port paths untimed as well.
 
   Sign-off's FF run picks another reference register, since the mean arrival differs between corners. On r22 the delivered file refers the budgets to ``u_regfile/active_coverage[167]_reg/CLK`` (sign-off's pick at SS), while sign-off's FF run picks ``u_regfile/memory_request_reg/CLK``. A chip-level FF run on ``lbt_engine.shift.sdc`` as delivered, with the constant moved to the ``SE`` pins, gave r22's port paths +5.348 ns of setup at the inputs and +5.472 ns at the outputs, and +21.6 and +32.8 ps of hold, against sign-off's FF figures on the same paths of +5.348 and +5.472 ns and +23.0 and +31.4 ps. The worst paths are the same four in both (``htrans[1]``, ``scan_out[23]``, ``smp_iq[42]`` and ``grant_mask[221]``). The SS reference therefore moves the budgets by at most 1.4 ps at FF, and the one file serves every corner.
 - Setup at SS is met by 1.1 ps in functional and capture modes outside the busy and grant paths (42.2 ps into the busy flags), and hold at FF by 5.0 ps in every mode.
@@ -304,6 +304,8 @@ The tester drives a capture as follows. ``scan_en`` changes only while ``tclk`` 
      - running
 
 ``test_mode`` stays high from the first shift to the last capture. When it falls, the controllers block ``tclk`` at once and pass their PLL clock from the fourth PLL edge on.
+
+Every mode's constraints hold ``scan_en`` by case analysis, and the shift views cut it, so its paths are timed apart. ``make signoff`` runs ``scripts/scan_en_timing.tcl`` on the final database at SS and FF, one corner and mode a session, with the extracted routing and the mode's constraints and derates, ``scan_en`` free and its 4.0 ns budget counted from the mean ``tclk`` arrival of the shift tree. It checks the path into each controller's ``tclk_enable`` register against the falling ``tclk`` edge half a period after the launch; the paths into the ``SE`` pins of the scan flops and clock gates against the next shift edge (setup) and against the launching edge (hold, with the input delay's minimum of 0); the same ``SE`` pins of each PLL domain against the first capture pulse, which leaves the PLL port no earlier than four PLL periods after the falling ``tclk`` edge (set as 8,764 ps for ``clk_core`` and 13,138 ps for ``clk_smp`` from the launch, ahead of the true pulse by the controller's own delay); and the paths into the controllers' ``scan_en`` synchronizers against one ``tclk`` period. It fails on any negative slack. A chip-level run should time ``scan_en`` in the same way, since the block's views leave it out.
 
 The constraints of each mode are handed off as a file of their own (``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc`` and ``lbt_engine.capture.sdc``), and ``make handoff`` wrote all three for r20. The capture constraints define the two capture clocks on the controllers' output gates (``u_occ_core/u_output_gate/GCLK`` and ``u_occ_smp/u_output_gate/GCLK``) with the PLL clock ports as their sources, close the controllers' ``tclk`` legs and the ``hclk`` side of the test mux, and time each scan port against its chain's capture clock at 40% of its period. Read on the r13 database, they put 9,605 registers and macros on ``clk_core_capture``, 679 on ``clk_smp_capture`` and 129 on ``tclk`` (the ``hclk`` domain and the controllers' ``tclk`` side), which with the controllers' 22 PLL-side registers are all 10,435, and they leave no endpoint unconstrained. The clock report counts the same 9,605 and 679 sinks on r20, whose read-back of the capture constraints found ``check_setup`` clean.
 

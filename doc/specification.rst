@@ -185,7 +185,7 @@ Each PLL clock enters through an on-chip clock controller (``lbt_occ``). In func
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Insertion delay is at most 350 ps from the clock port to every register and macro clock pin of ``clk_core`` and ``clk_smp``, the controller included, and skew within each is at most 80 ps, in functional and capture modes at both corners. The budget is 25 ps for the port buffer and trunk, 80 ps for the controller and 245 ps for the tree with its gates. The core controller stands at the centre of its sinks and its output gate drives the root of the tree, and the RTL clock gates sit one level above their registers, so the controller and the gates replace tree levels instead of adding to them. The tree is SLVT on M5 and M6.
+Insertion delay is at most 350 ps from the clock port to every register and macro clock pin of ``clk_core`` and ``clk_smp``, the controller included, and skew within each is at most 80 ps, in functional and capture modes at both corners. The budget is 25 ps for the port buffer and trunk, 80 ps for the controller and 245 ps for the tree with its gates. The core controller stands at the centre of its sinks and its output gate drives the root of the tree, and the RTL clock gates sit one level above their registers, so the controller and the gates replace tree levels instead of adding to them. The tree is SLVT on M5 and M6. Each macro's gate hangs on a feed two branch levels above its nearest leaf, but no nearer the root than the deepest of those feeds, so that no macro runs a level ahead of the others.
 
 The tree as built spends 53 ps in the port buffer and the 118 um trunk, 70 ps in the controller and 203 ps below it at SS (run record r07). The trunk's wire is what goes over the plan, and the tree stage makes up for it with stronger cells than the RTL names: the controllers' output gates become ``ICGx8DC`` and the RTL gates ``ICGx5``, each with the same function, and the output gate of ``clk_core`` drives the first branches without a root buffer.
 
@@ -237,7 +237,7 @@ Each domain has its own reset input, asserted low. Every reset is synchronized i
      - FIFO read side flushed, an open window closed as malformed; vectors taken meanwhile are dropped and counted
    * - ``hresetn``
      - AHB response logic
-     - none; an access already passed to the core completes there, and its response is discarded
+     - none; an access already passed to the core completes there, and its response is discarded; one taken but not yet passed is not carried out
 
 Sample side
 ~~~~~~~~~~~
@@ -249,10 +249,12 @@ AHB bridge
 
 The bridge passes each access with a request toggle (``hclk`` side) and an acknowledge toggle (core side), with the access's address, direction and write data held stable on the ``hclk`` side while the toggles differ.
 
+``hresetn`` reaches the bridge only through its reset synchronizer, which shows at each ``hclk`` edge the level sampled two edges earlier. The bridge loads an access's address, direction and write data at its payload edge, the first ``hclk`` edge after its address phase at which no earlier access is in flight. An access is passed to the core at the edge after its payload edge if ``hresetn`` has not fallen by then; its request toggle flips two edges later, once the synchronizer shows the level sampled at the passing edge. An access is outstanding from then until the acknowledge returns. An access passed before ``hresetn`` falls completes once. One whose address phase was taken but that was not yet passed is not carried out, whatever the bus carried after the fall. A fall close to the passing edge goes either way.
+
 - ``hresetn`` resets the AHB response logic but not the request toggle or the held access. If an access is outstanding, its late response is discarded, and a new access waits until the acknowledge equals the request, so no access runs twice.
 - ``rst_core_n`` clears both toggles, each on its own side: the acknowledge in every cycle of the core reset, and the request in every ``hclk`` cycle in which the ``hclk`` side sees the core reset. An access outstanding at the reset is dropped, never replayed. The ``hclk`` side answers it, and every new access, with ERROR until it sees the reset end. The request clears within three ``hclk`` cycles of the reset's start and reaches the core side three core cycles later, well inside the reset, so the toggles agree when the core leaves it.
 
-Only the core reset touches the toggles, so ``hresetn`` can start and end at any time against it. ``hreadyout`` is high while the bridge is in reset and idle. A transfer whose address phase falls in the two ``hclk`` cycles in which the bridge is still in reset after ``hresetn`` rises is captured, held with ``hreadyout`` low, and carried out when the bridge leaves reset. The bridge sees a core reset end two or three ``hclk`` edges after ``rst_core_n`` rises, so an access in that window gets either ERROR with no effect or a normal response.
+Only the core reset touches the toggles, so ``hresetn`` can start and end at any time against it. ``hreadyout`` is high while the bridge is in reset and idle. A transfer whose address phase falls in the two ``hclk`` cycles in which the bridge is still in reset after ``hresetn`` rises is captured, held with ``hreadyout`` low, and carried out when the bridge leaves reset. A transfer that the master starts while ``hresetn`` is low, which AHB-Lite does not allow, is held for at most two cycles and not carried out. The bridge sees a core reset end two or three ``hclk`` edges after ``rst_core_n`` rises, so an access in that window gets either ERROR with no effect or a normal response.
 
 Order and overlap
 ~~~~~~~~~~~~~~~~~
