@@ -6,9 +6,9 @@
 
 The picture is the floorplan of the routed block (r22, the release 1.2 build), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers, the reset synchronizers and the spare cells in light grey. Taps, decaps and fill are not drawn. The pins stand as marks on their edges, coloured by interface.
 
-The RTL is frozen at commit da7c8e6, which adds a clock gate to each SRAM wrapper to the RTL of release 1.0 (eec4642); from here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needed at the first frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
+The RTL is frozen at commit f71e9a3. It changes release 1.2's RTL (da7c8e6, which added a clock gate to each SRAM wrapper to release 1.0's eec4642) in the AHB bridge alone, for a failing directed test: a write whose data phase `hresetn` cut landed the data that the master drove in reset (run record r23). From here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needed at the first frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
 
-Release 1.2 is the declared release: commit 6dbe9bb, build r22. It adds spare cells and decoupling capacitance to the base layers, so that a later functional fix can be made in metal only, pairs the last two resets in the staggered-reset run, and adds shift-mode timing views. r22 was synthesized and floorplanned in an empty build folder (byte for byte as r20), built from placement with the content-stamped stages at d39dcb6 and again from routing at 1cf47e2, and `make signoff RECORD=1` at 1cf47e2's stage inputs gave **SIGNOFF PASS** (28 checks, the lock compared) with every own check passing, the spare check and the decap report included. `signoff run --release` passed with 29 checks, and `make handoff` and `make handoff-check` passed. The stages from placement to the final database took 2 hours 19 minutes on 8 threads, slowed by a trial build and CI on the same machine. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit whose stage inputs built it (1cf47e2, whose stage inputs the declared commit keeps).
+Release 1.2 is the declared release: commit 6dbe9bb, build r22. Since then the bridge lets `hresetn` act only through its synchronizer, the paths from `scan_en` that every mode holds constant are timed by an own check of `make signoff` and repaired in the flow, and the clock tree feeds no macro nearer the root than the others (run record r23). Those changes need a new build, r24, whose figures replace r22's in the table below once its sign-off has run; until then the table gives release 1.2's. It adds spare cells and decoupling capacitance to the base layers, so that a later functional fix can be made in metal only, pairs the last two resets in the staggered-reset run, and adds shift-mode timing views. r22 was synthesized and floorplanned in an empty build folder (byte for byte as r20), built from placement with the content-stamped stages at d39dcb6 and again from routing at 1cf47e2, and `make signoff RECORD=1` at 1cf47e2's stage inputs gave **SIGNOFF PASS** (28 checks, the lock compared) with every own check passing, the spare check and the decap report included. `signoff run --release` passed with 29 checks, and `make handoff` and `make handoff-check` passed. The stages from placement to the final database took 2 hours 19 minutes on 8 threads, slowed by a trial build and CI on the same machine. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit whose stage inputs built it (1cf47e2, whose stage inputs the declared commit keeps).
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
