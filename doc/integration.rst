@@ -305,7 +305,7 @@ The tester drives a capture as follows. ``scan_en`` changes only while ``tclk`` 
 
 ``test_mode`` stays high from the first shift to the last capture. When it falls, the controllers block ``tclk`` at once and pass their PLL clock from the fourth PLL edge on.
 
-Every mode's constraints hold ``scan_en`` by case analysis, and the shift views cut it, so its paths are timed apart. ``make signoff`` runs ``scripts/scan_en_timing.tcl`` on the final database at SS and FF, one corner and mode a session, with the extracted routing and the mode's constraints and derates, ``scan_en`` free and its 4.0 ns budget counted from the mean ``tclk`` arrival of the shift tree. It checks the path into each controller's ``tclk_enable`` register against the falling ``tclk`` edge half a period after the launch; the paths into the ``SE`` pins of the scan flops and clock gates against the next shift edge (setup) and against the launching edge (hold, with the input delay's minimum of 0); the same ``SE`` pins of each PLL domain against the first capture pulse, which leaves the PLL port no earlier than four PLL periods after the falling ``tclk`` edge (set as 8,764 ps for ``clk_core`` and 13,138 ps for ``clk_smp`` from the launch, ahead of the true pulse by the controller's own delay); and the paths into the controllers' ``scan_en`` synchronizers against one ``tclk`` period. It fails on any negative slack. A chip-level run should time ``scan_en`` in the same way, since the block's views leave it out.
+Every mode's constraints hold ``scan_en`` by case analysis, and the shift views cut it, so its paths are timed apart. ``make signoff`` runs ``scripts/scan_en_timing.tcl`` on the final database at SS and FF, one corner and mode a session, with the extracted routing and the mode's constraints and derates, ``scan_en`` free and its 4.0 ns budget counted from the mean ``tclk`` arrival of the shift tree. It checks the path into each controller's ``tclk_enable`` register against the falling ``tclk`` edge half a period after the launch; the paths into the ``SE`` pins of the scan flops and clock gates against the next shift edge (setup) and against the launching edge (hold, with the input delay's minimum of 0); the same ``SE`` pins of each PLL domain against the first capture pulse, which leaves the PLL port no earlier than four PLL periods after the falling ``tclk`` edge (set as 8,764 ps for ``clk_core`` and 13,138 ps for ``clk_smp`` from the launch, ahead of the true pulse by the controller's own delay); and the paths into the controllers' ``scan_en`` synchronizers against one ``tclk`` period. It fails on any negative slack. On r24 the worst slacks were +121.0 ps into ``tclk_enable`` at SS (+348.4 ps at FF), +4,427.1 ps of setup and +89.7 ps of hold (FF) at the ``SE`` pins, and +3,394.5 ps to the first capture pulse. A chip-level run should time ``scan_en`` in the same way, since the block's views leave it out.
 
 The constraints of each mode are handed off as a file of their own (``lbt_engine.func.sdc``, ``lbt_engine.shift.sdc`` and ``lbt_engine.capture.sdc``), and ``make handoff`` wrote all three for r20. The capture constraints define the two capture clocks on the controllers' output gates (``u_occ_core/u_output_gate/GCLK`` and ``u_occ_smp/u_output_gate/GCLK``) with the PLL clock ports as their sources, close the controllers' ``tclk`` legs and the ``hclk`` side of the test mux, and time each scan port against its chain's capture clock at 40% of its period. Read on the r13 database, they put 9,605 registers and macros on ``clk_core_capture``, 679 on ``clk_smp_capture`` and 129 on ``tclk`` (the ``hclk`` domain and the controllers' ``tclk`` side), which with the controllers' 22 PLL-side registers are all 10,435, and they leave no endpoint unconstrained. The clock report counts the same 9,605 and 679 sinks on r20, whose read-back of the capture constraints found ``check_setup`` clean.
 

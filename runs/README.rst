@@ -282,6 +282,30 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 447,062
      - 59,988
      - 32,750, 53.1%
+   * - r23
+     - f71e9a3 to 1e46507 (RTL f71e9a3)
+     - new bridge and scan_en timing, from an empty folder: the tree stage stopped four times on clk_core's skew (86.9 to 95.3 ps); the ECO stage left -3.0 ps of hold at FF and the threshold-voltage stage stopped on it
+     - +0.6 (global route)
+     - 0
+     - -3.0 (FF, ECO stage)
+     - 0
+     - 0
+     - 1,883 after routing
+     -
+     -
+     - 32,750
+   * - r24
+     - 2a00814 (RTL f71e9a3)
+     - r23 from routing with the ECO stage's hold fallback: make signoff, SIGNOFF FAIL (two slews), hold buffer count over its bound
+     - +1.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 1,948 (43 to scan inputs)
+     - 436,083
+     - 60,229
+     - 32,750, 53.2%
 
 RTL freeze
 ----------

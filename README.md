@@ -4,53 +4,66 @@
 
 ![layout](runs/layout.png)
 
-The picture is the floorplan of the routed block (r22, the release 1.2 build), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers, the reset synchronizers and the spare cells in light grey. Taps, decaps and fill are not drawn. The pins stand as marks on their edges, coloured by interface.
+The picture is the floorplan of the routed block (r24, the build of the current RTL and flow), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers, the reset synchronizers and the spare cells in light grey. Taps, decaps and fill are not drawn. The pins stand as marks on their edges, coloured by interface.
 
 The RTL is frozen at commit f71e9a3. It changes release 1.2's RTL (da7c8e6, which added a clock gate to each SRAM wrapper to release 1.0's eec4642) in the AHB bridge alone, for a failing directed test: a write whose data phase `hresetn` cut landed the data that the master drove in reset (run record r23). From here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needed at the first frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
 
-Release 1.2 is the declared release: commit 6dbe9bb, build r22. Since then the bridge lets `hresetn` act only through its synchronizer, the paths from `scan_en` that every mode holds constant are timed by an own check of `make signoff` and repaired in the flow, and the clock tree feeds no macro nearer the root than the others (run record r23). Those changes need a new build, r24, whose figures replace r22's in the table below once its sign-off has run; until then the table gives release 1.2's. It adds spare cells and decoupling capacitance to the base layers, so that a later functional fix can be made in metal only, pairs the last two resets in the staggered-reset run, and adds shift-mode timing views. r22 was synthesized and floorplanned in an empty build folder (byte for byte as r20), built from placement with the content-stamped stages at d39dcb6 and again from routing at 1cf47e2, and `make signoff RECORD=1` at 1cf47e2's stage inputs gave **SIGNOFF PASS** (28 checks, the lock compared) with every own check passing, the spare check and the decap report included. `signoff run --release` passed with 29 checks, and `make handoff` and `make handoff-check` passed. The stages from placement to the final database took 2 hours 19 minutes on 8 threads, slowed by a trial build and CI on the same machine. The table gives each target against the measured figure, the run that made it (records in `runs/`) and the commit whose stage inputs built it (1cf47e2, whose stage inputs the declared commit keeps).
+Release 1.2 is the declared release: commit 6dbe9bb, build r22, which `make signoff` signed off (SIGNOFF PASS, 28 checks) with every own check passing; its figures are in the section below. Since then the bridge lets `hresetn` act only through its synchronizer, the paths from `scan_en`, which every mode holds constant, are timed by an own check of `make signoff` and repaired in the flow, each macro's clock is fed no nearer the root than the others', and the ECO stage mends a hold miss that `repair_timing` leaves (run record r23). These changes are built as r24: synthesis, floorplan and placement at f71e9a3's stage inputs, the tree and the repair at f4f8361's, routing at 1e46507's and the ECO stage onward at 2a00814's, which the current commit keeps. **r24 is not signed off.** `make signoff RECORD=1` gave SIGNOFF FAIL with 26 checks passed (the lock compared) and two failed, and one own check failed:
+
+- clocks: clock-pin slew at TT of 98.5 ps against 60 ps at `u_reset_core_in_ahb/reset_n_stage1_reg/CLK`, one of 10,430 pins, at the end of a 131 um leaf net of the `hclk` tree (`clknet_4_0_0_ahb_clock`, seven loads) that reaches this synchronizer of `rst_core_n`.
+- electrical: slew at SS over the 320 ps limit on 50 pins, worst 358.0 ps at `place15093/A`, on the nets of two `AO21x1` RVT gates of the threshold prefetch (`u_decision/_15428_` and `_15427_`) that feed the threshold registers over 78 um.
+- the hold buffer count: 1,948 against release 1.1's bound of 1,500. The repair stage put 1,311 of them on the energy snapshot's `D` pins, because on this placement the snapshot gates' leaves trail the accumulators' by 10 to 15 ps at FF and the snapshot takes the accumulators with no logic between; giving those gates a level earlier broke the 80 ps skew budget each of the three ways it was tried (run record r23).
+
+Every other target is met on r24. The table gives each target against r24's figure, the run that made it (records in `runs/`) and its status; release 1.2's figures are in the section after it.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +1.1 ps (func and capture), +143.9 ps (shift) | signoff slack, r22, 1cf47e2 | met |
-| hold in every mode and corner | slack >= 0 | +5.0 ps at FF, +16.0 ps at TT, +29.6 ps at SS (worst mode each) | signoff slack, r22, 1cf47e2 | met |
-| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r22, 1cf47e2 | met |
-| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained and clocks pass in every mode | r22, 1cf47e2 | met |
-| slew, capacitance, fanout; clock-pin slew | Liberty's limits; 60 ps at TT | signoff electrical 19 of 19, clocks 27 of 27 | r22, 1cf47e2 | met |
-| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 317.3 ps SS, 223.6 ps FF; clk_smp 232.8 ps SS, 151.9 ps FF | `scripts/clock_report.tcl`, r22, 1cf47e2 | met |
-| skew within clk_core and clk_smp | <= 80 ps | clk_core 73.2 ps SS, 66.6 ps FF; clk_smp 12.8 ps SS, 10.8 ps FF | `scripts/clock_report.tcl`, r22, 1cf47e2 | met |
-| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r22, 1cf47e2 | met |
-| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r22, 1cf47e2 | met |
-| SLVT share | <= 28% of cells | 4.1% | `scripts/vt_share.tcl`, r22, 1cf47e2 | met |
-| utilization | 54% | 53.1% with the spares (52.6% without them, 56.8% with spares and decaps) | `scripts/utilization.tcl`, r22, 1cf47e2 | met |
-| outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r22, 1cf47e2 | met |
-| signal layers | M1 to M7 | signoff routing with top layer M7 | r22, 1cf47e2 | met |
-| static IR drop | <= 3% per rail | 1.14% (7.2 mV) on 37.4 mW of the sustained workload | signoff ir and power, r22, 1cf47e2 | met (macro power as the specification states it, an estimate) |
-| routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r22, 1cf47e2 | met |
-| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF | `scripts/occ_sim.sh`, r22, 1cf47e2 | met in simulation |
-| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r22, 1cf47e2 | met |
-| scan chains shift | every chain | SCAN PASS, 24 chains, 10,391 flops, on the final netlist | `scripts/scan_shift_sim.sh`, r22, 1cf47e2 | met |
-| coverage | 90% of lines and branches | 99.6% and 98.7% | signoff coverage, r22, 1cf47e2 | met |
-| mutants | 85% and 70% | 30 of 30 and 20 of 20 | signoff mutants, r22, 1cf47e2 | met |
-| power on the sustained workload (release 1.1) | <= 40 mW | 37.4 mW, of which 18.0 mW is the macros' stated draw that the limits add | signoff power and goals, r22, 1cf47e2 | met |
-| standard-cell leakage at SS (release 1.1) | <= 1.52 mW | 1.16 mW, 0.04 mW of it in the spares | signoff power, r22, 1cf47e2 | met |
-| hold buffers (release 1.1) | <= 1,500 in all, <= 360 to scan inputs | 1,453 in all, 49 to scan inputs | `scripts/buffer_count.tcl`, r22, 1cf47e2 | met |
-| spare cells (release 1.2) | about 2% of the cells; a group within 20 um and 8 flops and 60 gates within 40 um of every likely-ECO register | 1,170 (2.0%) in 65 groups, every one as placed, tied off, on no chain or clock net; worst nearest group 17.1 um, at least 4 groups within 40 um | spare check, r22, 1cf47e2 | met |
-| decoupling capacitance (release 1.2) | half of each tile's switched capacitance, up to 40% of its free sites | 14,363 decaps, 1,215.5 um2, 16.4 pF estimated against 30.8 pF switched | decap report, r22, 1cf47e2 | met as the rule places it; dynamic drop not computed |
+| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +1.0 ps (func and capture), +143.7 ps (shift) | signoff slack, r24, 2a00814 | met |
+| hold in every mode and corner | slack >= 0 | +3.9 ps at FF, +15.6 ps at TT, +26.1 ps at SS (worst mode each) | signoff slack, r24, 2a00814 | met |
+| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r24, 2a00814 | met |
+| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained pass in every mode; clocks fails on one clock-pin slew (next row) | r24, 2a00814 | met |
+| `scan_en` at 40% of tclk (held constant in every mode of sign-off) | slack >= 0 | into `tclk_enable` +121.0 ps SS, +348.4 ps FF; SE pins +4,427.1 ps setup and +89.7 ps hold (FF), +3,394.5 ps to the first capture pulse | `scripts/scan_en_timing.tcl`, r24, 2a00814 | met |
+| slew, capacitance, fanout; clock-pin slew | Liberty's limits; 60 ps at TT | signoff electrical 16 of 19: slew at SS 358.0 ps on 50 pins (limit 320 ps); clocks 24 of 27: clock-pin slew 98.5 ps at TT on one pin | r24, 2a00814 | **not met** |
+| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 328.3 ps SS, 232.0 ps FF; clk_smp 229.7 ps SS, 147.2 ps FF | `scripts/clock_report.tcl`, r24, 2a00814 | met |
+| skew within clk_core and clk_smp | <= 80 ps | clk_core 76.9 ps SS, 65.4 ps FF; clk_smp 24.4 ps SS, 16.6 ps FF | `scripts/clock_report.tcl`, r24, 2a00814 | met |
+| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r24, 2a00814 | met |
+| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r24, 2a00814 | met |
+| SLVT share | <= 28% of cells | 4.4% | `scripts/vt_share.tcl`, r24, 2a00814 | met |
+| utilization | 54% | 53.2% with the spares (52.8% without spares or decaps, 56.8% with both) | `scripts/utilization.tcl`, r24, 2a00814 | met |
+| outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r24, 2a00814 | met |
+| signal layers | M1 to M7 | signoff routing with top layer M7 | r24, 2a00814 | met |
+| static IR drop | <= 3% per rail | 0.81% (5.1 mV) on 36.3 mW of the sustained workload | signoff ir and power, r24, 2a00814 | met (macro power as the specification states it, an estimate) |
+| routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r24, 2a00814 | met |
+| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF | `scripts/occ_sim.sh`, r24, 2a00814 | met in simulation |
+| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r24, 2a00814 | met |
+| scan chains shift | every chain | SCAN PASS, 24 chains, on the final netlist | `scripts/scan_shift_sim.sh`, r24, 2a00814 | met |
+| coverage | 90% of lines and branches | 99.4% and 98.8% | signoff coverage, r24, 2a00814 | met |
+| mutants | 85% and 70% | 30 of 30 and 18 of 20 (one more proved equivalent); two control survivors, below | signoff mutants, r24, 2a00814 | met |
+| power on the sustained workload (release 1.1) | <= 40 mW | 36.3 mW, of which 18.0 mW is the macros' stated draw that the limits add | signoff power and goals, r24, 2a00814 | met |
+| leakage at SS (release 1.1) | <= 2.81 mW with the macros' 1.29 mW (1.52 mW for the cells) | 2.46 mW, so 1.17 mW in the cells | signoff power and goals, r24, 2a00814 | met |
+| hold buffers (release 1.1) | <= 1,500 in all, <= 360 to scan inputs | 1,948 in all, 43 to scan inputs | `scripts/buffer_count.tcl`, r24, 2a00814 | **not met** (1,311 on the energy snapshot) |
+| spare cells (release 1.2) | about 2% of the cells; a group within 20 um and 8 flops and 60 gates within 40 um of every likely-ECO register | 1,080 (1.8%) in 60 groups, every one as placed, tied off, on no chain or clock net; worst nearest group 18.1 um, at least 4 groups within 40 um of each of 5,020 registers | spare check and placement log, r24, 2a00814 | met |
+| decoupling capacitance (release 1.2) | half of each tile's switched capacitance, up to 40% of its free sites | 14,021 decaps, 1,198.5 um2, 16.1 pF estimated | decap report, r24, 2a00814 | met as the rule places it; dynamic drop not computed |
 
-The SRAM views are typical only (10% derate in every corner), so their timing, power and IR figures are estimates. Every target of the specification is met at SS, TT and FF in func, shift and capture. Setup in func and capture has 1.1 ps left, because the threshold-voltage stage spends the slack that routing leaves down to its 1 ps margin, except on the busy flags and the grant registers, which keep 42.2 ps and 172.5 ps for a metal-only fix (run record r21 and r22). Sign-off checks static IR drop only, so the dynamic drop that the decaps reduce is not computed, and the kit's Liberty has no decap cell, so their capacitance is an estimate from `INVx1`'s input capacitance and their leakage is not counted.
+The SRAM views are typical only (10% derate in every corner), so their timing, power and IR figures are estimates. Sign-off checks static IR drop only, so the dynamic drop that the decaps reduce is not computed, and the kit's Liberty has no decap cell, so their capacitance is an estimate from `INVx1`'s input capacitance and their leakage is not counted.
 
-Open in release 1.2:
+Open on r24:
 
-- Setup in func and capture has 1.1 ps of margin at SS outside the busy and grant paths, and hold 5.0 ps at FF.
-- clk_core's skew is 73.2 ps at SS and 66.6 ps at FF, within the 80 ps budget.
-- The spare groups cost the datapath some wire: setup at global route was -27.3 ps against r20's +27.4 ps, and the route stage's repair and the ECO stage made it up. The ECO stage's shift pass added 107 hold buffers, against 18 in r20.
+- Sign-off fails on two slews (above): a `hclk` leaf net that runs 131 um to the synchronizer of `rst_core_n` on the `hclk` side, and two weak RVT gates of the threshold prefetch. Both come with r24's placement; release 1.2's layout passed both checks.
+- 1,948 hold buffers, 1,311 of them on the energy snapshot, over the bound of 1,500.
+- Setup in func and capture has 1.0 ps of margin at SS, and hold 3.9 ps at FF, on the energy snapshot.
+- Two control mutants survive. One sticks the bridge's payload load enable at 1 for `payload_address`: the address register then follows the address phase register every cycle, which no AHB-Lite master can show, since `hready` stays low through the bridge's data phase and no new address phase is taken before the core has read the payload. The other inverts a constant bit in `u_decision`'s table state (`table_state <= TABLE_IDLE`, `rtl/lbt_decision.sv` line 326) and has not been looked into.
+- The bridge's lines for a core reset in the states that hold an access before it is passed (`rtl/lbt_ahb_bridge.sv` lines 119 to 123) are not reached by the bench.
 - The keep-out of decaps around the spare groups is kept for the wiring of a fix, but its effect on a real fix is not measured, and no metal-only change has yet been made on these base layers.
-- Capture mode has no Liberty view, since the view generator writes no arc for a clock generated inside the block (integration notes).
+- Capture mode has no Liberty view, since the view generator writes no arc for a clock generated inside the block (integration notes). `make handoff` has not been run on r24.
 - The threshold-voltage stage checks SS and FF only; sign-off found TT met.
-- A chip-level OpenSTA run in shift mode on the kit's Liberty must hold the scan flops' SE pins in place of `scan_en` (integration notes).
+- A chip-level OpenSTA run in shift mode on the kit's Liberty must hold the scan flops' SE pins in place of `scan_en`, and must time `scan_en` apart (integration notes).
 
-## Release 1.2 against release 1.1
+## Release 1.2
+
+Release 1.2 is commit 6dbe9bb, build r22. r22 was synthesized and floorplanned in an empty build folder (byte for byte as r20), built from placement with the content-stamped stages at d39dcb6 and again from routing at 1cf47e2, and `make signoff RECORD=1` at 1cf47e2's stage inputs gave **SIGNOFF PASS** (28 checks, the lock compared) with every own check passing, the spare check and the decap report included. `signoff run --release` passed with 29 checks, and `make handoff` and `make handoff-check` passed. Its figures are in the right-hand column of the table below and in run record r21 and r22. Setup in func and capture had 1.1 ps left, except on the busy flags and the grant registers, which kept 42.2 ps and 172.5 ps for a metal-only fix; hold at FF 5.0 ps; clk_core's skew 73.2 ps at SS; 1,453 hold buffers.
+
+### Release 1.2 against release 1.1
 
 Figures of release 1.1 are from r20 (c5ce112), those of release 1.2 from r22 (1cf47e2). Cells are placed cells without taps, fill and decaps.
 
@@ -147,7 +160,7 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 16.2 minutes at commit 6dbe9bb, partly beside a sign-off run (11.1 minutes at 75ac00b on an idle machine).
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 22.1 minutes at commit 1e46507 beside a layout build (16.2 minutes at 6dbe9bb partly beside a sign-off run, 11.1 minutes at 75ac00b on an idle machine); the commits since then change the ECO stage and documents, which CI does not run.
 
 ## Sign-off and hand-off
 
@@ -157,4 +170,4 @@ make handoff
 make handoff-check
 ```
 
-`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch and the spare cells, clock tree with its own budget check and the scan chains stitched again on it, repair in functional and shift modes and at the scan inputs, decaps and routing, the ECO stage on the routed database, the threshold-voltage stage, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the hold buffer count, the scan shift simulation of the final netlist, the four-state reset simulation, the controller capture simulation on the RTL and on the final netlist's controller cells with the layout's delays, the spare check (every spare as placed, tied off, on no chain or clock net) and the decap report by region. Every step runs, and the target fails if any did. `make eco-null` runs the ECO stage's steps on the routed database with no edit and fails if any wire of the block changes. `make handoff` writes the views for chip integration into `build/handoff/` (with Liberty for functional and shift modes and the spare cell list) (integration notes in `doc/integration.rst`), and `make handoff-check` reads each of them back in the tool that uses it. `make picture` draws the README's picture from the final DEF.
+`make signoff` builds the block from the committed files to GDS (synthesis, floorplan with the scan swap, placement with the scan stitch and the spare cells, clock tree with its own budget check and the scan chains stitched again on it, repair in functional and shift modes, at the scan inputs and on the paths from `scan_en` into the SE pins, decaps and routing, the ECO stage on the routed database, the threshold-voltage stage, finishing), runs `signoff run signoff/lbt_engine.toml`, and then the project's own checks on the final layout: utilization, clock insertion and skew at both corners in functional and capture modes, SLVT share, the hold buffer count, the scan shift simulation of the final netlist, the timing of `scan_en` at SS and FF (into the controllers' `tclk_enable` registers, into the SE pins against the next shift edge and the first capture pulse, and into the `scan_en` synchronizers), the four-state reset simulation, the controller capture simulation on the RTL and on the final netlist's controller cells with the layout's delays, the spare check (every spare as placed, tied off, on no chain or clock net) and the decap report by region. Every step runs, and the target fails if any did. `make eco-null` runs the ECO stage's steps on the routed database with no edit and fails if any wire of the block changes. `make handoff` writes the views for chip integration into `build/handoff/` (with Liberty for functional and shift modes and the spare cell list) (integration notes in `doc/integration.rst`), and `make handoff-check` reads each of them back in the tool that uses it. `make picture` draws the README's picture from the final DEF.
