@@ -52,7 +52,7 @@ Open on r24:
 - Sign-off fails on two slews (above): a `hclk` leaf net that runs 131 um to the synchronizer of `rst_core_n` on the `hclk` side, and two weak RVT gates of the threshold prefetch. Both come with r24's placement; release 1.2's layout passed both checks.
 - 1,948 hold buffers, 1,311 of them on the energy snapshot, over the bound of 1,500.
 - Setup in func and capture has 1.0 ps of margin at SS, and hold 3.9 ps at FF, on the energy snapshot.
-- Two control mutants survive. One sticks the bridge's payload load enable at 1 for `payload_address`: the address register then follows the address phase register every cycle, which no AHB-Lite master can show, since `hready` stays low through the bridge's data phase and no new address phase is taken before the core has read the payload. The other inverts a constant bit in `u_decision`'s table state (`table_state <= TABLE_IDLE`, `rtl/lbt_decision.sv` line 326) and has not been looked into.
+- Two control mutants survive. One sticks the bridge's payload load enable at 1 for `payload_address`: the address register then follows the address phase register every cycle, which no AHB-Lite master can show, since `hready` stays low through the bridge's data phase and no new address phase is taken before the core has read the payload. The other sends `u_decision`'s table sequencer from the floor update straight into a prefetch (`rtl/lbt_decision.sv` line 326). Read from the RTL, not run: the slot counter wraps to 0, so that prefetch reads the floors that the requested prefetch reads next, and only the floor tables' availability to AHB moves, which the bench does not time.
 - The bridge's lines for a core reset in the states that hold an access before it is passed (`rtl/lbt_ahb_bridge.sv` lines 119 to 123) are not reached by the bench.
 - The keep-out of decaps around the spare groups is kept for the wiring of a fix, but its effect on a real fix is not measured, and no metal-only change has yet been made on these base layers.
 - Capture mode has no Liberty view, since the view generator writes no arc for a clock generated inside the block (integration notes). `make handoff` has not been run on r24.
