@@ -22,8 +22,6 @@
 set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/lbt_engine/6_final.odb"}]
 set script_file [file normalize [info script]]
 set project_dir [file dirname [file dirname $script_file]]
-set check_name scan_en_timing
-set check_verdict "SCAN_EN TIMING"
 
 proc fail {message} {
   puts "scan_en_timing: $message"
@@ -215,22 +213,23 @@ proc measure_capture {corner reference} {
   set_input_delay -clock tclk -min $reference $port
   set_false_path -hold -from $port
 
-  set se_pins [se_pins [scan_en_loads]]
+  # The SE pins by the clocks of their cells' clock pins, read once after a full timing update
   report_worst_slack -max
-  foreach {domain clock} {core clk_core_capture smp clk_smp_capture} {
-    set group {}
-    foreach pin $se_pins {
-      set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
-      if {[llength $clock_pin] != 1} {
-        error "no clock pin beside [get_full_name $pin]"
-      }
-      if {$clock in [lmap item [get_property $clock_pin clocks] { get_name $item }]} {
-        lappend group $pin
-      }
+  set by_clock {}
+  foreach pin [se_pins [scan_en_loads]] {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] != 1} {
+      error "no clock pin beside [get_full_name $pin]"
     }
-    if {[llength $group] == 0} {
+    foreach item [get_property $clock_pin clocks] {
+      dict lappend by_clock [get_name $item] $pin
+    }
+  }
+  foreach {domain clock} {core clk_core_capture smp clk_smp_capture} {
+    if {![dict exists $by_clock $clock]} {
       error "no SE pin of a register on $clock"
     }
+    set group [dict get $by_clock $clock]
     set master [get_property [get_clocks $clock] period]
     set bound [expr {5000.0 + 4.0 * $master}]
     set_max_delay $bound -from $port -to $group
