@@ -121,8 +121,10 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_core_n] -to [get_
 set_max_delay -ignore_clock_latency 2034.5 -from [get_ports rst_smp_n] -to [get_clocks clk_smp_capture]
 # rst_smp_n into its synchronizer on the core side
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_smp_n] -to [get_clocks clk_core_capture]
-# hresetn into the hclk reset synchronizer, its only load, on tclk in capture
+# hresetn into the hclk reset synchronizer, on tclk in capture
 set_max_delay -ignore_clock_latency 10000 -from [get_ports hresetn] -to [get_clocks tclk]
+# hresetn into its synchronizer on the core side, within half a core period as in functional mode
+set_max_delay -ignore_clock_latency 470 -from [get_ports hresetn] -to [get_clocks clk_core_capture]
 # The asynchronous reset pins have no hold requirement
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n hresetn}]
 

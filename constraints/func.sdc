@@ -110,8 +110,12 @@ set_max_delay -ignore_clock_latency 4000 -from [get_ports rst_core_n] -to [get_c
 set_max_delay -ignore_clock_latency 2034.5 -from [get_ports rst_smp_n] -to [get_clocks clk_smp]
 # rst_smp_n into its synchronizer on the core side
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_smp_n] -to [get_clocks clk_core]
-# hresetn into the hclk reset synchronizer, its only load
+# hresetn into the hclk reset synchronizer
 set_max_delay -ignore_clock_latency 4000 -from [get_ports hresetn] -to [get_clocks hclk]
+# hresetn into its synchronizer on the core side, within half a core period. The bridge drops an
+# access when the sample of hresetn taken a core cycle after the request's first sample shows the
+# fall, and this bound puts any fall before the payload edge into that sample.
+set_max_delay -ignore_clock_latency 470 -from [get_ports hresetn] -to [get_clocks clk_core]
 # The asynchronous reset pins have no hold requirement
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n hresetn}]
 

@@ -63,7 +63,7 @@ set_input_delay 0 -clock tclk [get_ports {rst_core_n rst_smp_n hresetn}]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_core_n] -to [get_clocks tclk]
 # rst_smp_n into its synchronizers, all on tclk in shift
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_smp_n] -to [get_clocks tclk]
-# hresetn into the hclk reset synchronizer, its only load, on tclk in shift
+# hresetn into its synchronizers on the hclk and core sides, both on tclk in shift
 set_max_delay -ignore_clock_latency 10000 -from [get_ports hresetn] -to [get_clocks tclk]
 # The asynchronous reset pins have no hold requirement
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n hresetn}]

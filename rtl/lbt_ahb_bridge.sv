@@ -1,7 +1,8 @@
 // AHB-Lite slave and its toggle handshake into the core domain. The hclk side holds each
 // transfer in the payload registers and flips request_toggle; the core side passes it to the
 // register file, keeps the answer in the response registers and flips acknowledge_toggle. The
-// hclk side waits with hreadyout low until the toggles are equal again and then answers.
+// hclk side waits with hreadyout low until the toggles are equal again and then answers. The core
+// side drops, unissued, an access that hresetn may have cut before its payload was loaded.
 module lbt_ahb_bridge (
   // hclk side
   input  logic        hclk,
@@ -21,6 +22,7 @@ module lbt_ahb_bridge (
   // core side
   input  logic        clk,
   input  logic        reset,
+  input  logic        core_ahb_reset,
   output logic        access_request,
   output logic        access_write,
   output logic [15:0] access_address,
@@ -59,13 +61,9 @@ module lbt_ahb_bridge (
   );
 
   // address phase
-  // An access is taken at its address phase and passed to the core (request toggle flipped) only
-  // once hresetn is known to have stayed high from the address phase until after the data-phase
-  // edge that loaded the payload. hresetn reaches this logic only through its synchronizer
-  // (ahb_reset): at any hclk edge, ahb_reset shows hresetn as sampled two edges earlier. So the
-  // payload is loaded at edge C and the access is passed at C + 3, when ahb_reset shows the sample
-  // taken at C + 1. An access that meets ahb_reset between its address phase and its pass is not
-  // carried out, whatever the master drove after hresetn fell.
+  // hresetn reaches the hclk side only through its synchronizer (ahb_reset), which shows it two
+  // edges late, so a payload loaded in those two edges may hold what the master drove in reset.
+  // The core side sorts such accesses out below.
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ = 2'b11;
 
@@ -85,13 +83,9 @@ module lbt_ahb_bridge (
   end
 
   // data phase
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     BUS_IDLE,
-    BUS_ADDRESS,
-    BUS_WAIT,
-    BUS_HELD_FIRST,
-    BUS_HELD_SECOND,
-    BUS_HELD_LAST,
+    BUS_LAUNCH,
     BUS_RESPONSE,
     BUS_ERROR_FIRST,
     BUS_ERROR_LAST,
@@ -101,7 +95,6 @@ module lbt_ahb_bridge (
   bus_state_t bus_state;
   bus_state_t bus_next;
   logic       handshake_idle;
-  logic       load_payload;
   logic       launch;
   logic       taken_in_reset;
 
@@ -110,37 +103,12 @@ module lbt_ahb_bridge (
   // Used only while ahb_reset is low: the reset branch below sets the state itself.
   always_comb begin
     bus_next = bus_state;
-    load_payload = 1'b0;
     launch = 1'b0;
     case (bus_state)
-      BUS_ADDRESS, BUS_WAIT: begin
+      BUS_LAUNCH: begin
         if (ahb_core_reset) begin
           bus_next = BUS_ERROR_FIRST;
         end else if (handshake_idle) begin
-          bus_next = BUS_HELD_FIRST;
-          load_payload = 1'b1;
-        end else begin
-          bus_next = BUS_WAIT;
-        end
-      end
-      BUS_HELD_FIRST: begin
-        if (ahb_core_reset) begin
-          bus_next = BUS_ERROR_FIRST;
-        end else begin
-          bus_next = BUS_HELD_SECOND;
-        end
-      end
-      BUS_HELD_SECOND: begin
-        if (ahb_core_reset) begin
-          bus_next = BUS_ERROR_FIRST;
-        end else begin
-          bus_next = BUS_HELD_LAST;
-        end
-      end
-      BUS_HELD_LAST: begin
-        if (ahb_core_reset) begin
-          bus_next = BUS_ERROR_FIRST;
-        end else begin
           bus_next = BUS_RESPONSE;
           launch = 1'b1;
         end
@@ -159,7 +127,7 @@ module lbt_ahb_bridge (
       end
       default: begin
         if (transfer) begin
-          bus_next = BUS_ADDRESS;
+          bus_next = BUS_LAUNCH;
         end else begin
           bus_next = BUS_IDLE;
         end
@@ -168,9 +136,9 @@ module lbt_ahb_bridge (
   end
 
   // While ahb_reset shows hresetn low, whatever the bridge held is dropped, and an access already
-  // passed to the core completes there unanswered. ahb_reset stays asserted for two edges after
-  // hresetn rises, so an address phase taken at this edge or the one before is kept for the
-  // states above; one held longer came while hresetn was low and is dropped with the rest.
+  // passed to the core is finished or dropped there, unanswered. ahb_reset stays asserted for two
+  // edges after hresetn rises, so an address phase taken at this edge or the one before is kept for
+  // the states above; one held longer came while hresetn was low and is dropped with the rest.
   always_ff @(posedge hclk) begin
     if (ahb_reset) begin
       taken_in_reset <= transfer;
@@ -178,7 +146,7 @@ module lbt_ahb_bridge (
       hresp <= 1'b0;
       hrdata <= '0;
       if (transfer || taken_in_reset) begin
-        bus_state <= BUS_ADDRESS;
+        bus_state <= BUS_LAUNCH;
       end else begin
         bus_state <= BUS_IDLE;
       end
@@ -206,7 +174,7 @@ module lbt_ahb_bridge (
   end
 
   always_ff @(posedge hclk) begin
-    if (load_payload && !ahb_reset) begin
+    if (launch && !ahb_reset) begin
       payload_address <= phase_address;
       payload_write <= phase_write;
       payload_size <= phase_size;
@@ -218,16 +186,24 @@ module lbt_ahb_bridge (
   // A core reset clears the acknowledge, so an outstanding access is dropped. The cleared
   // acknowledge reaches the hclk side no earlier than the synchronized core reset, which takes
   // priority there and answers with ERROR.
+  // An access is taken when its toggle arrives and issued to the register file one cycle later.
+  // core_ahb_reset then shows hresetn as sampled one core cycle after the toggle's first sample,
+  // so after the payload edge. If it shows the fall, the payload may hold what the master drove
+  // in reset, and the access is acknowledged without being issued.
   logic core_busy;
+  logic request_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge_toggle <= 1'b0;
       core_busy <= 1'b0;
-      access_request <= 1'b0;
+      request_taken <= 1'b0;
     end else begin
-      access_request <= 1'b0;
-      if (core_busy) begin
+      request_taken <= 1'b0;
+      if (request_taken && core_ahb_reset) begin
+        core_busy <= 1'b0;
+        acknowledge_toggle <= !acknowledge_toggle;
+      end else if (core_busy) begin
         if (access_done) begin
           core_busy <= 1'b0;
           acknowledge_toggle <= !acknowledge_toggle;
@@ -236,10 +212,12 @@ module lbt_ahb_bridge (
         end
       end else if (request_synchronized != acknowledge_toggle) begin
         core_busy <= 1'b1;
-        access_request <= 1'b1;
+        request_taken <= 1'b1;
       end
     end
   end
+
+  assign access_request = request_taken && !core_ahb_reset;
 
   always_ff @(posedge clk) begin
     if (!core_busy && request_synchronized != acknowledge_toggle) begin

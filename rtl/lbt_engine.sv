@@ -73,6 +73,7 @@ module lbt_engine
   logic core_sample_reset;
   logic sample_core_reset;
   logic ahb_core_reset;
+  logic core_ahb_reset;
 
   lbt_reset_sync u_reset_core (
     .clk        (core_clock),
@@ -108,6 +109,12 @@ module lbt_engine
     .clk        (ahb_clock),
     .reset_n_in (rst_core_n),
     .reset      (ahb_core_reset)
+  );
+
+  lbt_reset_sync u_reset_ahb_in_core (
+    .clk        (core_clock),
+    .reset_n_in (hresetn),
+    .reset      (core_ahb_reset)
   );
 
   // sample FIFO
@@ -337,6 +344,7 @@ module lbt_engine
     .hresp             (hresp),
     .clk               (core_clock),
     .reset             (core_reset),
+    .core_ahb_reset    (core_ahb_reset),
     .access_request    (access_request),
     .access_write      (access_write),
     .access_address    (access_address),

@@ -96,9 +96,9 @@ reason = "asynchronous resets, each into a reset synchronizer in every domain th
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_reset_ahb.reset_n_stage1_reg"]
+to = ["u_reset_ahb.reset_n_stage1_reg", "u_reset_ahb_in_core.reset_n_stage1_reg"]
 modes = ["func"]
-reason = "asynchronous AHB reset into its reset synchronizer on hclk; no other domain observes it, because only the core reset clears the bridge's toggles"
+reason = "asynchronous AHB reset into its reset synchronizer on hclk, and into one on the core side, whose sample the bridge reads to drop an access that the fall may have cut before its payload was loaded"
 
 [[crossing]]
 scheme = "reset"
@@ -109,9 +109,9 @@ reason = "the same reset synchronizers, clocked by tclk or the capture pulses, s
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_reset_ahb.reset_n_stage1_reg"]
+to = ["u_reset_ahb.reset_n_stage1_reg", "u_reset_ahb_in_core.reset_n_stage1_reg"]
 modes = ["shift", "capture"]
-reason = "the same reset synchronizer, clocked by tclk, since no reset is bypassed in test"
+reason = "the same reset synchronizers, clocked by tclk or the capture pulses, since no reset is bypassed in test"
 
 # Activity for power from the sustained run
 [power]

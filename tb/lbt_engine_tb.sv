@@ -41,6 +41,7 @@ module lbt_engine_tb;
   localparam logic [15:0] REG_COVERAGE = 16'h0080;
   localparam logic [15:0] MEM_WEIGHT = 16'h1000;
   localparam logic [15:0] MEM_FLOOR = 16'h2000;
+  localparam logic [15:0] MEM_HISTORY = 16'h4000;
 
   // reset runs: window length, weight of stream 0 in sensing beam 0
   localparam int TEST_WINDOW = 64;
@@ -1314,7 +1315,7 @@ module lbt_engine_tb;
     logic [31:0] in_reset_data;
     realtime fall_time;
     realtime commit_edge;
-    realtime passed_edge;
+    realtime payload_edge;
     bit commit_passed;
     bit commit_either;
     logic [31:0] probe_value;
@@ -1356,12 +1357,12 @@ module lbt_engine_tb;
         hresetn = 1'b1;
       end
     join
-    // The commit is passed to the core at the second hclk edge after its address phase (no
-    // earlier access is in flight) if hresetn has not fallen by then, and is otherwise dropped.
-    // A fall within 0.1 ns of that edge may go either way.
-    passed_edge = commit_edge + 2.0 * HCLK_PERIOD;
-    commit_passed = fall_time > passed_edge + 0.1;
-    commit_either = fall_time > passed_edge - 0.1 && fall_time <= passed_edge + 0.1;
+    // The commit's payload edge is the first hclk edge after its address phase (no earlier access
+    // is in flight). A fall of hresetn before it drops the commit, and one more than an hclk period
+    // after it does not. In between, and within 0.1 ns of either bound, it may go either way.
+    payload_edge = commit_edge + HCLK_PERIOD;
+    commit_passed = fall_time > payload_edge + HCLK_PERIOD + 0.1;
+    commit_either = fall_time > payload_edge - 0.1 && !commit_passed;
     if (aborted && commit_passed) begin
       crossed_count++;
     end
@@ -1415,8 +1416,72 @@ module lbt_engine_tb;
     decide_window(1, {what, ": next window"});
   endtask
 
+  // Wait states of single accesses with the engine idle (interface, AHB-Lite port), over 48
+  // successive hclk edges, each of which meets the core clock at another phase
+  localparam int IDLE_REGISTER_WAITS = 5;
+  localparam int IDLE_MEMORY_WAITS = 6;
+  localparam int WAIT_TRIALS = 48;
+
+  task automatic idle_access_waits();
+    logic [31:0] data;
+    logic [31:0] floor_value;
+    bit error;
+    int expected;
+    string access;
+    int worst [6];
+    int best [6];
+    for (int kind = 0; kind < 6; kind++) begin
+      worst[kind] = 0;
+      best[kind] = AHB_WAIT_LIMIT;
+    end
+    floor_value = 32'h0000_0000;
+    for (int trial = 0; trial < WAIT_TRIALS; trial++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        case (kind)
+          0: begin
+            access = "WINDOW_COUNT read";
+            ahb_read(REG_WINDOW_COUNT, data, error);
+          end
+          1: begin
+            access = "WINDOW_LENGTH write";
+            ahb_write(REG_WINDOW_LENGTH, TEST_WINDOW, error);
+          end
+          2: begin
+            access = "weight read";
+            ahb_read(MEM_WEIGHT + 16'(4 * (trial % 8)), data, error);
+          end
+          3: begin
+            access = "floor read";
+            ahb_read(MEM_FLOOR + 16'(4 * (trial % 4)), data, error);
+          end
+          4: begin
+            access = "floor write";
+            ahb_write(MEM_FLOOR + 16'(4 * (trial % 4)), floor_value, error);
+          end
+          default: begin
+            access = "history read";
+            ahb_read(MEM_HISTORY + 16'(4 * trial), data, error);
+          end
+        endcase
+        expected = (kind < 2) ? IDLE_REGISTER_WAITS : IDLE_MEMORY_WAITS;
+        check(!error, {"idle ", access, " got ERROR"});
+        check(request_waits == expected, $sformatf("idle %s took %0d wait states, expected %0d", access,
+                                                   request_waits, expected));
+        worst[kind] = (request_waits > worst[kind]) ? request_waits : worst[kind];
+        best[kind] = (request_waits < best[kind]) ? request_waits : best[kind];
+        repeat (trial % 3) begin
+          bus_step();
+        end
+      end
+    end
+    $display("reset_ahb: idle wait states over %0d tries: registers %0d to %0d and %0d to %0d, memories %0d to %0d, %0d to %0d, %0d to %0d and %0d to %0d",
+             WAIT_TRIALS, best[0], worst[0], best[1], worst[1], best[2], worst[2], best[3], worst[3], best[4],
+             worst[4], best[5], worst[5]);
+  endtask
+
   task automatic run_reset_ahb();
     initial_setup();
+    idle_access_waits();
     ahb_reset_idle_trial(0);
     ahb_reset_idle_trial(1);
     for (int offset = 1; offset <= 8; offset++) begin
@@ -1429,11 +1494,11 @@ module lbt_engine_tb;
   // reset_ahb, cut writes: hresetn falls in the data phase of a write, from just after its address phase
   // to three hclk cycles later, and the master in reset then drives other write data, address and
   // control. The written word must keep its old value or take the issued one (interface, Resets;
-  // AHB-Lite lets HRESETn assert at any time). Nothing else is in flight, so the write is passed
-  // to the core at the second hclk edge after its address phase if hresetn has not fallen by then,
-  // and is otherwise not carried out: that decides which of the two values it must hold, except
-  // within 0.1 ns of the edge. A second word, named by the address driven in reset, must keep its
-  // value.
+  // AHB-Lite lets HRESETn assert at any time). Nothing else is in flight, so the write's payload
+  // edge is the first hclk edge after its address phase. A fall before that edge means the old
+  // value, and one more than an hclk period after it the issued one; in between, and within 0.1 ns
+  // of either bound, the word may hold either. A second word, named by the address driven in
+  // reset, must keep its value.
 
   localparam int CUT_TRIALS = 96;
   localparam real CUT_SPAN = 3.0 * HCLK_PERIOD;
@@ -1500,10 +1565,10 @@ module lbt_engine_tb;
           $sformatf("%s: word = %h, expected %h (not carried out) or %h (carried out)", what, data,
                     old_value, issued));
     if (offset > 2.0 * HCLK_PERIOD + 0.1) begin
-      check(data == issued, $sformatf("%s: word = %h, expected %h, since the write was passed to the core",
+      check(data == issued, $sformatf("%s: word = %h, expected %h, since hresetn fell over an hclk period after the payload edge",
                                       what, data, issued));
-    end else if (offset < 2.0 * HCLK_PERIOD - 0.1) begin
-      check(data == old_value, $sformatf("%s: word = %h, expected %h, since the write was not passed",
+    end else if (offset < HCLK_PERIOD - 0.1) begin
+      check(data == old_value, $sformatf("%s: word = %h, expected %h, since hresetn fell before the payload edge",
                                          what, data, old_value));
     end
     if (data == issued) begin
