@@ -499,70 +499,90 @@ foreach entry $macro_clocks best $macro_leaves {
   incr index
 }
 
-# Clock gates whose registers capture straight from registers behind other gates (early_clock_gates)
-# get a leaf buffer of their own for each leaf that held them, beside that leaf's driver and fed from
-# the net above it, as the macro feeds are: a buffer less on the way, and the long wire to the gates
-# on the new buffer's own net. A leaf buffer left without loads is taken out.
-set early_by_leaf {}
+# A clock gate whose registers all take D straight from the registers behind one other gate hangs
+# on that gate's leaf. The builder clusters gates by place alone: on one placement the energy
+# snapshot gates came on leaves of their own, 20 to 25 ps after their accumulators' gates at FF,
+# and repair put 1,311 hold buffers on the snapshot D pins. On one leaf the two gates' clocks
+# part only below the gates. A leaf buffer left without loads is taken out.
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return "NULL"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+proc copy_source_gate {gate} {
+  set source ""
+  set registers 0
+  foreach iterm [clock_sinks [output_net $gate]] {
+    set inst [$iterm getInst]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    incr registers
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || [$data getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set launch [[$data getFirstOutput] getInst]
+    if {![regexp {^(DFF|SDF)} [[$launch getMaster] getName]]} {
+      return ""
+    }
+    set above [gate_above $launch]
+    if {$above eq "NULL" || $above eq $gate || ($source ne "" && $above ne $source)} {
+      return ""
+    }
+    set source $above
+  }
+  return [expr {$registers > 0 ? $source : ""}]
+}
+
+set paired 0
+set emptied {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} {
     continue
   }
-  set early 0
-  foreach pattern $early_clock_gates {
-    if {[string match $pattern $name]} {
-      set early 1
-    }
-  }
-  if {!$early} {
+  set source [copy_source_gate $inst]
+  if {$source eq ""} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  set driver [expr {$leaf eq "NULL" ? "NULL" : [$leaf getFirstOutput]}]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    error "early clock gate $name is not on a leaf buffer"
+  set old_leaf [$clock_pin getNet]
+  set new_leaf [[$source findITerm CLK] getNet]
+  if {$old_leaf eq $new_leaf} {
+    continue
   }
-  dict lappend early_by_leaf [[$driver getInst] getName] $clock_pin
+  $clock_pin disconnect
+  $clock_pin connect $new_leaf
+  lappend emptied $old_leaf
+  incr paired
 }
-set moved 0
 set removed 0
-set early_index 0
-dict for {leaf_name clock_pins} $early_by_leaf {
-  set leaf_buffer [$block findInst $leaf_name]
-  set branch [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
-  if {$branch eq "NULL" || ![string match BUF* [[[$branch getInst] getMaster] getName]]} {
-    error "leaf $leaf_name of early clock gates hangs on no branch buffer"
-  }
-  set feed [[[$branch getInst] findITerm A] getNet]
-  set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] clkbuf_early_$early_index]
-  set early_net [odb::dbNet_create $block clknet_early_$early_index]
-  $early_net setSigType CLOCK
-  [$early_buffer findITerm A] connect $feed
-  [$early_buffer findITerm Y] connect $early_net
-  lassign [[$branch getInst] getLocation] x y
-  $early_buffer setLocation $x $y
-  $early_buffer setPlacementStatus PLACED
-  foreach pin $clock_pins {
-    $pin connect $early_net
-    incr moved
-  }
-  incr early_index
-  set net [[$leaf_buffer findITerm Y] getNet]
+foreach net [lsort -unique $emptied] {
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
     }
   }
-  if {$loads == 0} {
-    odb::dbInst_destroy $leaf_buffer
+  set driver [$net getFirstOutput]
+  if {$loads == 0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
     incr removed
   }
 }
-puts "Early clock gates on leaf buffers of their own, a level up: $moved gates, $early_index buffers, emptied leaf buffers taken out: $removed"
+puts "Clock gates hung on the leaf of the gate that their registers copy from: $paired, emptied leaf buffers taken out: $removed"
 
 # Leaf buffers and their latest register or macro clock pin, for each clock
 proc leaf_arrivals {clock_names} {

@@ -32,6 +32,56 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_suffix
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_pad_global -pad_right $place_pad_global
 
+# Synchronizer stages stand together, beside the stage that takes the first one's output. The
+# placer pulls a first stage toward its asynchronous source: on one placement it put the hclk
+# side's core reset synchronizer 130 um south of its second stage, and the hclk leaf that reached
+# it had a clock-pin slew of 98.5 ps at TT. The source's wire has a loose bound, the clock none.
+proc next_register {inst} {
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+    }
+  }
+  for {set hop 0} {$hop < 3 && $net ne "NULL"} {incr hop} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        return $load
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set next [$out getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp $synchronizer_first_stage [$inst getName]]} {
+    continue
+  }
+  set next [next_register $inst]
+  if {$next eq "NULL"} {
+    error "synchronizer stage [$inst getName] feeds no register"
+  }
+  lassign [$next getLocation] x y
+  $inst setLocation $x $y
+  incr moved
+}
+puts "Synchronizer first stages moved beside their next stage: $moved"
+
 source [file dirname $flow_dir]/scripts/region_density.tcl
 report_region_density $reports_dir/region_density.txt
 

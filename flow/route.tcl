@@ -53,7 +53,7 @@ set hold_slack [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] 
 if {$setup_slack < 0 || $hold_slack < 0} {
   unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $repair_slew_margin_percent -cap_margin $repair_cap_margin_percent
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_max_buffer_percent
   detailed_placement

@@ -40,14 +40,6 @@ set macro_clock_buffer BUFx12_ASAP7_75t_SL
 # the far history banks takes back part of the level.
 set macro_feed_levels 2
 set macro_pin_buffer BUFx12f_ASAP7_75t_SL
-# Clock gates that get leaf buffers of their own, fed one level above their leaves (flow/cts.tcl).
-# None: the energy snapshot registers take the accumulators with no logic between, and on one
-# placement their gates' leaves came 10 to 15 ps after the accumulators' at FF, so that the repair
-# put 1,311 hold buffers on the energy unit's D pins (456 on another). A level earlier put the
-# snapshot at 240.2 ps at SS, ahead of every other register, and clk_core's skew at 95.3 ps against
-# the 80 ps budget, with the new buffers beside the branch buffer (93.7 ps with them at the gates'
-# centre, 94.0 ps with the gates hung straight on the net above their leaves).
-set early_clock_gates {}
 
 # Scan re-order on the built tree: the branches below a tree cell, and the flops of a leaf, are
 # taken earliest first within these windows of fast-corner arrival, the nearest first inside one

@@ -14,6 +14,10 @@ set port_hold_margin_ps 65
 # scan_en into the SE pins (flow/repair_scan_en.tcl), a port path like those above
 set scan_en_hold_margin_ps 65
 set setup_margin_ps 0
+# Electrical repair leaves room for the routed wire. Two prefetch gates that placement estimates
+# gave 307 and 317 ps of slew at SS, under the 320 ps limit, read 358 ps on the extracted layout.
+set repair_slew_margin_percent 20
+set repair_cap_margin_percent 10
 set hold_max_buffer_percent 20
 
 # The kit's delay cells are barred with the other xp cells, yet one HB4 gives the hold delay
