@@ -26,6 +26,8 @@ module lbt_engine_tb;
   localparam real SMP_DRIVE = 0.1;
   localparam real LATENCY_LIMIT = 20.0;
   localparam int AHB_WAIT_LIMIT = 64;
+  // An access passed to the core this long before hresetn falls is carried out (specification, AHB bridge)
+  localparam real CARRY_WINDOW = 5.0;
   localparam int POLL_LIMIT = 2000;
 
   // register map
@@ -1358,12 +1360,14 @@ module lbt_engine_tb;
       end
     join
     // The commit's payload edge is the first hclk edge after its address phase (no earlier access
-    // is in flight). A fall of hresetn before it drops the commit, and one more than an hclk period
-    // after it does not. In between, and within 0.1 ns of either bound, it may go either way.
+    // is in flight). A fall of hresetn before it drops the commit, and one more than the carry
+    // window after it does not. In between, and within 0.1 ns of either bound, it may go either
+    // way. Its request toggle flips at the payload edge in every case, since the bridge's
+    // synchronizer shows there a fall only from two edges earlier.
     payload_edge = commit_edge + HCLK_PERIOD;
-    commit_passed = fall_time > payload_edge + HCLK_PERIOD + 0.1;
+    commit_passed = fall_time > payload_edge + CARRY_WINDOW + 0.1;
     commit_either = fall_time > payload_edge - 0.1 && !commit_passed;
-    if (aborted && commit_passed) begin
+    if (aborted && fall_time > payload_edge - 2.0 * HCLK_PERIOD + 0.1) begin
       crossed_count++;
     end
 
@@ -1496,9 +1500,9 @@ module lbt_engine_tb;
   // control. The written word must keep its old value or take the issued one (interface, Resets;
   // AHB-Lite lets HRESETn assert at any time). Nothing else is in flight, so the write's payload
   // edge is the first hclk edge after its address phase. A fall before that edge means the old
-  // value, and one more than an hclk period after it the issued one; in between, and within 0.1 ns
-  // of either bound, the word may hold either. A second word, named by the address driven in
-  // reset, must keep its value.
+  // value, and one more than the carry window after it the issued one; in between, and within
+  // 0.1 ns of either bound, the word may hold either. A second word, named by the address driven
+  // in reset, must keep its value.
 
   localparam int CUT_TRIALS = 96;
   localparam real CUT_SPAN = 3.0 * HCLK_PERIOD;
@@ -1564,8 +1568,8 @@ module lbt_engine_tb;
     check(data == old_value || data == issued,
           $sformatf("%s: word = %h, expected %h (not carried out) or %h (carried out)", what, data,
                     old_value, issued));
-    if (offset > 2.0 * HCLK_PERIOD + 0.1) begin
-      check(data == issued, $sformatf("%s: word = %h, expected %h, since hresetn fell over an hclk period after the payload edge",
+    if (offset > HCLK_PERIOD + CARRY_WINDOW + 0.1) begin
+      check(data == issued, $sformatf("%s: word = %h, expected %h, since hresetn fell after the carry window",
                                       what, data, issued));
     end else if (offset < HCLK_PERIOD - 0.1) begin
       check(data == old_value, $sformatf("%s: word = %h, expected %h, since hresetn fell before the payload edge",
