@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, rows R28 to R35 from the release 1.0 build and the layouts of release 1.1, rows R38 to R47 from a reading of the plan for spare cells and decoupling capacitance of release 1.2 before its flow code was written, and rows R48 to R54 from the work of release 1.2 and its trial build. The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, rows R28 to R35 from the release 1.0 build and the layouts of release 1.1, rows R38 to R47 from a reading of the plan for spare cells and decoupling capacitance of release 1.2 before its flow code was written, rows R48 to R54 from the work of release 1.2 and its trial build, and rows R55 to R58 from the build of the AHB bridge change after release 1.2 (r24). The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,23 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The shift reader returns the pins it holds and the hand-off frees those. The branch is gone and the comment uses the specification's words.
      - ``make handoff-check``; r21 build
+   * - R55
+     - The bridge confirmed each access against ``hresetn`` for three ``hclk`` cycles after its payload edge before flipping the request toggle, so an idle register access took 8 wait states and a memory access 9, against the 5 and 6 that the interface had given.
+     - serious
+     - The toggle flips at the payload edge again. The core side samples ``hresetn`` through its own synchronizer and drops, acknowledged and unissued, an access whose sample a core cycle after the request's shows the fall. A fall before the payload edge always drops the access, and one 5 ns or more after it never does.
+     - ``reset_ahb``: idle wait states, cut writes and commits
+   * - R56
+     - The tree builder clustered the clock gates by place alone, and the energy snapshot gates came on leaves of their own, 20 to 25 ps after their accumulators' gates at FF, so repair put 1,311 hold buffers on the snapshot D pins and the block ended with 1,948 against the bound of 1,500.
+     - serious
+     - A gate whose registers all copy straight from the registers of one other gate hangs on that gate's leaf.
+     - hold buffer count
+   * - R57
+     - The placer put the first stage of the ``hclk`` side's core reset synchronizer 130 um from its second stage, toward ``rst_core_n``, and the ``hclk`` leaf that reached it had a clock-pin slew of 98.5 ps at TT against 60 ps.
+     - serious
+     - Each synchronizer's first stage is placed beside its next stage after global placement.
+     - ``signoff`` clocks
+   * - R58
+     - Two prefetch gates that placement estimates put at 307 and 317 ps of slew at SS, under the 320 ps limit, read 358 ps once routed.
+     - moderate
+     - Electrical repair after the tree keeps 20% below the slew limit and 10% below the capacitance limit.
+     - ``signoff`` electrical

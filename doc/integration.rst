@@ -107,7 +107,7 @@ Each reset is asynchronous, asserted low, and synchronized inside the block in e
    * - ``rst_smp_n``
      - The input control and the FIFO write side are reset. The FIFO read side is flushed and an open window is closed as malformed, which clears the grant mask with a strobe. Valid vectors from the second ``clk_smp`` edge after ``rst_smp_n`` falls to the first edge after it rises are dropped and counted. One at the first edge after the fall can instead be written and then flushed, uncounted.
    * - ``hresetn``
-     - The AHB response logic is reset. An access already passed to the core completes there once, and its response is discarded. Nothing else changes.
+     - The AHB response logic is reset. An access passed to the core 5 ns or more before the fall completes there once, and its response is discarded. One whose payload edge comes at or after the fall is not carried out (specification, AHB bridge). Nothing else changes.
 
 Power
 -----

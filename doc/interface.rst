@@ -135,7 +135,7 @@ Port budgets at the slow corner: sample bus input delay 0.9 ns, grant output del
 AHB-Lite
 --------
 
-The slave takes NONSEQ and SEQ transfers with ``hsel`` and ``hready`` high, and ignores IDLE and BUSY. Only 32-bit word transfers (``hsize`` = 2) at aligned addresses are served. Every transfer crosses into the core domain and back, so it is extended with wait states (``hreadyout`` low) for about nine ``hclk`` cycles, and longer when the floor tables, the history banks or a weight bank are busy (below). One transfer is in the core at a time. An ERROR response is the usual two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. A transfer that gets ERROR changes nothing.
+The slave takes NONSEQ and SEQ transfers with ``hsel`` and ``hready`` high, and ignores IDLE and BUSY. Only 32-bit word transfers (``hsize`` = 2) at aligned addresses are served. Every transfer crosses into the core domain and back, so it is extended with wait states (``hreadyout`` low). With the engine idle, a register access takes 5 wait states and a memory access 6, at any phase of ``hclk`` against the core clock, and an access takes longer when the floor tables, the history banks or a weight bank are busy (below). One transfer is in the core at a time. An ERROR response is the usual two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. A transfer that gets ERROR changes nothing.
 
 Address map
 -----------
@@ -356,8 +356,8 @@ The decision unit has priority over AHB at the floor tables and history banks, a
      - During the reset ``hreadyout`` is high while the master keeps ``htrans`` IDLE, as AHB-Lite asks of a master in reset, and no transfer is carried out. A transfer started in the reset is held for at most two cycles and dropped. A transfer in the two cycles after the rise is held with wait states and carried out when the bridge leaves reset.
      - ``reset_ahb``
    * - access outstanding when ``hresetn`` asserts
-     - An access is passed to the core at the second ``hclk`` edge after its address phase, or later while an earlier access is still in flight (specification, AHB bridge), and is outstanding from then until it completes. A passed access completes in the core once, unless a core reset reaches the core first and drops it. Its response is discarded, and the next access waits until it has completed. An access whose address phase was taken but that was not yet passed when ``hresetn`` falls is not carried out, whatever the master drives after the fall.
-     - ``reset_ahb``: a commit at eight ``hclk`` offsets, applied once if passed and not at all otherwise, then 96 writes cut 0.1 to 11.9 ns after their address phase, with other data, address and control driven in the reset
+     - The payload edge is the first ``hclk`` edge after the address phase at which no earlier access is in flight and the bridge has left reset, so an address phase at the first edge after ``hresetn`` rises is passed at the third edge after it. An access is passed to the core at its payload edge and is outstanding from then until it completes. An access passed 5 ns or more before ``hresetn`` falls completes in the core once, unless a core reset reaches the core first and drops it. Its response is discarded, and the next access waits until it has completed. An access whose payload edge comes at or after the fall is not carried out, whatever the master drives after the fall, and one passed less than 5 ns before the fall is carried out once or not at all (specification, AHB bridge).
+     - ``reset_ahb``: a commit at eight ``hclk`` offsets, applied once or not at all as the fall's time against its payload edge asks, then 96 writes cut 0.1 to 11.9 ns after their address phase, with other data, address and control driven in the reset
    * - access while the core is in reset, or outstanding when the core reset arrives
      - ERROR, unless the response reached the ``hclk`` side before the reset did. A write outstanding at the core reset may have reached a memory. Registers are reset anyway.
      - ``reset_core``, ``reset_all``

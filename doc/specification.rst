@@ -237,7 +237,7 @@ Each domain has its own reset input, asserted low. Every reset is synchronized i
      - FIFO read side flushed, an open window closed as malformed; vectors taken meanwhile are dropped and counted
    * - ``hresetn``
      - AHB response logic
-     - none; an access already passed to the core completes there, and its response is discarded; one taken but not yet passed is not carried out
+     - none; an access passed to the core 5 ns or more before the fall completes there, and its response is discarded; one whose payload edge comes at or after the fall is not carried out
 
 Sample side
 ~~~~~~~~~~~
@@ -249,7 +249,9 @@ AHB bridge
 
 The bridge passes each access with a request toggle (``hclk`` side) and an acknowledge toggle (core side), with the access's address, direction and write data held stable on the ``hclk`` side while the toggles differ.
 
-``hresetn`` reaches the bridge only through its reset synchronizer, which shows at each ``hclk`` edge the level sampled two edges earlier. The bridge loads an access's address, direction and write data at its payload edge, the first ``hclk`` edge after its address phase at which no earlier access is in flight. An access is passed to the core at the edge after its payload edge if ``hresetn`` has not fallen by then; its request toggle flips two edges later, once the synchronizer shows the level sampled at the passing edge. An access is outstanding from then until the acknowledge returns. An access passed before ``hresetn`` falls completes once. One whose address phase was taken but that was not yet passed is not carried out, whatever the bus carried after the fall. A fall close to the passing edge goes either way.
+The payload edge is the first ``hclk`` edge after the address phase at which no earlier access is in flight and the bridge has left reset, so an address phase at the first edge after ``hresetn`` rises is passed at the third edge after it. At that edge the bridge loads the access's address, direction and write data and flips the request toggle. An access is passed to the core at its payload edge and is outstanding from then until the acknowledge returns. The core side takes it when the toggle arrives and issues it to the register file one core cycle later, which gives 5 wait states for a register and 6 for a memory with the engine idle.
+
+``hresetn`` reaches the ``hclk`` side only through its reset synchronizer, which shows at each ``hclk`` edge the level sampled two edges earlier, so a payload loaded in the two edges after a fall may hold what the master drove in reset. The core side therefore samples ``hresetn`` through a reset synchronizer of its own. It issues an access only if the sample taken one core cycle after the request toggle's first sample shows ``hresetn`` high, and otherwise acknowledges the access without carrying it out. ``hresetn`` reaches that synchronizer within half a core period, so a fall before the payload edge always shows in the sample. The sample is taken at most 5 ns after the payload edge: the request's crossing of up to one core period, a core cycle to each of the two samples and one more for a first sample that resolves late, and both clock trees. An access whose payload edge comes at or after the fall is therefore not carried out, whatever the bus carried after the fall. One passed 5 ns or more before the fall completes once, and one passed less than 5 ns before it goes either way.
 
 - ``hresetn`` resets the AHB response logic but not the request toggle or the held access. If an access is outstanding, its late response is discarded, and a new access waits until the acknowledge equals the request, so no access runs twice.
 - ``rst_core_n`` clears both toggles, each on its own side: the acknowledge in every cycle of the core reset, and the request in every ``hclk`` cycle in which the ``hclk`` side sees the core reset. An access outstanding at the reset is dropped, never replayed. The ``hclk`` side answers it, and every new access, with ERROR until it sees the reset end. The request clears within three ``hclk`` cycles of the reset's start and reaches the core side three core cycles later, well inside the reset, so the toggles agree when the core leaves it.
@@ -269,7 +271,7 @@ Two resets that do not overlap act as if each came alone. When they overlap, or 
    * - resets
      - outcome
    * - ``rst_core_n`` and ``hresetn``
-     - The core reset clears both toggles, whatever ``hresetn`` does. An access outstanding at ``hresetn`` completes in the core once, or is dropped by a core reset that reaches the core first, and its response is discarded. An access outstanding at the core reset while ``hresetn`` is high ends with ERROR. An access right after the later release is held and carried out if ``hresetn`` was the later. It gets ERROR with no effect instead, or a normal response, while the bridge may still see the core reset end, which is the case if ``rst_core_n`` was the later or rose less than three ``hclk`` cycles earlier.
+     - The core reset clears both toggles, whatever ``hresetn`` does. An access outstanding at ``hresetn`` completes in the core once or not at all, as the AHB bridge section gives or because a core reset reaches the core first, and its response is discarded. An access outstanding at the core reset while ``hresetn`` is high ends with ERROR. An access right after the later release is held and carried out if ``hresetn`` was the later. It gets ERROR with no effect instead, or a normal response, while the bridge may still see the core reset end, which is the case if ``rst_core_n`` was the later or rose less than three ``hclk`` cycles earlier.
    * - ``rst_core_n`` and ``rst_smp_n``
      - Both FIFO sides hold from the first reset's start until the later release is seen. A window open when ``rst_smp_n`` reaches a core that is out of reset is closed as malformed at once. The drop count holds the vectors dropped while the sample side was in reset after the core reset ended. A vector at the first two ``clk_smp`` edges after ``rst_core_n`` rises is dropped and not counted. Otherwise a vector at the first edge after ``rst_smp_n`` rises is dropped and counted.
    * - ``rst_smp_n`` and ``hresetn``
