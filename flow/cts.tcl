@@ -584,6 +584,56 @@ foreach net [lsort -unique $emptied] {
 }
 puts "Clock gates hung on the leaf of the gate that their registers copy from: $paired, emptied leaf buffers taken out: $removed"
 
+# A buffer that clocks registers is moved to the centre of its loads where its farthest load is
+# over leaf_reach_um away and the centre is nearer. The builder places the low branches of a small
+# tree at its branch points: on one placement a clk_smp branch stood at the corner of its 15 FIFO
+# registers, 66 um from the farthest, whose clock pins then read 67.8 ps of slew at TT.
+set centred 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$registers == 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set farthest 0
+  set farthest_centred 0
+  foreach x $xs y $ys {
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set farthest_centred [expr {max($farthest_centred, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  if {$farthest > $leaf_reach_um * $dbu && $farthest_centred < $farthest} {
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $centre_x - $driver_x}] [expr {$y + $centre_y - $driver_y}]
+    puts [format "Clock buffer %s to the centre of its %d loads: farthest %.1f um, was %.1f um" [$inst getName] \
+      [llength $xs] [expr {$farthest_centred / double($dbu)}] [expr {$farthest / double($dbu)}]]
+    incr centred
+  }
+}
+puts "Register clock buffers moved to the centre of their loads: $centred"
+
 # Leaf buffers and their latest register or macro clock pin, for each clock
 proc leaf_arrivals {clock_names} {
   set leaves [dict create]

@@ -130,7 +130,8 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 if {$setup_failed} {
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+  # No buffer removal, which ignores the electrical margin (flow/route.tcl)
+  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 }
 if {$hold_failed} {
   unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]

@@ -19,7 +19,8 @@ report_stage_slacks $reports_dir/repair_before.txt
 exec cat $reports_dir/repair_before.txt >@ stdout
 
 repair_design -slew_margin $repair_slew_margin_percent -cap_margin $repair_cap_margin_percent
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+# No buffer removal, which ignores the electrical margin (flow/route.tcl)
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_max_buffer_percent -verbose
 

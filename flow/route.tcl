@@ -54,7 +54,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
   global_route -start_incremental
   repair_design -slew_margin $repair_slew_margin_percent -cap_margin $repair_cap_margin_percent
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  # Buffer removal judges the slew without the margin above: here it once took out two buffers
+  # that electrical repair had put in, and the merged net read 378 ps at SS once routed.
+  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ps -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_max_buffer_percent
   detailed_placement
   set overflow [route_and_count_overflow -end_incremental -allow_congestion -verbose]

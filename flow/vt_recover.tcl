@@ -181,6 +181,14 @@ proc worst_slack {pins side} {
   return $worst
 }
 
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Sub-sessions of one thread each, at most one fewer than the threads allowed, next to this one
 proc run_sessions {jobs} {
   global flow_dir sessions_running sessions_failed
@@ -258,8 +266,14 @@ switch $role {
       if {[worst_slack $pins max] < $margin} {
         continue
       }
+      set loads {}
+      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+          lappend loads $load
+        }
+      }
       set leakage [lindex [sta::instance_power $inst [sta::cmd_scene]] 2]
-      lappend candidates [list $inst $leakage $pins]
+      lappend candidates [list $inst $leakage $pins $loads]
     }
     set candidates [lsort -real -decreasing -index 1 $candidates]
     puts "Candidates: [llength $candidates] SLVT cells off the clock network with slack over the margin"
@@ -271,7 +285,7 @@ switch $role {
       set tried 0
       set taken {}
       foreach candidate $candidates {
-        lassign $candidate inst leakage pins
+        lassign $candidate inst leakage pins loads
         set current [get_property $inst ref_name]
         set target [flavour_master $current $suffix]
         if {$target eq $current || [get_lib_cells -quiet */$target] eq ""} {
@@ -279,7 +293,7 @@ switch $role {
         }
         incr tried
         replace_cell $inst $target
-        if {[worst_slack $pins max] < $margin} {
+        if {[worst_slack $pins max] < $margin || [worst_slew $loads] > $vt_max_slew_ps} {
           replace_cell $inst $current
           continue
         }

@@ -20,6 +20,9 @@ set test_mode_port test_mode
 # Early leaves get one pad buffer when they end this long before their clock's latest
 set skew_pad_cell BUFx2_ASAP7_75t_$cts_flavour
 set skew_pad_window 45.0
+# Farthest load of a register clock buffer before it is moved to the centre of its loads, about
+# the sink clusters' diameter
+set leaf_reach_um 40.0
 
 # Clock ports and the controllers' output gates, which drive the tree roots
 set clock_controllers {

@@ -39,6 +39,11 @@ set vt_check_rounds 4
 set vt_keep_instances {clk* u_occ_* spare_*}
 set vt_keep_masters {ICG*}
 
+# A swap must leave every load of the cell under this slew at SS, in ps: the electrical margin of
+# the repair stages below the 320 ps limit. On one build a prefetch gate of the threshold registers
+# went from SLVT to RVT and their D pins from 266 to 371 ps.
+set vt_max_slew_ps 256
+
 # Passes of swaps: every candidate to LVT first, then the swapped ones on to RVT with the slack
 # left, since two cells to LVT save more leakage than one to RVT
 set vt_passes {L R}
