@@ -87,7 +87,70 @@ proc keep_database {} {
   puts [format "ECO %s: %.1f min, no change" $mode [expr {([clock seconds] - $stage_start) / 60.0}]]
   exit 0
 }
-if {!$setup_failed && !$hold_failed} {
+# Register clock pins over the slew bound at SS, in the first session only. Each moves to the
+# nearest leaf below the branch that drives it, one buffer level down like the registers around it.
+# On r26 a weight write data register hung straight on a branch net 56 um long and read 62.5 ps
+# of slew at TT against the 60 ps limit (76.0 ps at SS here).
+proc clock_pin_moves {} {
+  global eco_clock_pin_slew_ps
+  set moves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]] || [get_property $pin slew_max] <= $eco_clock_pin_slew_ps} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set branch [$iterm getNet]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set nearest ""
+    set nearest_distance Inf
+    foreach load [$branch getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set leaf [[$inst findITerm Y] getNet]
+      set registers 0
+      foreach leaf_load [$leaf getITerms] {
+        if {[$leaf_load isInputSignal] && [regexp {^(DFF|SDF)} [[[$leaf_load getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$registers > 0 && $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "[get_full_name $pin]: [format %.1f [get_property $pin slew_max]] ps of slew at SS and no leaf below [$branch getName]"
+    }
+    lappend moves [list $iterm $nearest [get_full_name $pin] [get_property $pin slew_max]]
+  }
+  foreach move $moves {
+    lassign $move iterm leaf name slew
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "Clock pin %s (%.1f ps at SS) moved to leaf %s" $name $slew [$leaf getName]]
+  }
+  return [llength $moves]
+}
+proc clock_pins_over {} {
+  global eco_clock_pin_slew_ps
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]
+        && [get_property $pin slew_max] > $eco_clock_pin_slew_ps} {
+      incr count
+    }
+  }
+  return $count
+}
+set clock_pins_moved [expr {$first_session ? [clock_pins_over] : 0}]
+puts "Register clock pins over $eco_clock_pin_slew_ps ps of slew at SS: $clock_pins_moved"
+
+if {!$setup_failed && !$hold_failed && $clock_pins_moved == 0} {
   puts "Setup and hold met in mode $mode: no repair"
   keep_database
 }
@@ -129,6 +192,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
+if {$clock_pins_moved > 0} {
+  set clock_pins_moved [clock_pin_moves]
+  set setup_failed [expr {$mode eq "func" && [sta::worst_slack_scene $slow max] < 0}]
+  set hold_failed [expr {[sta::worst_slack_scene $slow min] < 0 || [sta::worst_slack_scene $fast min] < 0}]
+}
 if {$setup_failed} {
   # No buffer removal, which ignores the electrical margin (flow/route.tcl)
   repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ps -repair_tns 100 -verbose
@@ -157,7 +225,7 @@ foreach inst [$block getInsts] {
 # the extracted timing alone: r23's ECO found u_energy/snapshot_inverted[1005]_reg/D at -3.0 ps at FF,
 # repaired nothing and reported +5.1 ps. Each such miss then gets one delay cell in front of its pin,
 # where its setup slack allows.
-if {[llength $added] == 0 && [llength $resized] == 0 && [llength $hold_misses] > 0} {
+if {[llength $added] == 0 && [llength $resized] == 0 && $clock_pins_moved == 0 && [llength $hold_misses] > 0} {
   foreach pin $hold_misses {
     set name [get_full_name $pin]
     set setup [get_property $pin slack_max]
@@ -182,7 +250,7 @@ puts "Resized cells: [llength $resized]"
 foreach line $resized {
   puts "  $line"
 }
-if {[llength $added] == 0 && [llength $resized] == 0} {
+if {[llength $added] == 0 && [llength $resized] == 0 && $clock_pins_moved == 0} {
   global_route -end_incremental -allow_congestion
   keep_database
 }

@@ -26,3 +26,7 @@ set eco_route_threads 8
 # Rounds of routing again the nets that markers name, when the router left more than the route
 # stage did or its checker finds one on a net routed in the pass
 set eco_marker_retries 3
+
+# Register clock pins over this slew at SS on the extracted layout move to a leaf (flow/eco.tcl).
+# Sign-off's limit is 60 ps at TT, which read 0.82 of the SS slew on r26's worst pin.
+set eco_clock_pin_slew_ps 70
