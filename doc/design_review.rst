@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, rows R28 to R35 from the release 1.0 build and the layouts of release 1.1, rows R38 to R47 from a reading of the plan for spare cells and decoupling capacitance of release 1.2 before its flow code was written, rows R48 to R54 from the work of release 1.2 and its trial build, and rows R55 to R58 from the build of the AHB bridge change after release 1.2 (r24). The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row below is a fault that a case showed, with the fix now in the specification and the test or run that covers it. Rows R13 to R17 came from a second reading of the plan after the first fixes, rows R18 and R19 from a run and a netlist of the frozen RTL, rows R20 to R24 from the layouts of r08 to r11, rows R26 and R27 from a reading of the macro clock gates of release 1.1 before their RTL was written, rows R28 to R35 from the release 1.0 build and the layouts of release 1.1, rows R38 to R47 from a reading of the plan for spare cells and decoupling capacitance of release 1.2 before its flow code was written, rows R48 to R54 from the work of release 1.2 and its trial build, and rows R55 to R62 from the builds of the AHB bridge changes after release 1.2 (r24 to r26). The run names are those of the top-level testbench (``+test=NAME``) and of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +302,23 @@ The plan was reviewed against the requirements before any design work, by workin
      - moderate
      - Electrical repair after the tree keeps 20% below the slew limit and 10% below the capacitance limit.
      - ``signoff`` electrical
+   * - R59
+     - Setup repair at global route took out two buffers that electrical repair had put on the energy unit's lane select, since the resizer judges a removal against the slew limit and not the repair's margin, and the merged net of 49 pins read 378 ps at SS once routed.
+     - serious
+     - Setup repair after the tree keeps every buffer.
+     - ``signoff`` electrical
+   * - R60
+     - The threshold-voltage stage checked slack only, and its swap of a prefetch gate from SLVT to RVT took the threshold registers' ``D`` pins from 266 to 371 ps of slew at SS.
+     - serious
+     - A swap is refused where a load of the cell would pass 256 ps at SS, the repair stages' margin below the limit.
+     - ``signoff`` electrical
+   * - R61
+     - The tree builder left the low branches of the small ``clk_smp`` tree at their branch points, one at the corner of its 15 FIFO registers, 66 um from the farthest, whose clock pins read up to 67.8 ps of slew at TT.
+     - serious
+     - A clock buffer whose farthest load is over 40 um away is moved to the centre of its loads where that is nearer.
+     - ``signoff`` clocks
+   * - R62
+     - A register of the register file hung straight on a ``clk_core`` branch net 56 um from its driver, beside the branch's leaf buffers, so centring the buffer could not help, and its clock pin read 62.5 ps of slew at TT.
+     - moderate
+     - The ECO stage moves a register clock pin over 70 ps at SS on the extracted route to the nearest leaf below its branch, before it repairs timing.
+     - ``signoff`` clocks

@@ -185,7 +185,7 @@ Each PLL clock enters through an on-chip clock controller (``lbt_occ``). In func
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Insertion delay is at most 350 ps from the clock port to every register and macro clock pin of ``clk_core`` and ``clk_smp``, the controller included, and skew within each is at most 80 ps, in functional and capture modes at both corners. The budget is 25 ps for the port buffer and trunk, 80 ps for the controller and 245 ps for the tree with its gates. The core controller stands at the centre of its sinks and its output gate drives the root of the tree, and the RTL clock gates sit one level above their registers, so the controller and the gates replace tree levels instead of adding to them. The tree is SLVT on M5 and M6. Each macro's gate hangs on a feed two branch levels above its nearest leaf, but no nearer the root than the deepest of those feeds, so that no macro runs a level ahead of the others.
+Insertion delay is at most 350 ps from the clock port to every register and macro clock pin of ``clk_core`` and ``clk_smp``, the controller included, and skew within each is at most 80 ps, in functional and capture modes at both corners. The budget is 25 ps for the port buffer and trunk, 80 ps for the controller and 245 ps for the tree with its gates. The core controller stands at the centre of its sinks and its output gate drives the root of the tree, and the RTL clock gates sit one level above their registers, so the controller and the gates replace tree levels instead of adding to them. The tree is SLVT on M5 and M6. Each macro's gate hangs on a feed two branch levels above its nearest leaf, but no nearer the root than the deepest of those feeds, so that no macro runs a level ahead of the others. A clock gate whose registers copy straight from the registers of another gate, as the energy snapshot copies the accumulators, hangs on that gate's leaf, so the two clocks part only below the gates and the copy needs no hold buffers. A buffer that clocks registers stands at the centre of its loads wherever its farthest load would otherwise be over 40 um away, since the clock-pin slew limit of 60 ps at TT allows little more wire than that. A register that the builder leaves on a branch net far from its driver is moved after routing to the nearest leaf below that branch.
 
 The tree as built spends 53 ps in the port buffer and the 118 um trunk, 70 ps in the controller and 203 ps below it at SS (run record r07). The trunk's wire is what goes over the plan, and the tree stage makes up for it with stronger cells than the RTL names: the controllers' output gates become ``ICGx8DC`` and the RTL gates ``ICGx5``, each with the same function, and the output gate of ``clk_core`` drives the first branches without a root buffer.
 

@@ -306,6 +306,42 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
      - 436,083
      - 60,229
      - 32,750, 53.2%
+   * - r25
+     - 3892c75 (RTL 8a7b37b)
+     - core-side drop of an access cut by hresetn, and the flow mends of r24's misses, from an empty folder: make signoff, SIGNOFF FAIL (a slew on a net whose buffers setup repair took out, a threshold-voltage swap's slew, FIFO clock-pin slew at TT)
+     - +1.1
+     - 0
+     - +1.9 (FF, shift)
+     - 0
+     - 0
+     - 1,166 (51 to scan inputs)
+     - 440,036
+     - 59,344
+     - 32,750, 52.9%
+   * - r26
+     - 1440cc4 (RTL 8a7b37b)
+     - r25 from the tree with buffers kept in setup repair, slew-checked swaps and centred clock buffers: make signoff, SIGNOFF FAIL (one clock pin at 62.5 ps at TT)
+     - +1.0
+     - 0
+     - +3.3 (FF, shift)
+     - 0
+     - 0
+     - 1,100 (48 to scan inputs)
+     - 440,300
+     - 59,287
+     - 32,750, 52.9%
+   * - r27
+     - c12cc00 (RTL 8a7b37b)
+     - r26 from the ECO stage, with a register clock pin moved to a leaf: make signoff, SIGNOFF PASS (28 checks), every own check passed; release 1.3
+     - +1.1
+     - 0
+     - +2.4 (FF, shift)
+     - 0
+     - 0
+     - 1,099 (48 to scan inputs)
+     - 440,296
+     - 59,286
+     - 32,750, 52.9%
 
 RTL freeze
 ----------
@@ -313,3 +349,5 @@ RTL freeze
 The RTL is frozen at commit eec4642. It follows the first freeze (8647b70, the RTL of r09) with three changes, each with its reason: the bridge's toggles clear on the core reset alone, because the new ``reset_stagger`` run replayed a write when ``hresetn`` began within 9 ns before the core reset ended; the beam units register only the carry-save bits that can change, because r09's netlist held flops with a tied D; and the synchronizer that carried ``hresetn`` into the core, which nothing uses any more, is gone. From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the other function checks. The outline for 54% comes from r09's areas (specification, floorplan section).
 
 For release 1.1 the RTL is frozen again at commit da7c8e6, whose one change is a clock gate in each SRAM wrapper, enabled by the macro's select. The reason is release 1.0's sign-off power, in which the ten macros drew 29.98 mW from their views whatever their traffic (run record r15). The locked bench, mutants, coverage and the four-state reset and controller simulations passed on it before it was frozen, and sign-off's equivalence checks passed on the release build r16. The outline stays as it was.
+
+For release 1.3 the RTL changes in the AHB bridge alone, twice, each for a failing directed test of ``reset_ahb``. f71e9a3 (r23, r24) lets ``hresetn`` reach the bridge only through its synchronizer, because a write cut by ``hresetn`` landed the data that the master drove in reset (run record r23). 8a7b37b (r25 to r27) lets the core side drop an access that its own sample of ``hresetn`` shows cut, because f71e9a3's check on the bus's path held every idle access three cycles longer than the interface stated (run record r25). Every bench run, the staggered-reset, long and test-mode runs and the four-state run passed on 8a7b37b before its layout was built, as did ``signoff run --only lock,design,bench,mutants,coverage`` with the bench's final rule for cut accesses, and sign-off's bench passed again on r27.

@@ -4,60 +4,74 @@
 
 ![layout](runs/layout.png)
 
-The picture is the floorplan of the routed block (r24, the build of the current RTL and flow), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers, the reset synchronizers and the spare cells in light grey. Taps, decaps and fill are not drawn. The pins stand as marks on their edges, coloured by interface.
+The picture is the floorplan of the routed block (r27, the signed-off build), drawn from its DEF. The SRAM macros are grey: the history banks H0 to H3 along the north edge from the west corner, the floor tables F0 and F1 east of them, and the weight banks W0 to W3 in a column on the west side. Standard cells take the colour of their unit (the first level of the instance name), with the clock tree, the repair and hold buffers, the reset synchronizers and the spare cells in light grey. Taps, decaps and fill are not drawn. The pins stand as marks on their edges, coloured by interface.
 
-The RTL is frozen at commit f71e9a3. It changes release 1.2's RTL (da7c8e6, which added a clock gate to each SRAM wrapper to release 1.0's eec4642) in the AHB bridge alone, for a failing directed test: a write whose data phase `hresetn` cut landed the data that the master drove in reset (run record r23). From here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needed at the first frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
+The RTL is frozen at commit 8a7b37b. It changes release 1.2's RTL (da7c8e6, which added a clock gate to each SRAM wrapper to release 1.0's eec4642) in the AHB bridge alone, twice, each time for a failing directed test. f71e9a3 stopped a write whose data phase `hresetn` cut from landing the data that the master drove in reset (run record r23), but held every access three more `hclk` cycles. 8a7b37b takes that check off the bus's path: the core side drops an access whose own sample of `hresetn` shows the fall, and idle accesses take 5 and 6 wait states again instead of 8 and 9 (run record r25). From here on an RTL change needs a reason from a report, a review or a failing test. The block is built in the outline that 54% utilization needed at the first frozen RTL: a core of 2,999 sites by 749 rows (161.9 x 202.2 um, 32,750 um2) in a die of 164.1 x 204.4 um (33,542 um2, within the locked 33,550 um2).
 
-Release 1.2 is the declared release: commit 6dbe9bb, build r22, which `make signoff` signed off (SIGNOFF PASS, 28 checks) with every own check passing; its figures are in the section below. Since then the bridge lets `hresetn` act only through its synchronizer, the paths from `scan_en`, which every mode holds constant, are timed by an own check of `make signoff` and repaired in the flow, each macro's clock is fed no nearer the root than the others', and the ECO stage mends a hold miss that `repair_timing` leaves (run record r23). These changes are built as r24: synthesis, floorplan and placement at f71e9a3's stage inputs, the tree and the repair at f4f8361's, routing at 1e46507's and the ECO stage onward at 2a00814's, which the current commit keeps. **r24 is not signed off.** `make signoff RECORD=1` gave SIGNOFF FAIL with 26 checks passed (the lock compared) and two failed, and one own check failed:
-
-- clocks: clock-pin slew at TT of 98.5 ps against 60 ps at `u_reset_core_in_ahb/reset_n_stage1_reg/CLK`, one of 10,430 pins, at the end of a 131 um leaf net of the `hclk` tree (`clknet_4_0_0_ahb_clock`, seven loads) that reaches this synchronizer of `rst_core_n`.
-- electrical: slew at SS over the 320 ps limit on 50 pins, worst 358.0 ps at `place15093/A`, on the nets of two `AO21x1` RVT gates of the threshold prefetch (`u_decision/_15428_` and `_15427_`) that feed the threshold registers over 78 um.
-- the hold buffer count: 1,948 against release 1.1's bound of 1,500. The repair stage put 1,311 of them on the energy snapshot's `D` pins, because on this placement the snapshot gates' leaves trail the accumulators' by 10 to 15 ps at FF and the snapshot takes the accumulators with no logic between; giving those gates a level earlier broke the 80 ps skew budget each of the three ways it was tried (run record r23).
-
-Every other target is met on r24. The table gives each target against r24's figure, the run that made it (records in `runs/`) and its status; release 1.2's figures are in the section after it.
+Release 1.3 is the declared release: build r27, signed off at the stage inputs of c12cc00, which the current commit keeps. r27 was synthesized, floorplanned and placed in an empty build folder as r25 (3892c75's stage inputs), built from the tree as r26 (1440cc4's) and from the ECO stage at c12cc00's. `make signoff RECORD=1` gave **SIGNOFF PASS** (28 checks, the lock compared) with every own check passing, `signoff run --release` passed with 29 checks, and `make handoff` and `make handoff-check` passed. r25 and r26 had each missed sign-off, r25 on two slews and a clock-pin slew, r26 on one clock pin; run record r25 gives the causes and fixes. The table gives each target against r27's figure and the run that made it (records in `runs/`).
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +1.0 ps (func and capture), +143.7 ps (shift) | signoff slack, r24, 2a00814 | met |
-| hold in every mode and corner | slack >= 0 | +3.9 ps at FF, +15.6 ps at TT, +26.1 ps at SS (worst mode each) | signoff slack, r24, 2a00814 | met |
-| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r24, 2a00814 | met |
-| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained pass in every mode; clocks fails on one clock-pin slew (next row) | r24, 2a00814 | met |
-| `scan_en` at 40% of tclk (held constant in every mode of sign-off) | slack >= 0 | into `tclk_enable` +121.0 ps SS, +348.4 ps FF; SE pins +4,427.1 ps setup and +89.7 ps hold (FF), +3,394.5 ps to the first capture pulse | `scripts/scan_en_timing.tcl`, r24, 2a00814 | met |
-| slew, capacitance, fanout; clock-pin slew | Liberty's limits; 60 ps at TT | signoff electrical 16 of 19: slew at SS 358.0 ps on 50 pins (limit 320 ps); clocks 24 of 27: clock-pin slew 98.5 ps at TT on one pin | r24, 2a00814 | **not met** |
-| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 328.3 ps SS, 232.0 ps FF; clk_smp 229.7 ps SS, 147.2 ps FF | `scripts/clock_report.tcl`, r24, 2a00814 | met |
-| skew within clk_core and clk_smp | <= 80 ps | clk_core 76.9 ps SS, 65.4 ps FF; clk_smp 24.4 ps SS, 16.6 ps FF | `scripts/clock_report.tcl`, r24, 2a00814 | met |
-| grant latency | <= 20 core cycles | 17.16 (worst over all runs) | signoff goals, r24, 2a00814 | met |
-| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r24, 2a00814 | met |
-| SLVT share | <= 28% of cells | 4.4% | `scripts/vt_share.tcl`, r24, 2a00814 | met |
-| utilization | 54% | 53.2% with the spares (52.8% without spares or decaps, 56.8% with both) | `scripts/utilization.tcl`, r24, 2a00814 | met |
-| outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r24, 2a00814 | met |
-| signal layers | M1 to M7 | signoff routing with top layer M7 | r24, 2a00814 | met |
-| static IR drop | <= 3% per rail | 0.81% (5.1 mV) on 36.3 mW of the sustained workload | signoff ir and power, r24, 2a00814 | met (macro power as the specification states it, an estimate) |
-| routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r24, 2a00814 | met |
-| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF | `scripts/occ_sim.sh`, r24, 2a00814 | met in simulation |
-| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r24, 2a00814 | met |
-| scan chains shift | every chain | SCAN PASS, 24 chains, on the final netlist | `scripts/scan_shift_sim.sh`, r24, 2a00814 | met |
-| coverage | 90% of lines and branches | 99.4% and 98.8% | signoff coverage, r24, 2a00814 | met |
-| mutants | 85% and 70% | 30 of 30 and 18 of 20 (one more proved equivalent); two control survivors, below | signoff mutants, r24, 2a00814 | met |
-| power on the sustained workload (release 1.1) | <= 40 mW | 36.3 mW, of which 18.0 mW is the macros' stated draw that the limits add | signoff power and goals, r24, 2a00814 | met |
-| leakage at SS (release 1.1) | <= 2.81 mW with the macros' 1.29 mW (1.52 mW for the cells) | 2.46 mW, so 1.17 mW in the cells | signoff power and goals, r24, 2a00814 | met |
-| hold buffers (release 1.1) | <= 1,500 in all, <= 360 to scan inputs | 1,948 in all, 43 to scan inputs | `scripts/buffer_count.tcl`, r24, 2a00814 | **not met** (1,311 on the energy snapshot) |
-| spare cells (release 1.2) | about 2% of the cells; a group within 20 um and 8 flops and 60 gates within 40 um of every likely-ECO register | 1,080 (1.8%) in 60 groups, every one as placed, tied off, on no chain or clock net; worst nearest group 18.1 um, at least 4 groups within 40 um of each of 5,020 registers | spare check and placement log, r24, 2a00814 | met |
-| decoupling capacitance (release 1.2) | half of each tile's switched capacitance, up to 40% of its free sites | 14,021 decaps, 1,198.5 um2, 16.1 pF estimated | decap report, r24, 2a00814 | met as the rule places it; dynamic drop not computed |
+| clock period, setup at SS in func, shift and capture | 941 ps, slack >= 0 | +1.1 ps (func and capture), +159.8 ps (shift) | signoff slack, r27, c12cc00 | met |
+| hold in every mode and corner | slack >= 0 | +2.4 ps at FF (shift; +5.0 ps in func and capture), +14.6 ps at TT, +29.1 ps at SS | signoff slack, r27, c12cc00 | met |
+| setup and hold uncertainty, 5% derates, 10% on macros | as specified | signoff sdc 32 of 32 | r27, c12cc00 | met |
+| port budgets (sample 0.9 ns, grant 0.47 ns, AHB 1.6 ns, test 40%) | as specified | signoff sdc, constrained and clocks pass in every mode | r27, c12cc00 | met |
+| `scan_en` at 40% of tclk (held constant in every mode of sign-off) | slack >= 0 | into `tclk_enable` +91.0 ps SS, +349.1 ps FF; SE pins +4,252.7 ps setup (SS) and +60.7 ps hold (FF), +3,222.8 ps to the first capture pulse | `scripts/scan_en_timing.tcl`, r27, c12cc00 | met |
+| slew, capacitance, fanout; clock-pin slew | Liberty's limits; 60 ps at TT | signoff electrical 19 of 19 (worst slew 269.4 ps at SS against 320 ps); clocks 27 of 27 (worst clock-pin slew 49.9 ps at TT) | r27, c12cc00 | met |
+| insertion delay, clk_core and clk_smp, func and capture | <= 350 ps | clk_core 324.1 ps SS, 229.8 ps FF; clk_smp 221.4 ps SS, 146.6 ps FF | `scripts/clock_report.tcl`, r27, c12cc00 | met |
+| skew within clk_core and clk_smp | <= 80 ps | clk_core 66.5 ps SS, 58.9 ps FF; clk_smp 20.3 ps SS, 17.1 ps FF | `scripts/clock_report.tcl`, r27, c12cc00 | met |
+| grant latency | <= 20 core cycles | 17.15 (worst over all runs) | signoff goals, r27, c12cc00 | met |
+| sustained rate | >= 491.52 vectors/us | 491.64 (clk_smp at 2.034 ns, no vector dropped) | signoff goals, r27, c12cc00 | met |
+| AHB wait states, engine idle (interface) | 5 for a register, 6 for a memory | 5 and 6 in each of 48 tries of six kinds of access | signoff bench (`reset_ahb`), r27, c12cc00 | met |
+| SLVT share | <= 28% of cells | 4.5% | `scripts/vt_share.tcl`, r27, c12cc00 | met |
+| utilization | 54% | 52.9% with the spares (52.5% without spares or decaps, 56.6% with both) | `scripts/utilization.tcl`, r27, c12cc00 | met |
+| outline | 1.25:1, west and east long; die within 33,550 um2 | core 161.9 x 202.2 um (1.249:1), die 164.1 x 204.4 um (33,542 um2) | signoff goals, r27, c12cc00 | met |
+| signal layers | M1 to M7 | signoff routing with top layer M7 | r27, c12cc00 | met |
+| static IR drop | <= 3% per rail | 0.83% (5.3 mV) on 37.3 mW of the sustained workload | signoff ir and power, r27, c12cc00 | met (macro power as the specification states it, an estimate) |
+| routing, DRC, LVS | no marker | no router marker, no DRC marker, LVS passes | signoff routing, drc, lvs, r27, c12cc00 | met |
+| capture pulses for the test team | exactly two, no runt | OCC PASS on the RTL and on the final netlist's controller cells with SDF at SS and FF | `scripts/occ_sim.sh`, r27, c12cc00 | met in simulation |
+| no unknown control output after reset | none | XPROP PASS | `scripts/xprop_sim.sh`, r27, c12cc00 | met |
+| scan chains shift | every chain | SCAN PASS, 24 chains, on the final netlist | `scripts/scan_shift_sim.sh`, r27, c12cc00 | met |
+| coverage | 90% of lines and branches | 99.6% and 98.7% | signoff coverage, r27, c12cc00 | met |
+| mutants | 85% and 70% | 30 of 30 and 20 of 20 (one more proved equivalent); 90.0% of each by the design's own bench alone | signoff mutants, r27, c12cc00 | met |
+| power on the sustained workload (release 1.1) | <= 40 mW | 37.3 mW, of which 18.0 mW is the macros' stated draw that the limits add | signoff power and goals, r27, c12cc00 | met |
+| leakage at SS (release 1.1) | <= 2.81 mW with the macros' 1.29 mW (1.52 mW for the cells) | 2.45 mW, so 1.16 mW in the cells | signoff power and goals, r27, c12cc00 | met |
+| hold buffers (release 1.1) | <= 1,500 in all, <= 360 to scan inputs | 1,099 in all, 48 to scan inputs | `scripts/buffer_count.tcl`, r27, c12cc00 | met |
+| spare cells (release 1.2) | about 2% of the cells; a group within 20 um and 8 flops and 60 gates within 40 um of every likely-ECO register | 1,062 (1.8%) in 59 groups, every one as placed, tied off, on no chain or clock net; worst nearest group 18.6 um, at least 4 groups within 40 um of each of 5,015 registers | spare check and placement log, r27, c12cc00 | met |
+| decoupling capacitance (release 1.2) | half of each tile's switched capacitance, up to 40% of its free sites | 14,085 decaps, 1,204.7 um2, 16.2 pF estimated | decap report, r27, c12cc00 | met as the rule places it; dynamic drop not computed |
 
 The SRAM views are typical only (10% derate in every corner), so their timing, power and IR figures are estimates. Sign-off checks static IR drop only, so the dynamic drop that the decaps reduce is not computed, and the kit's Liberty has no decap cell, so their capacitance is an estimate from `INVx1`'s input capacitance and their leakage is not counted.
 
-Open on r24:
+Open in release 1.3:
 
-- Sign-off fails on two slews (above): a `hclk` leaf net that runs 131 um to the synchronizer of `rst_core_n` on the `hclk` side, and two weak RVT gates of the threshold prefetch. Both come with r24's placement; release 1.2's layout passed both checks.
-- 1,948 hold buffers, 1,311 of them on the energy snapshot, over the bound of 1,500.
-- Setup in func and capture has 1.0 ps of margin at SS, and hold 3.9 ps at FF, on the energy snapshot.
-- Two control mutants survive. One sticks the bridge's payload load enable at 1 for `payload_address`: the address register then follows the address phase register every cycle, which no AHB-Lite master can show, since `hready` stays low through the bridge's data phase and no new address phase is taken before the core has read the payload. The other sends `u_decision`'s table sequencer from the floor update straight into a prefetch (`rtl/lbt_decision.sv` line 326). Read from the RTL, not run: the slot counter wraps to 0, so that prefetch reads the floors that the requested prefetch reads next, and only the floor tables' availability to AHB moves, which the bench does not time.
-- The bridge's lines for a core reset in the states that hold an access before it is passed (`rtl/lbt_ahb_bridge.sv` lines 119 to 123) are not reached by the bench.
-- The keep-out of decaps around the spare groups is kept for the wiring of a fix, but its effect on a real fix is not measured, and no metal-only change has yet been made on these base layers.
-- Capture mode has no Liberty view, since the view generator writes no arc for a clock generated inside the block (integration notes). `make handoff` has not been run on r24.
+- Setup in func and capture has 1.1 ps of margin at SS, and hold 2.4 ps at FF in shift (5.0 ps in func and capture).
+- The bridge's wait at a payload edge for an earlier access still in flight (`rtl/lbt_ahb_bridge.sv` line 111) is not reached by the bench. By reading the RTL, not by a run: with `hresetn` asserted for its minimum of 64 ns, an access that it cuts has completed before the next one can start, so only a shorter reset reaches that branch, which keeps any access from running twice.
+- The carry window of 5 ns after the payload edge (specification, AHB bridge) is derived from the constraints and the clock trees; the bench runs on the RTL and on netlists without delays, where the window is two core cycles.
+- Lines 335 and 336 of `rtl/lbt_decision.sv` (the table sequencer's default state) and two branches of `rtl/lbt_occ.sv` (lines 81 and 87) are not reached by the bench.
+- The keep-out of decaps around the spare groups is kept for the wiring of a fix, but its effect on a real fix is not measured, and no metal-only change has yet been made on these base layers. The decap tiles are still sized from r20's power.
+- Capture mode has no Liberty view, since the view generator writes no arc for a clock generated inside the block (integration notes).
 - The threshold-voltage stage checks SS and FF only; sign-off found TT met.
 - A chip-level OpenSTA run in shift mode on the kit's Liberty must hold the scan flops' SE pins in place of `scan_en`, and must time `scan_en` apart (integration notes).
+
+### Release 1.3 against release 1.2
+
+Figures of release 1.2 are from r22 (1cf47e2), those of release 1.3 from r27 (c12cc00). Cells are placed cells without taps, fill and decaps.
+
+| figure | release 1.2 (r22) | release 1.3 (r27) |
+|---|---|---|
+| `hresetn` in the bridge | raw, in the transfer qualifier | through a synchronizer on each side; an access loaded at or after the fall is dropped |
+| AHB wait states, engine idle: register, memory | 5, 6 | 5, 6 |
+| placed cells and their area | 59,988, 9,476.5 um2 | 59,286, 9,424.7 um2 |
+| power on the sustained workload, signoff | 37.39 mW | 37.27 mW |
+| SLVT share | 4.1% | 4.5% |
+| setup slack at SS: func and capture, shift | +1.1, +143.9 ps | +1.1, +159.8 ps |
+| hold slack at FF, TT, SS | +5.0, +16.0, +29.6 ps | +2.4, +14.6, +29.1 ps |
+| clk_core insertion and skew, SS and FF | 317.3 / 73.2, 223.6 / 66.6 ps | 324.1 / 66.5, 229.8 / 58.9 ps |
+| clk_smp insertion and skew, SS and FF | 232.8 / 12.8, 151.9 / 10.8 ps | 221.4 / 20.3, 146.6 / 17.1 ps |
+| `scan_en` hold at the SE pins, FF | -25.3 ps (measured on a rebuild of release 1.2's RTL, run record r23) | +60.7 ps |
+| wire length | 447,062 um | 440,296 um |
+| hold buffers in all, and to scan inputs | 1,453 and 49 | 1,099 and 48 |
+| static IR drop | 1.14% (7.2 mV) | 0.83% (5.3 mV) |
 
 ## Release 1.2
 
@@ -160,7 +174,7 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 22.1 minutes at commit 1e46507 beside a layout build (16.2 minutes at 6dbe9bb partly beside a sign-off run, 11.1 minutes at 75ac00b on an idle machine); the commits since then change the ECO stage and documents, which CI does not run.
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 10.8 minutes at commit 3892c75 beside a layout build (22.1 minutes at 1e46507 beside another, 11.1 minutes at 75ac00b on an idle machine); the commits since then change the flow after placement, the run records and documents, which CI does not run.
 
 ## Sign-off and hand-off
 
