@@ -174,7 +174,7 @@ The project needs the machine's `signoff` command (version 1.6d), which is its s
 make ci
 ```
 
-runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 10.8 minutes at commit 3892c75 beside a layout build (22.1 minutes at 1e46507 beside another, 11.1 minutes at 75ac00b on an idle machine); the commits since then change the flow after placement, the run records and documents, which CI does not run.
+runs what CI runs: the reference model's self-tests and the case check, `signoff run signoff/lbt_engine.toml --only lock,design,bench,mutants,coverage`, the controller capture simulation with its three planted faults, the four-state reset simulation, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database. From a clean clone with an empty HOME, `.ci/run` passed in 10.9 minutes at commit 0aefac8 beside a sign-off run (10.8 minutes at 3892c75 beside a layout build, 11.1 minutes at 75ac00b on an idle machine).
 
 ## Sign-off and hand-off
 
